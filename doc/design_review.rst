@@ -1,0 +1,204 @@
+=============
+Design review
+=============
+
+The plan of voq_slice was reviewed before design work by reviewers who had no
+part in it and read only the requirements and the plan. Each finding below
+was shown with a failing case and led to a change of the plan, which
+spec.rst and interface.rst now state. No requirement was eased. A second
+review of the plan and the requirements added the cases numbered SR-1 to
+SR-5.
+
+The last column names the bench run (``+test=NAME`` of tb/voq_slice_tb.sv)
+or the record in runs/ that covers the finding. test=registers covers the
+register map, access rules and errors, and test=latency also the returns
+with an unexpected tag.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The write of cell X waits behind an older write or for a credit. The
+       read of X, taken one cycle later, is deferred, and retries went ahead
+       of writes, so the read issued first and returned stale data.
+     - high
+     - Every read, new or deferred, needs its tracked bank's pending-write
+       count at zero. DR-2 bounds the write's wait.
+     - test=credits, a read one cycle after its write, once with older
+       writes ahead and no credit and once with credits flowing.
+       test=latency, same-edge pairs. The message model checks the order.
+   * - DR-2
+     - With a read offered every cycle, a read that lost to a write became an
+       eligible retry and retries went first, so writes never issued. With a
+       credit every second cycle, reads that lacked only a credit were
+       deferred and took every credit.
+     - high
+     - The read side and the oldest write alternate when both have a
+       candidate. A read that lacks only a credit waits at the issue stage
+       and is not deferred.
+     - Every run asserts the bound on a write's wait. test=credits
+       throttles the command credits.
+   * - DR-3
+     - Reads issue at most NUM_BANKS / T_RC per cycle, 362 Gb/s of reads at
+       a 48-cycle row cycle. A write added T_RC to a busy timer, so timers
+       grew without bound and reads stopped.
+     - high
+     - Timers take the larger of what remains and T_RC. T_RC is the
+       controller's bank occupancy per access, 4 to 63 cycles, default 16.
+       The specification derives the bound and the target up to T_RC =
+       NUM_BANKS / 2, and the integration notes state that a full row cycle
+       can't be hidden.
+     - test=workload at default timing with refresh on and reads at least
+       45% of commands. test=trc63 runs at T_RC = 63 and then at T_RC =
+       NUM_BANKS, and prints the read rate there.
+   * - DR-4
+     - Appending behind a tail rewrote the tail's next pointer, two writes on
+       the retry macro's one write port. A backlog grew under an all-bank
+       refresh, and a refill that read the entry being relinked lost the new
+       read.
+     - medium
+     - Each list keeps a reserved free entry at its tail, and an append is
+       one write. The heads own no SRAM entry, which pays for the reserved
+       entries. A refill of an entry written in the same cycle takes the
+       write data.
+     - test=refresh_all, back-to-back deferrals into one bank during an
+       all-bank refresh. The pipeline model checks the append and the
+       bypass.
+   * - DR-5
+     - The bank field was log2(NUM_BANKS) bits wide. At 64 the controller got
+       banks that don't exist, and at 16 half the banks were never used.
+     - high
+     - The map always uses the channel's 32 banks. NUM_BANKS sets only the
+       tracking, per bank at 32 and per bank pair at 16.
+     - The reference model computes addresses without NUM_BANKS. The bench
+       runs at NUM_BANKS = 32 in sign-off, and ``make bench16`` runs it at
+       NUM_BANKS = 16 outside sign-off.
+   * - DR-6
+     - A core reset alone reloaded a full egress credit count while the
+       receiver still held 8 cells, so 8 more cells overran it. A controller
+       that left reset late lost the first command.
+     - high
+     - Every credit count starts at zero after a core reset, and the
+       partners, which share core_rst_n, grant their buffers again.
+     - test=core_reset, with a full egress receiver, commands outstanding and
+       traffic in the first cycle after the reset.
+   * - DR-7
+     - After a fab reset alone the view showed ENABLE at 0 while the core ran
+       enabled, so a seed write was taken and moved every stored cell. After
+       a core reset alone the core ran on defaults while the view showed the
+       programmed values. A counter read that started as the core entered
+       reset waited for the whole reset.
+     - high
+     - The core holds the live configuration and reloads it after a core
+       reset. The register file reloads its view after a fab reset. The core
+       decides seed writes. A wait that needs the core ends with ERROR when
+       the core enters reset.
+     - test=fab_reset (a seed write gets ERROR and the data stays intact).
+       test=core_reset (traffic on the programmed values, a counter read
+       across the start of the reset).
+   * - DR-8
+     - 3.5 mW on a retry macro is 12.5 W/mm2, and sign-off adds it to the
+       placeholder Liberty's own power. One or two stock M5 straps over the
+       macro drop 28 to 33 mV against a limit of 21 mV.
+     - medium
+     - A grid of M5 straps at 1 um or less per net over each retry macro, M8
+       straps across both, and macro clocks gated by their enables.
+     - Sign-off ir on the routed layout and an estimate at placement, each
+       with a record in runs/.
+   * - DR-9
+     - Every M5 to M8 crossing puts via metal on M6 and M7. With a stripe
+       pattern chosen apart from the grid, stacks land on reserved tracks and
+       the rules report fails.
+     - medium
+     - The stripe pattern and the strap pitches are chosen together, and the
+       stacks are counted in the M6 and M7 budget.
+     - The rules report on the routed database, with a record in runs/ of the
+       report failing once on a grid shifted onto the stripes.
+   * - DR-10
+     - Padding (about 580 um2) was counted in the area that sized the core,
+       but sign-off's utilisation_pct leaves padding out, and the core read
+       about 54.7%.
+     - medium
+     - The core is sized from unpadded cells, taps and macros at 56%, and the
+       padded density is checked separately.
+     - The CI floorplan check and sign-off's utilisation_pct on the placed
+       design, with a record in runs/.
+
+The budget review also checked four budgets that fit without a change. The
+four macro columns with a 10 um north band leave room in the south band for
+the retry macros. The north pins fit when they alternate between M3 and M5.
+Every port budget leaves its internal share after the SRAMs' derated 240 ps
+clock-to-out and 55 ps setup. The one-cycle issue decision is about 20 gate
+levels in 915 ps.
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - With 14-bit sequence numbers, cell s and cell s + 16384 of a queue
+       share an index. A read of s is deferred during a refresh, the next
+       cell with the same index is written, and the write issues first, so
+       the read returns the new cell.
+     - high
+     - An index may be written again only after its earlier read's data has
+       left on the egress port. The rule is in interface.rst and the bench
+       checks its own stimulus against it.
+     - test=wrap, a queue that wraps 16,384 cells during refresh.
+   * - SR-2
+     - A write waiting in a skid in front of the hash had no pending-write
+       count yet. With credits at zero and writes backed up, a read of the
+       same cell found no pending write and issued before it.
+     - high
+     - The write queue sits after the hash, and every taken write raises its
+       count at edge 2 even when issue is stalled.
+     - test=credits, a read one cycle after its write with older writes
+       ahead and the command credits at zero.
+   * - SR-3
+     - Credits beyond CTL_CREDITS were dropped, and the core's copy of it
+       reloads tens of cycles after a core reset. A controller that granted
+       all its buffers at once lost some of them for good, and with a reset
+       value of 0 no command would issue.
+     - high
+     - The counts saturate at a fixed maximum of 63. CTL_CREDITS and
+       EGR_CREDITS only report excess pulses once the configuration is
+       loaded. Partners send no credit earlier than 4 core cycles after
+       core_rst_n rises.
+     - test=core_reset, partners that grant every buffer at once after the
+       reset. test=trc63, a controller with 48 buffers against CTL_CREDITS
+       of 32. test=registers, pulses beyond the registers and beyond 63.
+   * - SR-4
+     - At T_RC = 63 with one write per cycle of consecutive cells, every bank
+       is written again before its timer runs out, so no read is ever
+       eligible and all ports stop while writes continue.
+     - high
+     - A starvation guard holds ing_ready low once a deferred read has waited
+       128 cycles without any read issuing, until a read issues.
+     - test=trc63, continuous writes and reads at T_RC = 63. It asserts a
+       read at least every 128 + T_RC + 16 cycles and that the guard acted.
+   * - SR-5
+     - With both resets overlapping, the register file waited to reload from
+       the core and the core waited to load from the register file, so AHB
+       hung and no ready ever rose.
+     - high
+     - Each copy carries a valid flag. When the core is in reset or its copy
+       is invalid, the register file starts from its reset values at once,
+       and the core then loads from it.
+     - test=overlap_reset, in both orders.

@@ -1,0 +1,814 @@
+=============================
+voq_slice ports and registers
+=============================
+
+voq_slice sits in front of one HBM channel controller. It takes 512-bit cells
+from the ingress side and writes them across the 32 banks of the channel's two
+pseudo-channels. It takes read requests from the egress scheduler, holds back
+reads that meet a busy bank, and returns the cells to four egress ports, each
+port in the order of its requests. This document gives what you see at the
+pins and in the registers, so that you can drive the block and check it
+without reading the RTL. The design itself is described in spec.rst.
+
+Clocks and parameters
+=====================
+
+Two clocks enter the block, and they are asynchronous to each other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Clock
+     - Period (func)
+     - Logic
+   * - core_clk
+     - 0.943 ns
+     - datapath, credits, counters and the ten SRAM macros
+   * - fab_clk
+     - 4.0 ns
+     - AHB-Lite slave and register file
+
+In scan shift both clock pins carry the 100 MHz tester clock.
+
+The only parameter that may be overridden is NUM_BANKS (default 32, legal
+values 16 and 32). It sets how finely the banks are tracked, not how cells
+are placed. At 32 every bank has its own busy timer and retry list. At 16 one
+timer and one list cover a bank pair (bank[4:1]). Both banks of a pair lie in
+one pseudo-channel. In this document a *tracked bank* means the bank at 32
+and the pair at 16.
+
+Ports
+=====
+
+All signals are active high unless the name ends in ``_n``. Every port is
+sampled or driven on the rising edge of its clock. Every output that signals
+acceptance (ing_ready, req_ready) or carries data (egrN\_, ctl_cmd\_,
+ctl_wdata, ahb_hreadyout, ahb_hresp) is driven straight from a flop.
+ahb_hrdata is a read multiplexer of flops behind a registered address.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 12 52
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - core_clk
+     - in
+     - 1
+     - 
+     - core clock
+   * - fab_clk
+     - in
+     - 1
+     - 
+     - fabric clock
+   * - core_rst_n
+     - in
+     - 1
+     - async
+     - core reset, active low, synchronized inside to core_clk
+   * - fab_rst_n
+     - in
+     - 1
+     - async
+     - fabric reset, active low, synchronized inside to fab_clk
+   * - scan_en
+     - in
+     - 1
+     - both
+     - 0 in func, 1 in shift
+   * - scan_in
+     - in
+     - 17
+     - both
+     - chain inputs (bit 16 is the fab_clk chain, bits 15..0 the core_clk chains)
+   * - scan_out
+     - out
+     - 17
+     - both
+     - chain outputs, same numbering (low until the chains are stitched)
+   * - ing_valid
+     - in
+     - 1
+     - core_clk
+     - a write is offered
+   * - ing_ready
+     - out
+     - 1
+     - core_clk
+     - the slice takes a write at this edge if ing_valid is high
+   * - ing_qid
+     - in
+     - 10
+     - core_clk
+     - queue ID of the cell
+   * - ing_seq
+     - in
+     - 14
+     - core_clk
+     - sequence number of the cell in its queue
+   * - ing_data
+     - in
+     - 512
+     - core_clk
+     - cell data
+   * - req_valid
+     - in
+     - 1
+     - core_clk
+     - a read request is offered
+   * - req_ready
+     - out
+     - 4
+     - core_clk
+     - bit p: the slice takes a request for egress port p at this edge
+   * - req_qid
+     - in
+     - 10
+     - core_clk
+     - queue ID of the requested cell
+   * - req_seq
+     - in
+     - 14
+     - core_clk
+     - sequence number of the requested cell
+   * - req_port
+     - in
+     - 2
+     - core_clk
+     - egress port that receives the cell
+   * - egrN_valid (N = 0 to 3)
+     - out
+     - 1
+     - core_clk
+     - a cell leaves on port N in this cycle
+   * - egrN_data
+     - out
+     - 512
+     - core_clk
+     - the cell's data, valid with egrN_valid
+   * - egrN_credit
+     - in
+     - 1
+     - core_clk
+     - one egress credit for port N in each cycle in which it is high
+   * - ctl_cmd_valid
+     - out
+     - 1
+     - core_clk
+     - a command to the controller in this cycle
+   * - ctl_cmd_write
+     - out
+     - 1
+     - core_clk
+     - 1 write, 0 read
+   * - ctl_cmd_bank
+     - out
+     - 5
+     - core_clk
+     - bank of the channel (bit 4 is the pseudo-channel)
+   * - ctl_cmd_addr
+     - out
+     - 19
+     - core_clk
+     - {qid, seq[13:5]} of the cell
+   * - ctl_cmd_tag
+     - out
+     - 8
+     - core_clk
+     - {port[1:0], slot[5:0]} for a read, 0 for a write
+   * - ctl_wdata
+     - out
+     - 512
+     - core_clk
+     - write data, valid with a write command
+   * - ctl_cmd_credit
+     - in
+     - 1
+     - core_clk
+     - one command credit in each cycle in which it is high
+   * - ctl_rtn_valid
+     - in
+     - 1
+     - core_clk
+     - read data returns in this cycle (never stalled)
+   * - ctl_rtn_tag
+     - in
+     - 8
+     - core_clk
+     - tag of the returning read
+   * - ctl_rtn_data
+     - in
+     - 512
+     - core_clk
+     - returned data
+   * - ctl_ref_valid
+     - in
+     - 1
+     - core_clk
+     - a refresh window starts
+   * - ctl_ref_bank
+     - in
+     - 5
+     - core_clk
+     - bank under refresh
+   * - ctl_ref_all
+     - in
+     - 1
+     - core_clk
+     - the window covers all 32 banks (ctl_ref_bank is then ignored)
+   * - ahb_hsel
+     - in
+     - 1
+     - fab_clk
+     - slave select
+   * - ahb_haddr
+     - in
+     - 8
+     - fab_clk
+     - byte address of the register
+   * - ahb_htrans
+     - in
+     - 2
+     - fab_clk
+     - transfer type (IDLE, BUSY, NONSEQ, SEQ)
+   * - ahb_hwrite
+     - in
+     - 1
+     - fab_clk
+     - 1 write, 0 read
+   * - ahb_hsize
+     - in
+     - 3
+     - fab_clk
+     - transfer size (only 2, a 32-bit word, is accepted)
+   * - ahb_hwdata
+     - in
+     - 32
+     - fab_clk
+     - write data, in the data phase
+   * - ahb_hready
+     - in
+     - 1
+     - fab_clk
+     - the previous transfer on the bus has ended
+   * - ahb_hreadyout
+     - out
+     - 1
+     - fab_clk
+     - this slave ends its data phase
+   * - ahb_hrdata
+     - out
+     - 32
+     - fab_clk
+     - read data
+   * - ahb_hresp
+     - out
+     - 1
+     - fab_clk
+     - 0 OKAY, 1 ERROR
+
+Ingress writes
+==============
+
+A write is taken at every rising edge of core_clk at which ing_valid and
+ing_ready are both high. ing_ready does not depend on ing_valid in the same
+cycle, so you may decide ing_valid from ing_ready. An offer that was not
+taken may be withdrawn or changed.
+
+Every write that is taken is sent to the controller exactly once, and writes
+reach the controller in the order in which they were taken. A write is never
+held back by a busy bank.
+
+ing_ready is low in every cycle in which any of these holds:
+
+- the core is in reset (core_rst_n or its synchronizer asserted),
+- the core has not loaded its configuration since its last reset,
+- CTRL.ENABLE is 0,
+- the read-starvation guard is active (see Controller commands),
+- the write queue has no room for every write that may still arrive.
+
+The room margin is small. With the first four conditions clear,
+ing_ready is high in every cycle in which at most two writes have been taken
+and not yet sent on ctl_cmd\_.
+
+Read requests
+=============
+
+A read request is taken at every rising edge of core_clk at which req_valid
+and req_ready[req_port] are both high. The other bits of req_ready do not
+matter for that request. As for writes, you may decide req_valid from
+req_ready and withdraw an offer that was not taken.
+
+Each port p owns a reorder window of 64 slots. A request for port p takes the
+next slot in request order, and its cell leaves on port p in that same
+order. Every request that is taken leaves exactly once. At most 64 requests
+of one port are taken and not yet released.
+
+req_ready[p] is low in every cycle in which the core is in reset, has not
+loaded its configuration, or has CTRL.ENABLE at 0. It is also low while port
+p lacks a free slot, or either pseudo-channel's retry list lacks room, for
+every request that may still arrive. A full retry list in one
+pseudo-channel therefore stops every port. The margin is bounded: with the
+first three conditions clear, req_ready[p] is high in every cycle in which
+port p has at most 56 requests taken and not released, each pseudo-channel
+holds at most 104 deferred reads, and at most two reads are taken and not
+yet decided. A read is decided when it is deferred or sent, and it is on
+ctl_cmd\_ two edges after its decision. A read stays undecided at the issue
+stage only while it lacks a credit or loses the cycle to another command.
+Under a load of one command per cycle with credits present, req_ready
+therefore falls for a cycle at a time.
+
+Index reuse
+-----------
+
+A cell's index is {qid, seq}. Since seq has 14 bits, cell s and cell s + 16384
+of one queue share an index and an address. You may write an index again only
+after the data of every earlier read of that index has left on egrN\_. A read
+of an index returns the data of the last write of that index that was taken
+before the read, or on the same edge. A read of an index that was never
+written returns whatever the controller holds.
+
+Placement of a cell
+===================
+
+The address of a cell is x = {qid[9:0], seq[13:5]} (19 bits), sent as
+ctl_cmd_addr. Its bank is computed from x, the low five bits of seq and the
+two hash seeds:
+
+.. code-block:: text
+
+   fold5(v)  = v[4:0] ^ v[9:5] ^ v[14:10] ^ {1'b0, v[18:15]}
+   H(x)      = fold5((x & HASH_SEED1[18:0]) ^ HASH_SEED0[18:0])
+   bank      = seq[4:0] ^ H(x)
+
+Bank bit 4 is the pseudo-channel. The map is one to one, because x is sent
+and seq[4:0] can be recovered from the bank. Any 32 consecutive cells of a
+queue that share seq[13:5] fall into 32 different banks. The map does not
+depend on NUM_BANKS. With the reset seeds (HASH_SEED0 = 0, HASH_SEED1 =
+0x7FFFF) you get for example:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - qid
+     - seq
+     - HASH_SEED0
+     - ctl_cmd_addr
+     - ctl_cmd_bank
+   * - 0x000
+     - 0x0000
+     - 0
+     - 0x00000
+     - 0
+   * - 0x001
+     - 0x0000
+     - 0
+     - 0x00200
+     - 16
+   * - 0x005
+     - 0x0025
+     - 0
+     - 0x00A01
+     - 22
+   * - 0x005
+     - 0x0025
+     - 0x12345
+     - 0x00A01
+     - 3
+   * - 0x3FF
+     - 0x3FFF
+     - 0
+     - 0x7FFFF
+     - 15
+
+Controller commands
+===================
+
+The slice sends at most one command per core_clk cycle, and only while it
+holds a command credit. ctl_cmd_valid is high for exactly one cycle per
+command, and every command uses one credit. ctl_wdata is valid in the cycle
+of a write command. A read's tag {port, slot} is unique among the reads that
+are outstanding.
+
+Latency
+-------
+
+Edges are counted from the edge that takes a transfer at its port (edge 1).
+A read to a tracked bank that is free is on ctl_cmd\_ after edge 4, and the
+controller samples it at edge 5. The read counts as free when its tracked
+bank's timer is 0, no write to the tracked bank is pending, its retry list is
+empty, the slice holds a credit, and no retry head or write competes for the
+cycle. You may rely on at most 5 cycles from edge 1 to the edge at which the
+controller samples the command. A write with no competing read and a credit
+is on ctl_cmd\_ after its edge 4 as well.
+
+Order
+-----
+
+These orders hold at the controller port:
+
+- Writes are sent in the order in which they were taken.
+- A write of a cell is sent before every read of that cell that was taken on
+  the same edge or later.
+- Reads to one tracked bank are sent in the order in which they were taken.
+- Reads to different tracked banks may be sent in any order, and returns may
+  come back in any order.
+
+Bank timers and refresh
+-----------------------
+
+Each tracked bank has a busy timer. Every command, read or write, makes its
+tracked bank busy for T_RC cycles from the edge of its issue decision, and a
+busy time never shortens one that is running. A read is sent only when its
+tracked bank is free and no write to it is pending. Two commands to one
+tracked bank of which the later is a read therefore reach the controller at
+least T_RC cycles apart, and a read that waits for nothing else is sent
+exactly T_RC cycles after the earlier command. Writes do not wait for the
+timer.
+
+A refresh window is given by ctl_ref_valid with ctl_ref_bank, or with
+ctl_ref_all for all 32 banks. ctl_ref_all and ctl_ref_bank are ignored while
+ctl_ref_valid is low. A window sampled at edge r makes the banks that it
+covers busy for T_RFC cycles from edge r + 1, as a command decided at that
+edge would with T_RFC in place of T_RC. A read to a covered bank whose issue
+decision falls on edge r + 1 still goes out, and the bank then stays busy for
+the longest of the remaining time, T_RC and T_RFC. No read to a covered bank
+is sampled by the controller from edge r + 4 through edge r + T_RFC + 2, and
+a read that waits for nothing else is sampled at edge r + T_RFC + 3.
+
+The timers model the banks only to avoid conflicts. The controller keeps the
+exact DRAM timing and must accept any command for which it granted a
+credit.
+
+Issue order
+-----------
+
+A read that meets a busy tracked bank, a pending write to it, or a non-empty
+retry list of it is deferred into that tracked bank's retry list. A read that
+lacks only a command credit, or loses the cycle to another command, waits at
+the issue stage and is not deferred for that. It is checked again in the next
+cycle. Each pseudo-channel holds up to 128 deferred reads when they are
+spread over its tracked banks, and fewer when they crowd into few of them.
+One tracked bank alone holds at most 113 at NUM_BANKS = 32 and 121 at 16.
+
+In each cycle with a credit the slice chooses one command:
+
+1. The read side offers an eligible retry head, chosen round-robin over the
+   tracked banks, else the new read if it is eligible.
+2. When the read side and the oldest waiting write both have a candidate, they
+   take turns. The turn follows the winner of every command, also of one sent
+   without contest, and after a core reset the first contest goes to the read
+   side. While a write waits at the issue stage, two reads are never sent
+   one after the other.
+
+A write that has n older writes not yet sent is sent within 2 (n + 1)
+commands after its edge 3.
+
+A read-starvation guard keeps reads moving when writes alone would keep every
+timer busy (for example at T_RC = 63 with one write per cycle). A counter
+counts the cycles in which some deferred read exists and no read is sent.
+When it reaches READ_WAIT_LIMIT = 128, ing_ready is held low until a read is
+sent, and the counter then clears. Writes already taken are still sent. While
+the controller grants a credit in every cycle and sends no refresh window, a
+read is sent at least once in every 128 + T_RC + 16 cycles in which a
+deferred read exists.
+
+Returns
+=======
+
+The controller returns each read once, with its tag, in any order, at most
+one per cycle. ctl_rtn_valid is never stalled, because every read owns its
+window slot before it is sent. A return whose tag is not outstanding (the slot
+was never sent, or has already returned) is dropped and counted in
+DROPPED_RETURNS. It does not disturb any other slot.
+
+Egress release
+==============
+
+Port N releases its slots in allocation order. A slot is released once its
+data has returned and the port holds an egress credit. The release drives
+egrN_valid high for one cycle with the cell on egrN_data and uses one credit.
+A port releases at most one cell per cycle. Its window's SRAMs have one
+port, so a return for the port, even one that is then dropped, delays a
+release due in the same cycle by one cycle.
+
+Credits
+=======
+
+The slice keeps a command credit count and one egress credit count per port.
+Every count starts at 0 after a core reset, and the partner grants its free
+buffers by pulsing its credit input, one credit for each cycle in which the
+input is high. You must send no credit pulse earlier than 4 core_clk cycles
+after core_rst_n rises, because earlier pulses may be lost in the reset
+synchronizer.
+
+A pulse and a use of one count in the same cycle both take effect, and no
+credit is lost. Every count saturates at a fixed maximum of 63. A pulse that
+would take a count above 63 is dropped and counted in DROPPED_CREDITS. A pulse
+that takes the command count above CTL_CREDITS, or an egress count above
+EGR_CREDITS, is counted in EXCESS_CREDITS and kept. That check starts once the
+core has loaded its configuration. These two registers are the partners'
+expected buffer counts and serve only this error report.
+
+Control port
+============
+
+The control port is an AHB-Lite slave on fab_clk with pipelined address and
+data phases, as described in the thesis "Design and VLSI Implementation of a
+General Memory Controller", section 2.1 (the AHB bus protocol). A transfer
+starts when ahb_hsel, ahb_hready and ahb_htrans[1] are high at a rising edge.
+IDLE and BUSY transfers get a zero-wait OKAY and change nothing.
+
+Registers
+---------
+
+Every register is one 32-bit word at a word-aligned offset. Bits outside a
+register's field are ignored on a write and read as 0. Counters count on
+core_clk, wrap at 2^32, and clear at a core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 8 10 54
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Field and meaning
+   * - 0x00
+     - CTRL
+     - RW
+     - 0
+     - bit 0 ENABLE: the readies may rise
+   * - 0x04
+     - STATUS
+     - RO
+     - see text
+     - bit 0 idle, bit 1 core in reset, bit 2 configuration loaded in the core
+   * - 0x08
+     - HASH_SEED0
+     - RW
+     - 0
+     - bits 18:0, XOR key of the bank hash
+   * - 0x0C
+     - HASH_SEED1
+     - RW
+     - 0x7FFFF
+     - bits 18:0, AND mask of the bank hash
+   * - 0x10
+     - T_RC
+     - RW
+     - 16
+     - bits 5:0, busy time of a bank after a command, 4 to 63 cycles
+   * - 0x14
+     - T_RFC
+     - RW
+     - 200
+     - bits 7:0, busy time of a bank after a refresh window, in cycles
+   * - 0x18
+     - CTL_CREDITS
+     - RW
+     - 32
+     - bits 5:0, controller's expected command buffers
+   * - 0x1C
+     - EGR_CREDITS
+     - RW
+     - 8
+     - bits 5:0, each egress receiver's expected buffers
+   * - 0x20
+     - WRITES
+     - RO
+     - 0
+     - write commands sent
+   * - 0x24
+     - READS
+     - RO
+     - 0
+     - read commands sent, new and retried
+   * - 0x28
+     - DEFERRED
+     - RO
+     - 0
+     - reads appended to a retry list
+   * - 0x2C
+     - RETRIES
+     - RO
+     - 0
+     - read commands sent from a retry head
+   * - 0x30
+     - ING_STALLS
+     - RO
+     - 0
+     - cycles with ing_valid high and ing_ready low
+   * - 0x34
+     - REQ_STALLS
+     - RO
+     - 0
+     - cycles with req_valid high and req_ready[req_port] low
+   * - 0x38
+     - DROPPED_RETURNS
+     - RO
+     - 0
+     - returns whose tag was not outstanding
+   * - 0x3C
+     - RETRY_HIGH_WATER
+     - RO
+     - 0
+     - largest number of deferred reads (heads and linked entries) in both
+       pseudo-channels together
+   * - 0x40
+     - DROPPED_CREDITS
+     - RO
+     - 0
+     - credit pulses dropped at the maximum of 63
+   * - 0x44
+     - EXCESS_CREDITS
+     - RO
+     - 0
+     - credit pulses above CTL_CREDITS or EGR_CREDITS
+
+STATUS follows the core through synchronizers and lags it by at most 4 fab_clk
+cycles. The core is idle when no write waits to be sent and no read waits to
+be sent, is outstanding at the controller, or waits in a window.
+
+The core holds the live configuration, and the register file holds a view of
+it. A write to CTRL through EGR_CREDITS completes only after the core has
+taken the value, so the view and the core's copy agree after every completed
+write, and a read that follows returns the new value.
+
+Clearing ENABLE stops new transfers at ing\_ and req\_. Work already taken is
+still sent and released, and STATUS bit 0 rises once all of it has left. A
+write of HASH_SEED0 or HASH_SEED1 is taken only while ENABLE is 0 and the core
+is idle, because new seeds would move every stored cell. To change the seeds,
+clear ENABLE, wait for STATUS bit 0, write the seeds and set ENABLE again.
+
+Timing
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Access
+     - Data phase
+   * - read of CTRL to EGR_CREDITS, or STATUS
+     - no wait state, served from the register file's view
+   * - write of CTRL to EGR_CREDITS
+     - wait states until the core has answered, then OKAY or ERROR
+   * - read of a counter
+     - wait states until the core has answered, then OKAY with a snapshot taken
+       by the core at the request, or ERROR
+
+While the core is out of reset and stays out of reset, an access that needs
+the core ends within 16 fab_clk cycles of wait states. ahb_hwdata is taken in
+the first cycle of the data phase.
+
+Errors
+------
+
+An ERROR response takes two cycles, as AHB-Lite defines it. ahb_hresp is high
+in both, with ahb_hreadyout low in the first and high in the second. An access
+that gets ERROR changes nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Case
+     - Response
+   * - ahb_hsize other than 2
+     - ERROR
+   * - offset above 0x44, or ahb_haddr[1:0] not 0
+     - ERROR
+   * - write to STATUS or a counter
+     - ERROR
+   * - write of T_RC below 4
+     - ERROR (refused by the core)
+   * - write of a seed while ENABLE is 1 or the core is not idle
+     - ERROR (refused by the core)
+   * - write of a setting, or read of a counter, while STATUS bit 1 shows the
+       core in reset
+     - ERROR without wait states
+   * - the core enters reset while such an access waits
+     - ERROR
+
+Resets
+======
+
+core_rst_n and fab_rst_n are asynchronous at the pins. Each passes a two-flop
+synchronizer of its own domain and then acts as a synchronous reset. Hold each
+reset low for at least 8 cycles of its own clock, with both clocks running.
+Inside the block a reset takes effect, and ends, two or three rising edges of
+its clock after the pin changes. The first cycle after a reset is therefore
+the cycle that starts at the fourth rising edge of the domain's clock after
+its pin rises. While a domain's reset is in effect, no port of that domain
+takes a transfer: ing_ready, req_ready, ctl_cmd_valid and egrN_valid are low
+on the core side, and the AHB slave ignores ahb_hsel and holds ahb_hreadyout
+high and ahb_hresp at OKAY. Credit pulses and returns that arrive during a
+core reset are ignored.
+
+Each copy of the configuration, the core's and the register file's, carries
+a valid flag. That flag decides which side reloads from which.
+
+Core reset alone
+----------------
+
+The core drops everything it holds: writes not yet sent, deferred and
+outstanding reads, and cells waiting in the windows. Its credit counts and
+counters go to 0, and its copy of the configuration becomes invalid. The
+controller and the egress receivers share core_rst_n. They drop their
+queued work too, and grant their credits again after the reset.
+
+After core_rst_n rises, the core loads the whole configuration from the
+register file, and STATUS bit 2 rises. Only then can ing_ready and req_ready
+rise (with ENABLE at 1). A transfer offered in the first cycle after the reset
+is therefore taken at the first edge with ready high. When the fab
+domain is out of reset, the readies rise no later than 32 fab_clk cycles
+after core_rst_n rises. Reads of CTRL to EGR_CREDITS and STATUS keep working
+during the core reset, and STATUS then reads 3 (idle and in reset).
+
+Fab reset alone
+---------------
+
+The core keeps running on its configuration, and its counters keep counting.
+After fab_rst_n rises, the register file reloads its view from the core's
+valid copy. Start the first AHB transfer (address phase) no earlier than the
+fourth fab_clk edge after fab_rst_n rises, because an earlier one may meet the
+slave still in reset and get a zero-wait OKAY that does nothing. That first
+transfer, and any other until the view is loaded, gets wait states, at most 16
+cycles, and then completes normally. A configuration write that was waiting
+when the fab reset began may or may not have reached the core. The reloaded
+view shows which.
+
+Overlapping resets
+------------------
+
+When the fab domain leaves reset while the core is in reset or holds no valid
+copy, the register file starts from the reset values at once and serves
+transfers without waiting. When the core leaves reset while the fab domain is
+in reset, the core waits with its readies low until the register file is out
+of reset and can answer its load. In either order the core then loads from
+the register file, so the two resets together never deadlock. If neither copy
+stayed valid (for example a fab reset during the core's load), both sides end
+with the reset values, and STATUS bit 2 rises once the core has loaded them.
+
+Requests that meet
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - a write and a read of one cell taken on the same edge
+     - the write is sent first, and the read returns the new cell
+   * - a read taken one cycle or more after the write of its cell
+     - the write is sent first, and the read returns the new cell
+   * - a write of a cell taken before an earlier read of it has left on egrN\_
+     - not allowed (index reuse), and the read may return either cell
+   * - a new read and a retry head of one tracked bank
+     - the retry head goes first, and the new read joins the list behind it
+   * - a new read and retry heads of other tracked banks
+     - an eligible retry head goes first, and the order across banks is free
+   * - a read and the oldest write in one cycle
+     - they take turns, starting with the side that did not win last
+   * - a return write and a release on one window SRAM in one cycle
+     - the return write goes first, and the release follows one cycle later
+   * - a credit pulse in the cycle in which a credit is used
+     - both count, and the count is unchanged
+   * - a credit pulse when the count is 63 and none is used
+     - the pulse is dropped and counted in DROPPED_CREDITS
+   * - a refresh window and an issue to one tracked bank in one cycle
+     - the command is sent, and the timer takes the largest of the remaining
+       value, T_RC and T_RFC
+   * - an AHB write to a setting while the core loads its configuration
+     - the write waits until the load ends and is then taken as a normal
+       write, so the core ends with the written value
+   * - a seed write while the core loads its configuration
+     - decided after the load, against the loaded ENABLE
+   * - a write of ENABLE = 0 and transfers at ing\_ or req\_
+     - transfers taken before the AHB write completes are served normally,
+       and none is taken after it completes
+   * - a write of T_RC or T_RFC while timers run
+     - running timers keep counting, and the new value applies to every timer
+       set after the core has taken it
+   * - a counter read while the counter counts
+     - the value is the snapshot that the core took at the request
+   * - a return for a tag that is not outstanding
+     - dropped and counted in DROPPED_RETURNS
+
+Scan
+====
+
+In func scan_en must be 0, scan_in is ignored and scan_out is undefined. In
+shift scan_en is 1 and both clock pins carry the tester clock. scan_in[15:0]
+feed the 16 core_clk chains and scan_in[16] the fab_clk chain. No chain mixes
+the clock domains. After scan use, apply both resets before functional
+traffic.

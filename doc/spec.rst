@@ -1,0 +1,702 @@
+==========================================
+ECRU-VOQ buffer steering slice (voq_slice)
+==========================================
+
+The switch carries sixteen identical slices, one in front of each HBM channel
+controller. A slice takes 512-bit cells from the ingress side and writes them
+across the 32 banks of its channel's two pseudo-channels. It takes read
+requests from the egress scheduler, defers the reads that meet a busy bank,
+and returns the cells to four egress ports, each in the order of its requests.
+The controller sees one command per core_clk cycle, sustained, which is 542.9
+Gb/s at 943 ps against a target of 540 Gb/s.
+
+The block is one flat level, voq_slice, on ASAP7, with about 47,000 placed
+instances and ten SRAM macros. The ports, registers and every rule that you
+can see at the pins are given in interface.rst. This document describes how
+the block is built and derives its sizes and margins.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 15 55
+
+   * - Clock
+     - func
+     - shift
+     - Logic
+   * - core_clk
+     - 0.943 ns
+     - 10 ns
+     - datapath, credits, counters and all ten macros
+   * - fab_clk
+     - 4.0 ns
+     - 10 ns
+     - AHB-Lite slave and register file
+
+The two clocks are asynchronous. Timing is signed off at SS (0.63 V, 100 C)
+and FF with 5% OCV, 28 ps setup and 8 ps hold uncertainty on every clock.
+
+There are two modes. In func, scan_en is 0. In shift, scan_en is 1 and both
+clock pins carry the 100 MHz tester clock. No scan chain mixes the domains, so
+no lockup latch is needed. Every clock gate is an ICG (ICGx1_ASAP7_75t_R)
+whose test enable is scan_en.
+
+core_rst_n and fab_rst_n are asynchronous at the pins. Each passes a two-flop
+synchronizer of its own domain and is then used as a synchronous reset,
+because the ASAP7 scan flops have no reset pin. The core holds the live
+configuration, and the register file on fab_clk holds its programming view.
+Each copy carries a valid flag, so that a reset of one domain, or of both in
+either order, ends with a defined configuration and never in a wait on the
+other side. interface.rst gives the outcome of every case.
+
+Only three things cross the clock domains:
+
+- The configuration, by a request and acknowledge handshake whose data is
+  held stable until the acknowledge, so that no side sees a value
+  half-written. A register write carries one setting to the core, and the
+  core answers with a refusal when a seed write is not allowed or T_RC is
+  below 4. After a core reset the core loads the whole configuration this
+  way, and after a fab reset the register file reloads its view from the
+  core.
+- Counter snapshots, from the core to the register file, by the same kind of
+  handshake. The core copies the counter at the request.
+- STATUS bits (core in reset, configuration loaded, idle), through two-flop
+  synchronizers. Each is a single bit that changes slowly.
+
+Every crossing is bounded by one core_clk period (0.943 ns) of maximum delay,
+as the specification's limits require.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Unit
+     - Module
+     - Job
+   * - Ingress
+     - voq_ingress
+     - ing\_ port flops, write hash, write queue of 4 entries {bank, addr, data}
+   * - Request port
+     - voq_request
+     - req\_ port flops, read hash, window slot allocation
+   * - Hash
+     - voq_hash
+     - bank and address of a cell (two instances)
+   * - Bank state
+     - voq_bank_state
+     - one busy timer and one pending-write count per tracked bank
+   * - Issue
+     - voq_issue
+     - one-cycle conflict check and choice among retries, new reads and writes
+   * - Retry queue
+     - voq_retry
+     - deferred reads linked per tracked bank, heads in flops, two SRAMs
+   * - Controller port
+     - voq_ctl_port
+     - command and write data flops, command credits, return flops, tag check
+   * - Reorder window
+     - voq_window
+     - one per egress port, 64 slots in two SRAMs, in-order release, egress credits
+   * - Control
+     - voq_ahb, voq_regs
+     - AHB-Lite slave and registers on fab_clk
+   * - Crossings
+     - voq_cfg_sync, voq_cnt_sync
+     - configuration into core_clk, counter snapshots into fab_clk
+   * - Counters
+     - voq_counters
+     - event counters on core_clk
+   * - Wrappers
+     - voq_sram_64x256, voq_sram_128x64_2p, voq_clock_gate, voq_sync
+     - SRAMs, ICG and synchronizers
+
+The issue stage, with the bank state and the retry heads that it reads, is the
+hardest unit and sets the clock. It is written and timed first.
+
+The only parameter is NUM_BANKS, the number of tracked banks (32 or 16). The
+channel always has 32 banks and the address map always uses them all. At 16,
+one timer and one retry list cover a bank pair (bank[4:1]), which adds false
+conflicts and nothing else. NUM_BANKS is chosen after the first synthesis to
+bring the placed size nearest 47,000 instances plus the ten macros.
+
+Placement of cells in the channel
+=================================
+
+A cell's index {qid, seq} is 24 bits. The address {qid, seq[13:5]} goes to the
+controller unchanged, and the bank is seq[4:0] XOR a five-bit fold of the
+address keyed by the two hash seeds (interface.rst gives the formula). The 32
+cells of one queue that share seq[13:5] land in 32 different banks, and the
+seeds give different queues different permutations. This is the interleaving
+argument of the thesis "Implementation of a Continuous Storage System Based on
+FPGA" (abstract and chapter 3, the ping-pong and interleaved storage schemes),
+applied across banks so that the row cycle and refresh of one bank stay hidden
+behind accesses to the others.
+
+The seeds may change only while the core is disabled and empty, because new
+seeds would move every stored cell. The core, not the register file, decides
+this against its own ENABLE and idle state.
+
+Pipeline
+========
+
+Edges are counted from the edge that takes a transfer at its port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Edge
+     - Read
+     - Write
+   * - 1
+     - req\_ port flops
+     - ing\_ port flops
+   * - 2
+     - hash, window slot allocated in request order
+     - hash, entry written into the write queue, tracked bank's pending-write
+       count raised
+   * - 3
+     - conflict check and issue decision
+     - issue decision (oldest write only), pending-write count lowered
+   * - 4
+     - command on ctl_cmd\_
+     - command on ctl_cmd\_, data on ctl_wdata
+
+Because the write queue sits after the hash, a write raises its pending-write
+count at edge 2 even when issue is stalled. A read taken on the same edge as a
+write is ordered after it, because the write's count is visible at the read's
+edge 3. The conflict check and issue decision take exactly one cycle against
+all NUM_BANKS timers and are never split. An issued command writes its tracked
+timer at the edge of its decision, and the next decision already sees the bank
+busy.
+
+Issue rules
+-----------
+
+One command issues per cycle, and only while the command credit count is above
+zero.
+
+1. A read, new or deferred, is eligible when its tracked timer is 0 and its
+   tracked pending-write count is 0. A deferred read is eligible only as the
+   head of its tracked list.
+2. A new read whose tracked bank is busy, has a pending write, or has a
+   non-empty retry list (head valid or refill in flight) is appended to that
+   list. A new read that lacks only a credit, or loses the cycle to another
+   command, waits at the issue stage and stalls edges 1 and 2 behind it. It
+   is not deferred for that, but it is checked again in the next cycle and
+   deferred then if its bank has become busy or has a pending write.
+3. The read side offers an eligible retry head (round-robin over the tracked
+   banks), else the eligible new read. When the read side and the oldest
+   write both have a candidate they alternate, by a toggle that records the
+   winner of every issue, also of an issue without contest. After a core
+   reset it starts as if a write had won last, so the first contest goes to
+   the read side.
+4. An issued command makes its tracked bank busy for T_RC cycles from the
+   edge of its decision, so the next read of that bank is decided T_RC edges
+   later at the earliest. A refresh window makes the covered banks busy for
+   T_RFC cycles from the edge at which it is applied, one edge after its port
+   flop. A busy time never shortens one that is running (each timer takes the
+   larger of what remains and the new value). A refresh and an issue to one
+   tracked bank in one cycle both act, and the bank stays busy for the
+   largest of the three times. Timers count down by one per cycle, and the
+   value loaded is the one that gives these spacings (T_RC - 1 when the
+   decision reads the stored timer).
+5. A write is never deferred. Its pending-write count holds every read of its
+   tracked bank until the write has issued, so a read never overtakes the
+   write of its cell.
+6. A read-starvation guard counts the cycles in which some deferred read exists
+   and no read issues. At READ_WAIT_LIMIT = 128 it holds ing_ready low until a
+   read issues, and the counter then clears. Writes already taken still drain.
+
+Rule 6 is needed because writes ignore the timers but restart them. At T_RC =
+63 with one write per cycle of consecutive cells, every bank is written again
+before its timer runs out, so no read would ever become eligible. Holding
+ing_ready lets the taken writes drain and the timers expire.
+
+Note that an all-bank refresh window longer than READ_WAIT_LIMIT also trips
+the guard whenever a read is deferred during it, and the default T_RFC of 200
+is longer. ing_ready is then held for the rest of the window, and once the
+taken writes have drained the command port idles until the window ends.
+Refresh windows of single banks do not trip it, because reads to the other
+banks keep issuing.
+
+Because a new read joins a non-empty list, and a list issues from its head,
+the reads of one tracked bank issue in request order. Reads of different
+banks, and the returns, may come in any order. The windows restore the order
+of each port.
+
+Retry queue
+-----------
+
+Each pseudo-channel has one fakeregfile_128x64 (one read port and one write
+port) for the deferred reads of its L tracked lists (L = NUM_BANKS / 2). An
+entry is
+{tag 8, addr 19, next 7} in the low 34 bits. The oldest deferred read of each
+tracked list is held in flops (the head), where a freed bank can issue it at
+once. The rest of the list is linked through the next field.
+
+Every list owns one free entry reserved at its tail, from reset on. A read
+deferred into an empty list goes into the head flops and takes no SRAM entry
+and no SRAM write. An append to a list that has a head writes the new read
+into the reserved entry, with a newly reserved entry as its next pointer. An
+append is therefore exactly one SRAM write, and no entry is ever rewritten.
+At most one read reaches the issue stage per cycle, which makes at most one
+append per cycle for the single write port.
+
+The 128 entries of a pseudo-channel hold the L reserved entries and up to
+128 - L linked reads, and the L heads hold one more read per list in flops. A
+pseudo-channel therefore holds 128 deferred reads when every list has a head,
+and fewer when the reads crowd into few lists. One tracked bank alone can hold
+128 - L + 1, which is 113 at NUM_BANKS = 32 and 121 at 16. req_ready counts
+the free entries of each pseudo-channel against every read that may still be
+appended.
+
+A refill starts when the issued head has a linked entry behind it, or when a
+read is appended to the same list at the same decision edge. The next entry is
+then read into the head flops while the bank is busy, and the entry read is
+freed at the end of that cycle. In the second case the append writes that same
+entry in the same cycle, and the write lands in an entry that is then free,
+which is harmless. The refill takes an SRAM read and a flop stage, and it is
+complete before the bank's timer can expire when T_RC is at least 4, the floor
+of T_RC. At most one head issues per cycle, and one read port suffices. Only a
+refill that starts with an append in the same cycle reads the entry being
+written. It takes the write data, because the macro returns the old contents
+in that case.
+
+Reorder windows
+---------------
+
+Each egress port has a window of 64 slots. A read takes the next free slot of
+its port at edge 2, in request order, and the slot number is its tag. The slot
+data lives in two fakeram7_64x256 macros (bits 255:0 and 511:256), written at
+return and read at release through their single port. When a return write and
+a release meet on one window in one cycle, the write goes first and the
+release waits one cycle. A port releases its slots in allocation order once
+the data is present and it holds an egress credit.
+
+Because every read owns its slot before it issues, the controller's return
+port is never stalled. A return whose tag is not outstanding is dropped and
+counted.
+
+Flow control
+============
+
+The controller's commands and the four egress ports are credited. Each credit
+count starts at 0 after a core reset, and the partner grants its free buffers
+with credit pulses. The counts saturate at a fixed hardware maximum of 63 and
+do not depend on the registers. CTL_CREDITS and EGR_CREDITS hold the partners'
+expected buffer counts and serve only to report excess pulses. Because the
+bound is fixed, credits granted right after a reset, before the core has
+loaded its configuration, are never lost.
+
+req_ready[p] is high when port p has a free slot, and both pseudo-channels'
+retry lists have room, for every request that can still be in flight. A full
+retry list in one pseudo-channel stops every port, because any new read may
+need it. ing_ready is high when the write queue has room, and the starvation
+guard is off. Both are low while ENABLE is 0, while the core is in reset, and
+until the core has loaded its configuration.
+
+A cell index may be written again only after the data of its earlier read has
+left on the egress port. Writes are never deferred, so a later write of the
+same index could otherwise overtake a deferred read of the old cell.
+
+Read rate and throughput
+========================
+
+A read issues only when its tracked bank is free, and each command holds its
+tracked bank for T_RC cycles. Reads therefore issue at most NUM_BANKS / T_RC
+per cycle. Writes do not wait for timers. They fill every cycle in which no
+read is eligible, and the command rate stays at one per cycle as long as
+writes are offered. Only the share of reads moves with T_RC.
+
+The target is 540 Gb/s. One 512-bit command per cycle at 943 ps is 542.9
+Gb/s, and the command port must be busy in at least 99.46% of the cycles of
+the measuring window. The workload run offers writes and reads evenly, and it
+fails if reads are under 45% of the commands.
+
+The target holds up to T_RC = NUM_BANKS / 2. At one command per cycle spread
+over the tracked banks, each tracked bank receives a command about once every
+NUM_BANKS cycles. With T_RC at most half of that, every bank is free for at
+least half of each such interval, and a deferred read finds its bank free
+before the next command to it restarts the timer. The retry lists then drain
+as fast as they fill, and reads keep their share. Between NUM_BANKS / 2 and
+NUM_BANKS the free part shrinks and the retry lists fill. req_ready then falls
+and the read share drops. Above NUM_BANKS a stream of writes can keep every
+timer busy, and the starvation guard then trades write cycles for reads. This
+argument is a bound on the average, not a proof. The workload run at the
+default timing and the run at T_RC = 63 show where the block stands.
+
+At NUM_BANKS = 32 the limit is T_RC = 16, the reset value, which sits at the
+edge of the range. At NUM_BANKS = 16 the limit is T_RC = 8, and the reset
+value of 16 lies well above it. The throughput target therefore applies at
+T_RC up to NUM_BANKS / 2. The workload run uses the reset value at NUM_BANKS =
+32 and programs T_RC = 8 at NUM_BANKS = 16.
+
+A DRAM row cycle of 45 ns (48 cycles) cannot be hidden by 32 banks at one
+access per cycle. T_RC is therefore the controller's bank occupancy per
+64-byte access, which its open-row scheduling keeps short, and not the full
+row cycle. The controller keeps the exact DRAM timing.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 20 16 32
+
+   * - Instances
+     - Macro
+     - Size (um)
+     - Use
+   * - u_window_N.u_data_lo, u_data_hi (N = 0 to 3)
+     - fakeram7_64x256, 1RW
+     - 33.25 x 46.8
+     - window data, bits 255:0 and 511:256
+   * - u_retry.u_list_pc0, u_list_pc1
+     - fakeregfile_128x64, 1R1W
+     - 8.36 x 33.6
+     - deferred reads and links
+
+The macros cover 12,449 um2 (window) and 562 um2 (retry), 13,011 um2 in all.
+Neither ships a usable simulation model, and the project writes its own in
+sim/ with the kit's pin names. Every macro clock is gated by its enable
+through voq_clock_gate. The Liberty views are typical only. Their timing
+carries a 10% derate at every corner, which gives a clock-to-out of 240 ps and
+a setup of 55 ps, and every figure that rests on them is an estimate.
+
+Timing budget
+=============
+
+Port budgets count from the mean clock arrival at the port registers. The
+internal share is the period less the outside share and the 28 ps setup
+uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 14 46
+
+   * - Port
+     - Outside
+     - Inside
+     - Path inside
+   * - ing\_ in, ing_ready out
+     - 380 ps
+     - 535 ps
+     - input buffer to the port flop, flop to pin
+   * - req\_ in, req_ready out
+     - 380 ps
+     - 535 ps
+     - input buffer to the port flop, flop to pin
+   * - egrN\_ out, egrN_credit in
+     - 420 ps
+     - 495 ps
+     - egress flop to pin, pin to the credit flop
+   * - ctl\_ out and in
+     - 470 ps
+     - 445 ps
+     - command and write data flops to the south pins, pins to the return flops
+   * - ahb\_ in and out
+     - 2.0 ns
+     - 1.97 ns
+     - address and data flops, read multiplexer behind a registered address
+   * - scan\_ (shift)
+     - 3.0 ns
+     - 6.97 ns
+     - chain ends
+
+Every port path is a single flop stage next to its pins, which leaves the
+whole internal share for wire and buffers. The paths that set the clock
+are inside:
+
+- The issue decision, about 20 gate levels against NUM_BANKS timers, pending
+  counts and retry heads, in 915 ps.
+- SRAM reads (estimate). A window read or a retry refill has 240 ps of
+  clock-to-out, which leaves 675 ps for the bypass multiplexer and the wire to
+  the egress or head flops.
+- The return fan-out from the return flops in the south band to all eight
+  window macros, up to about 250 um of buffered wire along the south band and
+  up a column, which has 860 ps after the 55 ps setup (estimate).
+
+Flat timing across a hierarchy does not apply, because this block is
+implemented flat as one level.
+
+Floorplan
+=========
+
+Core size
+---------
+
+The core is sized at 56% utilization as sign-off counts it (cells, taps and
+macros over the core, padding not counted) on a 1.6:1 rectangle with its long
+edges north and south. The estimate is 13,000 um2 of macros and about 6,500
+um2 of cells, 19,500 um2 in all, which needs 34,800 um2 of core, about 236 by
+147.5 um. The figure from the first placement replaces this estimate, and is
+recorded in runs/. Padding adds about 0.029 um2 per padded cell, about 580 um2
+in all, and the padded density is checked separately.
+
+Macro placement
+---------------
+
+The eight window macros stand in four columns, one per egress port, each under
+its port's pins on the north edge, the low-half macro below the high-half one.
+They face east (MY), so each column's pins open into a channel east of it that
+holds the port's window logic and egress flops. The column of port 0 starts
+east of the ingress and AHB logic. A band of about 10 um is left between the
+macros and the north edge.
+
+A column is 93.6 um tall. With the 10 um band this leaves a south band of
+about 44 um. It holds the controller interface, the issue logic and the two
+retry macros (33.6 um tall), which stand in the south centre facing each other
+across the retry logic. The four columns take 133 um of the 236 um width,
+which leaves about 103 um for the west logic and the four channels, about 20
+um each.
+
+The macros block M1 to M4 only, and the 512-bit buses cross them on M5 to
+M7.
+
+Pin plan
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 10 30
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+   * - North
+     - egr0\_ to egr3\_ (4 x 514), req\_ (31)
+     - 2,087
+     - M3 and M5, alternating
+   * - South
+     - ctl\_ (command 34, write data 512, credit 1, return 521, refresh 7)
+     - 1,075
+     - M3 and M5, alternating
+   * - West
+     - ing\_ (538), ahb\_ (82), clocks and resets (4), scan (35)
+     - 659
+     - M4
+   * - East
+     - none
+     - 0
+     - 
+
+North and south pins need vertical layers, and ASAP7's are M3 (36 nm pitch)
+and M5 (48 nm pitch). Along the 236 um north edge there are 6,555 M3 tracks
+and 4,916 M5 tracks. Alternating puts 1,044 pins on M3 and 1,043 on M5. At two
+tracks a pin (the pin and a free track beside it) that is 32% of the edge on
+M3 and 42% on M5, so each layer stays under half. Each egress port's 514 pins
+sit over its own column, about 53 um wide, where they need 18.5 um on M3 and
+24.7 um on M5. The request pins sit between the columns of ports 1 and 2, and
+that path runs down the centre to the issue logic.
+
+On the south edge ctl_wdata lies on the west part, nearest the ingress, the
+command pins in the middle over the issue logic, and ctl_rtn\_ under the
+window columns. Alternating as on the north edge, the 1,075 pins use 16% of
+the edge on M3 and 22% on M5.
+
+The west edge is 147.5 um long and needs a horizontal layer. On M4 (48 nm
+pitch, 3,073 tracks) its 659 pins at two tracks each take 43% of the edge. The
+ingress pins take the lower 110 um at 47%, and the AHB, clock, reset and scan
+pins the upper part.
+
+Routing layers and track budget
+-------------------------------
+
+Signals route on M1 to M7, and M8 and M9 carry power only. 25% of the M6 and
+M7 tracks are reserved, in a fixed stripe pattern across the block, for the
+chip's feedthrough routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 14 14 14 34
+
+   * - Layer
+     - Pitch
+     - Tracks
+     - Reserved
+     - Free
+     - Main users
+   * - M6 (horizontal)
+     - 64 nm
+     - 2,305
+     - 576
+     - 1,729
+     - return bus along the south band, clock trunks
+   * - M7 (vertical)
+     - 64 nm
+     - 3,687
+     - 922
+     - 2,765
+     - column buses, clock trunks
+
+The largest demand is in each window column, about 53 um wide. The return bus
+goes up and the egress data comes down, 1,024 vertical wires. The column has
+1,109 M5 tracks and 624 free M7 tracks (832 less the reserved quarter), 1,733
+in all, and the buses take 59% of them before the power straps. Along the
+south band the 512 return wires run east to all four columns. On M4 and M6,
+half each, they take 12.3 um of M4 and 21.8 um of M6 (16.4 um of free tracks
+with the reserved quarter around them) in the 44 um band.
+
+M6 and M7 carry no power straps, only the via stacks from M5 to M8. A stack
+blocks about two tracks of each layer at each crossing of an M5 and an M8
+strap. Counting a blocked track as lost over its whole length, a strap pair
+every 10 um costs about 2.5% of the tracks of each layer. The stripe pattern
+and the strap pitches are chosen together, so that no stack lands on a
+reserved track.
+
+Clock
+-----
+
+Both clocks enter on the west edge, and their trees are built from there.
+Every clock net above the leaf buffers routes on M6 and M7 only. The SRAM
+clock pins hang on the register tree through their clock gates, not on a
+separate macro tree. fab_clk serves only the control logic in the west.
+
+Power grid
+==========
+
+M1 and M2 rails follow the rows. M5 straps cross the cells and the macros' M4
+pins. M8 and M9 form the main mesh. M6 and M7 carry only the via stacks from
+M5 to M8. Their tracks stay free for the clock trunks, the reserved quarter
+and the buses.
+
+The static IR limit is 3% per rail, 21 mV at 0.7 V. Sign-off adds 3.5 mW per
+macro to what the placeholder Liberty gives, so the analysis is pessimistic
+and the grid is designed for it. The ten macros draw 35 mW, 50 mA. The cells'
+power is taken from the workload run.
+
+The retry macros are the hot spot. 3.5 mW on 8.36 by 33.6 um is 12.5 W/mm2
+before the placeholder's own clock power (1.345 pJ per edge on each of its two
+clock pins), against about 2.2 W/mm2 for a window macro. Stock M5 straps over
+the macro drop about 28 to 33 mV there, more than the limit. Each retry macro
+therefore gets its own grid of M5 straps at 1 um or less per net, with M8
+straps across both macros, and the macro clocks are gated by their enables.
+
+The drop is shared between the layers of the grid as a planning budget:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Part
+     - Budget
+   * - feed points to M9 and M8 mesh
+     - 7 mV
+   * - via stacks and M5 straps
+     - 7 mV
+   * - M2 and M1 rails to the cells
+     - 7 mV
+
+The IR check is fed at points that model the chip's bumps over the block,
+not at every strap. The feed points lie on M9 at a regular pitch over the
+whole block, VDD and VSS alternating, and the pitch is fixed with the grid.
+
+Manufacturability rules
+=======================
+
+The product line's yield rules are applied by script from the installed kit at
+build time. They only tighten.
+
+- Clock nets above the leaf buffers route on M6 and M7 only.
+- Every flop, clock gate and cell with five or more signal pins gets one site
+  of padding on each side.
+- 25% of the M6 and M7 tracks are reserved, in a fixed stripe pattern, for the
+  chip's feedthrough routing.
+
+A rules report on the routed database prints each violation and a count, and
+must show zero.
+
+Scan
+====
+
+The block is full scan. Scan flops are swapped in after the floorplan, and
+the chains are stitched by location after a first global placement. There are
+16 chains on core_clk (scan_in[15:0]) and one on fab_clk (scan_in[16]), sized
+for about 600 flops each, which gives a shift of 6 us per load at 100 MHz.
+The chain lengths are balanced from the first flop count, and the fab_clk
+chain takes every fab_clk flop. No chain mixes the domains or ends on the
+first stage of a synchronizer. scan_en gets a buffer tree. scan_out stays low
+in the RTL until the chains are stitched.
+
+Verification
+============
+
+This specification and a reference model (tb/voq_ref_model.sv) come before
+the RTL. The self-checking testbench tb/voq_slice_tb.sv is written from
+interface.rst by an engineer other than the RTL's author, and checks every
+cell that leaves against the model.
+
+Because deferral, replay and in-order release are the block's main job, two
+small Murphi models in model/ are checked before the issue, retry and window
+RTL, at the smallest size at which requests collide (two banks, two ports,
+two slots, a short list). One models the messages (request, deferral,
+replay, return, release and credits), where a message that a state does not
+expect is an error. The other models the issue pipeline cycle by cycle with
+its tables and only the stalls and bypasses stated here. They check that
+every taken request is released once and in order, that no return meets an
+unexpected tag, that a read never overtakes the write of its cell, that a
+write waits a bounded time, that an append is one SRAM write, and that nothing
+deadlocks. Each counterexample becomes a bench run. ``make model`` runs both
+outside CI, and models.rst gives their sizes, what each leaves out, and their
+results. The rules that their writing settled are stated in this document
+(toggle after reset, refill start, reserved entries).
+
+The bench runs are listed with the review findings that they cover in
+design_review.rst. The workload run offers writes and reads evenly, spreads
+the reads over the four ports, keeps refresh on, prints the throughput over a
+steady window and fails if reads are under 45% of the commands. It also gives
+the activity for the power analysis.
+
+Short scripts of the project cover what sign-off does not: a scan shift
+simulation through every chain, a four-state reset simulation in which no
+control output is unknown after reset, the SLVT share (at most 25% of cells),
+the floorplan and scan targets, and the rules report. Each is seen to fail
+once on a bad input.
+
+Targets
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Target
+     - Value
+     - Measured by
+   * - core_clk
+     - 943 ps at SS with 5% OCV, 28 ps setup and 8 ps hold uncertainty
+     - sign-off slack
+   * - Port budgets
+     - as in Timing budget
+     - sign-off sdc and slack
+   * - Throughput
+     - at least 540 Gb/s, one command per cycle
+     - bench figure throughput_gbps
+   * - Read latency
+     - at most 5 cycles to a free bank
+     - bench assertion
+   * - SLVT share
+     - at most 25% of cells
+     - own script
+   * - Static IR drop
+     - 3% per rail
+     - sign-off ir
+   * - Utilization and outline
+     - 56% at the start, 1.6:1, fixed at RTL freeze
+     - own script, then a die-area goal
+   * - Routing layers
+     - signals M1 to M7, power M8 and M9
+     - sign-off routing
+   * - Manufacturability
+     - zero violations of the three rules
+     - own rules report
+   * - Size
+     - about 47,000 placed instances and 10 macros
+     - sign-off placed_cells
