@@ -453,9 +453,8 @@ A read that meets a busy tracked bank, a pending write to it, or a non-empty
 retry list of it is deferred into that tracked bank's retry list. A read that
 lacks only a command credit, or loses the cycle to another command, waits at
 the issue stage and is not deferred for that. It is checked again in the next
-cycle. Each pseudo-channel holds up to 128 deferred reads when they are
-spread over its tracked banks, and fewer when they crowd into few of them.
-One tracked bank alone holds at most 113 at NUM_BANKS = 32 and 121 at 16.
+cycle. Each pseudo-channel holds up to 128 deferred reads, and one tracked
+bank can hold all of them.
 
 In each cycle with a credit the slice chooses one command:
 

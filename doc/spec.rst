@@ -240,21 +240,20 @@ entry is
 tracked list is held in flops (the head), where a freed bank can issue it at
 once. The rest of the list is linked through the next field.
 
-Every list owns one free entry reserved at its tail, from reset on. A read
-deferred into an empty list goes into the head flops and takes no SRAM entry
-and no SRAM write. An append to a list that has a head writes the new read
-into the reserved entry, with a newly reserved entry as its next pointer. An
-append is therefore exactly one SRAM write, and no entry is ever rewritten.
-At most one read reaches the issue stage per cycle, which makes at most one
-append per cycle for the single write port.
+An empty list owns no SRAM entry. A read deferred into an empty list goes
+into the head flops, takes no SRAM write, and reserves one free entry as the
+list's tail. An append to a list that has a head writes the new read into the
+reserved entry, with a newly reserved entry as its next pointer. An append is
+therefore exactly one SRAM write, and no entry is ever rewritten. When a list
+empties, its reserved entry returns to the free pool. At most one read reaches
+the issue stage per cycle, which makes at most one append per cycle for the
+single write port.
 
-The 128 entries of a pseudo-channel hold the L reserved entries and up to
-128 - L linked reads, and the L heads hold one more read per list in flops. A
-pseudo-channel therefore holds 128 deferred reads when every list has a head,
-and fewer when the reads crowd into few lists. One tracked bank alone can hold
-128 - L + 1, which is 113 at NUM_BANKS = 32 and 121 at 16. req_ready counts
-the free entries of each pseudo-channel against every read that may still be
-appended.
+Each non-empty list holds its head in flops and one reserved entry in the
+SRAM, so the heads pay for the reserved entries. A pseudo-channel therefore
+holds 128 deferred reads however they are spread over its lists, and one
+tracked bank can hold all 128. req_ready counts the free entries of each
+pseudo-channel against every read that may still be appended.
 
 A refill starts when the issued head has a linked entry behind it, or when a
 read is appended to the same list at the same decision edge. The next entry is
