@@ -58,7 +58,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=latency +seed=2",
+      "+test=retry_full +seed=3",
+      "+test=window_full +seed=4",
+      "+test=credits +seed=5",
+      "+test=refresh_all +seed=6",
+      "+test=wrap +seed=7",
+      "+test=trc63 +seed=8",
+      "+test=core_reset +seed=9",
+      "+test=fab_reset +seed=10",
+      "+test=overlap_reset +seed=11",
+      "+test=registers +seed=12"
     ]
   },
   "spec": "doc/spec.rst",
