@@ -1,0 +1,177 @@
+# ECRU-VOQ slice build
+
+# Tracked banks, 16 or 32
+NUM_BANKS ?= 32
+
+SIGNOFF_CONFIG := signoff/voq_slice.toml
+
+# Cores for one sign-off run
+SIGNOFF_THREADS ?= 4
+
+include tools/tools.mk
+include tools/pnr.mk
+include model/model.mk
+
+# Layout results, unless the layout include names others
+PLACED_DEF ?= build/pnr/place.def
+PLACED_NETLIST ?= build/pnr/place.v
+FINAL_DEF ?= build/pnr/final.def
+FINAL_GDS ?= build/pnr/final.gds
+
+.DEFAULT_GOAL := synth
+
+# Synthesize the RTL
+synth: $(SYNTH_NETLIST)
+
+# Check the lock, the design description, the testbench and its mutants
+bench:
+	@echo "bench: sign-off lock, design, bench and mutants into build/signoff/bench"
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants --out build/signoff/bench
+
+# Build the testbench with the options of the sign-off bench
+# $(1) build folder, $(2) extra options
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+CELL_MODELS := /opt/orfs/flow/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+define build_bench
+	@echo "bench: building the testbench in $(1), log $(1)/build.log"
+	@mkdir -p $(1)
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	    -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN --x-initial unique --x-assign unique $(2) \
+	    -j 4 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+	    --Mdir $(1)/obj --top-module voq_slice_tb -o bench -Isim -Itb -Irtl \
+	    $(CELL_MODELS) $(RTL_FILES) $(BENCH_FILES) > $(1)/build.log 2>&1 || \
+	    { tail -n 30 $(1)/build.log; echo "bench: FAIL, the testbench did not build"; exit 1; }
+endef
+
+# Run the testbench at NUM_BANKS=16, outside sign-off
+# A run passes when its last line ahead of the simulator's closing report is BENCH PASS.
+BENCH16_DIR := build/bench16
+BENCH16_RUNS := test=workload,seed=1 test=latency,seed=2 test=retry_full,seed=3 test=refresh_all,seed=6 test=trc63,seed=8
+bench16:
+	$(call build_bench,$(BENCH16_DIR),-DTRACKED_BANKS_16)
+	@failed=""; \
+	for run in $(BENCH16_RUNS); do \
+	    log=$(BENCH16_DIR)/run.$$run.log; \
+	    $(BENCH16_DIR)/obj/bench +verilator+seed+1 $$(echo $$run | sed 's/^/+/; s/,/ +/g') +period_ns=0.943 > $$log 2>&1; \
+	    last=$$(grep -v '^- ' $$log | tail -n 1); \
+	    if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then echo "bench16: PASS $$run"; \
+	    else echo "bench16: FAIL $$run, last line: $$last"; failed="$$failed $$run"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "bench16: FAIL in$$failed"; exit 1; fi; \
+	echo "bench16: PASS"
+
+# See the testbench's index-reuse check fail on stimulus that breaks the rule
+BAD_STIMULUS_DIR := build/bench-bad-stimulus
+bench-bad-stimulus:
+	$(call build_bench,$(BAD_STIMULUS_DIR),)
+	@log=$(BAD_STIMULUS_DIR)/run.test=reuse_violation,seed=1.log; \
+	echo "bench-bad-stimulus: running +test=reuse_violation, which must end in BENCH FAIL on index reuse"; \
+	$(BAD_STIMULUS_DIR)/obj/bench +verilator+seed+1 +test=reuse_violation +seed=1 +period_ns=0.943 > $$log 2>&1; \
+	last=$$(grep -v '^- ' $$log | tail -n 1); \
+	if echo "$$last" | grep -q '^BENCH FAIL' && grep -q '(index reuse)' $$log; then \
+	    echo "bench-bad-stimulus: PASS, the bench failed on index reuse"; exit 0; \
+	fi; \
+	echo "bench-bad-stimulus: FAIL, last line: $$last (see $$log)"; exit 1
+
+# Check the constraints of both modes on a netlist or placed DEF (EARLY_INPUT=..., default the synthesized netlist)
+EARLY_INPUT ?= $(SYNTH_NETLIST)
+early: $(EARLY_INPUT)
+	@echo "early: sign-off early mode on $(EARLY_INPUT) into build/flow/early"
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --early $(EARLY_INPUT) --out build/flow/early
+
+# Run the flow of continuous integration, every step even after a failure
+CI_STEPS := bench place ci-equivalence ci-early check-floorplan
+ci:
+	@failed=""; \
+	for step in $(CI_STEPS); do \
+	    echo "ci: make $$step"; \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ci: FAIL in$$failed"; exit 1; fi; \
+	echo "ci: PASS"
+
+ci-equivalence:
+	@echo "ci: equivalence of the placed netlist $(PLACED_NETLIST)"
+	@$(MAKE) --no-print-directory equivalence NETLIST=$(PLACED_NETLIST)
+
+ci-early:
+	@echo "ci: early sign-off on the placed DEF $(PLACED_DEF)"
+	@$(MAKE) --no-print-directory early EARLY_INPUT=$(PLACED_DEF)
+
+# Rebuild the layout, run the whole sign-off and the project's own checks, every step even after a failure
+signoff:
+	@echo "signoff: rebuilding the layout to GDS"
+	@$(MAKE) --no-print-directory final
+	@failed=""; \
+	echo "signoff: whole sign-off run into build/signoff/voq_slice"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/voq_slice || failed="$$failed sign-off"; \
+	echo "signoff: SLVT share of $(FINAL_DEF)"; \
+	python3 scripts/slvt_share.py $(FINAL_DEF) || failed="$$failed slvt-share"; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
+	echo "signoff: PASS"
+
+# Build the hand-off views
+views:
+	@echo "views: GDS, LEF, Liberty, netlist, SPEF and SDC come from the routed layout"
+	@if [ ! -f $(FINAL_DEF) ] || [ ! -f $(FINAL_GDS) ]; then \
+	    echo "views: FAIL, no routed layout yet ($(FINAL_DEF), $(FINAL_GDS)); run make signoff first"; \
+	    exit 1; \
+	fi
+	@echo "views: FAIL, the view writer is not written yet"
+	@exit 1
+
+# Models and build folder of the project's own checks
+CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+MACRO_MODELS := sim/fakeram7_64x256.sv sim/fakeregfile_128x64.sv
+CHECKS_DIR := build/checks
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+# Shift a pattern through every scan chain of a stitched netlist (SCAN_NETLIST=..., default the placed one)
+SCAN_NETLIST ?= $(PLACED_NETLIST)
+SCAN_CHAINS ?= $(PNR_DIR)/scan_chains.txt
+SCAN_SHIFT = python3 scripts/scan_shift.py --chains $(SCAN_CHAINS) --simulator "$(SIM_RUN) $(SIM_NETLIST_OPTIONS)" \
+    --cell-models $(CELL_MODEL_DIR) --macro-models $(MACRO_MODELS)
+scan-shift:
+	@echo "scan-shift: every chain of $(SCAN_NETLIST) at the tester period, chains from $(SCAN_CHAINS)"
+	@$(SCAN_SHIFT) --netlist $(SCAN_NETLIST) --work $(CHECKS_DIR)/scan_shift
+
+# See the scan shift fail on a copy of the netlist whose chain 0 is cut short by two swapped SI connections
+SCAN_BAD_DIR := $(CHECKS_DIR)/scan_shift_bad
+scan-shift-bad:
+	@echo "scan-shift-bad: a copy of $(SCAN_NETLIST) with two SI connections of chain 0 swapped, which must fail"
+	@python3 tests/cases/scan_swap_si.py $(SCAN_NETLIST) $(SCAN_CHAINS) 0 $(SCAN_BAD_DIR)/netlist.v
+	@$(SCAN_SHIFT) --netlist $(SCAN_BAD_DIR)/netlist.v --work $(SCAN_BAD_DIR) > $(SCAN_BAD_DIR)/check.log 2>&1; status=$$?; \
+	    grep -E '^  scan shift: chain 0 |^scan-shift: (PASS|FAIL)' $(SCAN_BAD_DIR)/check.log; \
+	    if [ $$status -eq 0 ]; then echo "scan-shift-bad: FAIL, the broken copy passed"; exit 1; fi; \
+	    if ! grep -q '^  scan shift: chain 0 FAIL' $(SCAN_BAD_DIR)/check.log; then \
+	        echo "scan-shift-bad: FAIL, the check failed without finding chain 0 broken (see $(SCAN_BAD_DIR)/check.log)"; exit 1; fi
+	@echo "scan-shift-bad: the broken chain fails, as it must"
+
+# Simulate both resets from an unknown start on the RTL and the netlists (RESET_DESIGNS="name=file ...")
+RESET_DESIGNS ?= rtl=$(subst $(space),$(comma),$(strip $(RTL_FILES))) synth=$(SYNTH_NETLIST) placed=$(PLACED_NETLIST)
+RESET_SIM = python3 scripts/reset_sim.py --simulator "$(SIM_RUN)" --netlist-options="$(SIM_NETLIST_OPTIONS)" \
+    --cell-models $(CELL_MODEL_DIR) --macro-models $(MACRO_MODELS)
+reset-sim:
+	@echo "reset-sim: control outputs after reset on $(foreach design,$(RESET_DESIGNS),$(firstword $(subst =, ,$(design))))"
+	@$(RESET_SIM) $(addprefix --design ,$(RESET_DESIGNS)) --work $(CHECKS_DIR)/reset_sim
+
+# See the reset simulation fail on a copy of the RTL whose ing_ready register lost its reset
+RESET_BAD_DIR := $(CHECKS_DIR)/reset_sim_bad
+reset-sim-bad:
+	@echo "reset-sim-bad: a copy of the RTL without the reset of ing_ready, which must fail"
+	@rm -rf $(RESET_BAD_DIR) && mkdir -p $(RESET_BAD_DIR)/rtl && cp $(RTL_FILES) $(RESET_BAD_DIR)/rtl/
+	@sed -i "/if (!rst_n) begin/,/end else begin/{/ing_ready <= 1'b0;/d}" $(RESET_BAD_DIR)/rtl/voq_ingress.sv
+	@if cmp -s rtl/voq_ingress.sv $(RESET_BAD_DIR)/rtl/voq_ingress.sv; then \
+	    echo "reset-sim-bad: FAIL, the reset of ing_ready was not found in rtl/voq_ingress.sv"; exit 1; fi
+	@$(RESET_SIM) --design rtl_bad=$(subst $(space),$(comma),$(addprefix $(RESET_BAD_DIR)/rtl/,$(notdir $(RTL_FILES)))) \
+	    --work $(RESET_BAD_DIR) > $(RESET_BAD_DIR)/check.log 2>&1; status=$$?; \
+	    grep -E '^  reset sim: FAIL|^reset-sim: (PASS|FAIL)' $(RESET_BAD_DIR)/check.log | head -n 6; \
+	    if [ $$status -eq 0 ]; then echo "reset-sim-bad: FAIL, the copy without the reset passed"; exit 1; fi; \
+	    if ! grep -q 'ing_ready is x' $(RESET_BAD_DIR)/check.log; then \
+	        echo "reset-sim-bad: FAIL, the check failed without finding ing_ready unknown (see $(RESET_BAD_DIR)/check.log)"; exit 1; fi
+	@echo "reset-sim-bad: the copy without the reset fails, as it must"
+
+.PHONY: synth bench bench16 bench-bad-stimulus early ci ci-equivalence ci-early signoff views
+.PHONY: scan-shift scan-shift-bad reset-sim reset-sim-bad
