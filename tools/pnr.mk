@@ -18,7 +18,7 @@ UNMATCHED = '^\[WARNING STA-0(349|351|354|361|363|366)\]'
 .DELETE_ON_ERROR:
 
 # Restamp the layout inputs on every call; the stamp's date moves only when their content does
-$(PNR_DIR)/floorplan.stamp: FORCE
+$(PNR_DIR)/floorplan.stamp: FORCE $(PNR_NETLIST)
 	@scripts/stamp.sh update $@ "FLOW_HOME=$(FLOW_HOME)" $(PNR_NETLIST) $(FUNC_SDC) $(PNR_SCRIPTS)
 
 # Floorplan, macros, taps, power grid, pins, scan flops and placement rules
