@@ -192,7 +192,7 @@ Second review
      - A starvation guard holds ing_ready low once a deferred read has waited
        128 cycles without any read issuing, until a read issues.
      - test=trc63, continuous writes and reads at T_RC = 63. It asserts a
-       read at least every 128 + T_RC + 16 cycles and that the guard acted.
+       read at least every 320 + T_RC + 16 cycles and that the guard acted.
    * - SR-5
      - With both resets overlapping, the register file waited to reload from
        the core and the core waited to load from the register file, so AHB

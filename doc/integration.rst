@@ -107,9 +107,8 @@ The controller must meet these rules:
 - It signals refresh windows on ctl_ref\_ and keeps the exact DRAM timing
   itself. The block's bank timers only avoid conflicts.
 
-Prefer refresh windows of single banks. An all-bank window longer than 128
-cycles stops the block's writes for its remainder whenever a read waits, so
-each such window costs command cycles (spec.rst, Issue rules).
+An all-bank refresh window holds every read for its length, while writes
+keep the command port busy. Reads then catch up after the window.
 
 Each egress receiver takes one cell in every cycle in which egrN_valid is
 high.

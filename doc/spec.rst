@@ -210,7 +210,7 @@ zero.
    tracked bank until the write has issued, so a read never overtakes the
    write of its cell.
 6. A read-starvation guard counts the cycles in which some deferred read exists
-   and no read issues. At READ_WAIT_LIMIT = 128 it holds ing_ready low until a
+   and no read issues. At READ_WAIT_LIMIT = 320 it holds ing_ready low until a
    read issues, and the counter then clears. Writes already taken still drain.
 
 Rule 6 is needed because writes ignore the timers but restart them. At T_RC =
@@ -218,12 +218,9 @@ Rule 6 is needed because writes ignore the timers but restart them. At T_RC =
 before its timer runs out, so no read would ever become eligible. Holding
 ing_ready lets the taken writes drain and the timers expire.
 
-Note that an all-bank refresh window longer than READ_WAIT_LIMIT also trips
-the guard whenever a read is deferred during it, and the default T_RFC of 200
-is longer. ing_ready is then held for the rest of the window, and once the
-taken writes have drained the command port idles until the window ends.
-Refresh windows of single banks do not trip it, because reads to the other
-banks keep issuing.
+READ_WAIT_LIMIT is 320 cycles, longer than the longest time that a refresh
+window and a row cycle can hold a bank (255 + 63 cycles), so a refresh window
+alone never trips the guard.
 
 Because a new read joins a non-empty list, and a list issues from its head,
 the reads of one tracked bank issue in request order. Reads of different
