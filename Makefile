@@ -107,18 +107,34 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/voq_slice || failed="$$failed sign-off"; \
 	echo "signoff: SLVT share of $(FINAL_DEF)"; \
 	python3 scripts/slvt_share.py $(FINAL_DEF) || failed="$$failed slvt-share"; \
+	for check in rules-report check-floorplan; do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST) || failed="$$failed scan-shift"; \
+	$(MAKE) --no-print-directory reset-sim RESET_DESIGNS="rtl=$(subst $(space),$(comma),$(strip $(RTL_FILES))) final=$(FINAL_NETLIST)" || failed="$$failed reset-sim"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "signoff: PASS"
 
 # Build the hand-off views
-views:
-	@echo "views: GDS, LEF, Liberty, netlist, SPEF and SDC come from the routed layout"
-	@if [ ! -f $(FINAL_DEF) ] || [ ! -f $(FINAL_GDS) ]; then \
-	    echo "views: FAIL, no routed layout yet ($(FINAL_DEF), $(FINAL_GDS)); run make signoff first"; \
-	    exit 1; \
-	fi
-	@echo "views: FAIL, the view writer is not written yet"
-	@exit 1
+# Each corner's timing model and parasitics come from a session of their own, since with both corners loaded the fast
+# model takes the slow clock-to-output. The models are written from constraints without set_driving_cell, which would
+# count the port driver into every arc.
+VIEWS_DIR := build/views
+views: $(FINAL_DEF) $(FINAL_GDS)
+	@echo "views: GDS, LEF, Liberty, netlist, SPEF and SDC of $(FINAL_DEF) into $(VIEWS_DIR)"
+	@mkdir -p $(VIEWS_DIR)
+	@grep -v '^set_driving_cell' $(FUNC_SDC) > $(VIEWS_DIR)/timing_model.sdc
+	@for corner in slow fast; do \
+	    $(PNR_ENV) VIEWS_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(FINAL_ODB) VIEWS_SDC=$(VIEWS_DIR)/timing_model.sdc \
+	        $(LAYOUT) -threads $(PNR_THREADS) -no_splash -exit flow/views.tcl > $(VIEWS_DIR)/views_$$corner.log 2>&1 || \
+	        { tail -n 20 $(VIEWS_DIR)/views_$$corner.log; echo "views: FAIL at the $$corner corner"; exit 1; }; \
+	    grep -E '^views:' $(VIEWS_DIR)/views_$$corner.log; \
+	done
+	@cp $(FINAL_GDS) $(VIEWS_DIR)/voq_slice.gds
+	@cp $(FINAL_NETLIST) $(VIEWS_DIR)/voq_slice.v
+	@cp constraints/voq_slice_func.sdc constraints/voq_slice_shift.sdc $(VIEWS_DIR)/
+	@rm $(VIEWS_DIR)/timing_model.sdc
+	@ls $(VIEWS_DIR)
 
 # Models and build folder of the project's own checks
 CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -137,17 +153,23 @@ scan-shift:
 	@echo "scan-shift: every chain of $(SCAN_NETLIST) at the tester period, chains from $(SCAN_CHAINS)"
 	@$(SCAN_SHIFT) --netlist $(SCAN_NETLIST) --work $(CHECKS_DIR)/scan_shift
 
-# See the scan shift fail on a copy of the netlist whose chain 0 is cut short by two swapped SI connections
+# See the scan shift fail on a copy of the netlist with one chain cut short by two swapped SI connections
+# The chain broken is the first that passes on the netlist as it is, so that its failure shows the cut alone.
 SCAN_BAD_DIR := $(CHECKS_DIR)/scan_shift_bad
 scan-shift-bad:
-	@echo "scan-shift-bad: a copy of $(SCAN_NETLIST) with two SI connections of chain 0 swapped, which must fail"
-	@python3 tests/cases/scan_swap_si.py $(SCAN_NETLIST) $(SCAN_CHAINS) 0 $(SCAN_BAD_DIR)/netlist.v
-	@$(SCAN_SHIFT) --netlist $(SCAN_BAD_DIR)/netlist.v --work $(SCAN_BAD_DIR) > $(SCAN_BAD_DIR)/check.log 2>&1; status=$$?; \
-	    grep -E '^  scan shift: chain 0 |^scan-shift: (PASS|FAIL)' $(SCAN_BAD_DIR)/check.log; \
+	@echo "scan-shift-bad: finding a chain of $(SCAN_NETLIST) that passes as it is"
+	@mkdir -p $(SCAN_BAD_DIR)
+	@$(SCAN_SHIFT) --netlist $(SCAN_NETLIST) --work $(SCAN_BAD_DIR)/whole > $(SCAN_BAD_DIR)/whole.log 2>&1; \
+	    chain=$$(sed -n 's/^  scan shift: chain \([0-9]*\) PASS.*/\1/p' $(SCAN_BAD_DIR)/whole.log | head -n 1); \
+	    if [ -z "$$chain" ]; then echo "scan-shift-bad: FAIL, no chain passes on the netlist as it is, so no cut can be shown"; exit 1; fi; \
+	    echo "scan-shift-bad: a copy with two SI connections of chain $$chain swapped, which must fail"; \
+	    python3 tests/cases/scan_swap_si.py $(SCAN_NETLIST) $(SCAN_CHAINS) $$chain $(SCAN_BAD_DIR)/netlist.v || exit 1; \
+	    $(SCAN_SHIFT) --netlist $(SCAN_BAD_DIR)/netlist.v --work $(SCAN_BAD_DIR)/broken > $(SCAN_BAD_DIR)/check.log 2>&1; status=$$?; \
+	    grep -E "^  scan shift: chain $$chain |^scan-shift: (PASS|FAIL)" $(SCAN_BAD_DIR)/check.log; \
 	    if [ $$status -eq 0 ]; then echo "scan-shift-bad: FAIL, the broken copy passed"; exit 1; fi; \
-	    if ! grep -q '^  scan shift: chain 0 FAIL' $(SCAN_BAD_DIR)/check.log; then \
-	        echo "scan-shift-bad: FAIL, the check failed without finding chain 0 broken (see $(SCAN_BAD_DIR)/check.log)"; exit 1; fi
-	@echo "scan-shift-bad: the broken chain fails, as it must"
+	    if ! grep -q "^  scan shift: chain $$chain FAIL.*the output follows scan_in after [0-9]* shifts" $(SCAN_BAD_DIR)/check.log; then \
+	        echo "scan-shift-bad: FAIL, the check failed without finding chain $$chain cut short (see $(SCAN_BAD_DIR)/check.log)"; exit 1; fi; \
+	    echo "scan-shift-bad: the broken chain $$chain fails, as it must"
 
 # Simulate both resets from an unknown start on the RTL and the netlists (RESET_DESIGNS="name=file ...")
 RESET_DESIGNS ?= rtl=$(subst $(space),$(comma),$(strip $(RTL_FILES))) synth=$(SYNTH_NETLIST) placed=$(PLACED_NETLIST)
@@ -173,5 +195,54 @@ reset-sim-bad:
 	        echo "reset-sim-bad: FAIL, the check failed without finding ing_ready unknown (see $(RESET_BAD_DIR)/check.log)"; exit 1; fi
 	@echo "reset-sim-bad: the copy without the reset fails, as it must"
 
+# Report the manufacturability rules on the routed database (RULES_DEF=..., RULES_STAGE=placed for a placed one)
+RULES_DEF ?= $(FINAL_DEF)
+RULES_STAGE ?= routed
+RULES_DIR := $(CHECKS_DIR)/rules
+RULES_RUN = FLOW_HOME=$(FLOW_HOME) $(LAYOUT_VIEWER) -no_init -no_splash -exit scripts/rules_report.tcl
+rules-report:
+	@echo "rules-report: $(RULES_DEF) as a $(RULES_STAGE) database, every violation in $(RULES_DIR)/$(RULES_STAGE).rpt"
+	@mkdir -p $(RULES_DIR)
+	@if [ ! -f $(RULES_DEF) ]; then echo "rules-report: FAIL, $(RULES_DEF) is missing"; exit 1; fi
+	@RULES_DEF=$(RULES_DEF) RULES_STAGE=$(RULES_STAGE) RULES_REPORT=$(RULES_DIR)/$(RULES_STAGE).rpt \
+	    $(RULES_RUN) > $(RULES_DIR)/$(RULES_STAGE).log 2>&1; status=$$?; \
+	    grep -E '^(rules report|  (padding|stripes|clock):)' $(RULES_DIR)/$(RULES_STAGE).log; \
+	    if [ $$status -ne 0 ] || ! grep -q '^rules report: PASS' $(RULES_DIR)/$(RULES_STAGE).log; then \
+	        grep -E '^\[ERROR' $(RULES_DIR)/$(RULES_STAGE).log | head -n 5; echo "rules-report: FAIL"; exit 1; fi
+
+# Report the rules on the placed database, for what it can judge
+rules-report-placed:
+	@$(MAKE) --no-print-directory rules-report RULES_DEF=$(PLACED_DEF) RULES_STAGE=placed
+
+# See the rules report fail on broken copies of the placed database, and pass on a clock net routed by the rule
+# The copies have the grid's via stacks moved onto the stripes, padding taken from clock gates, and a clock net above
+# the leaves routed on M4 and across a stripe; the passing copy routes that net on M6 and M7 with short stubs.
+RULES_CASES := stripes:placed:fail padding:placed:fail clock_bad:routed:fail clock_good:routed:pass
+rules-report-bad:
+	@echo "rules-report-bad: broken copies of $(PLACED_DEF) in $(RULES_DIR)/cases, made by tests/cases/rules_break.tcl"
+	@rm -rf $(RULES_DIR)/cases && mkdir -p $(RULES_DIR)/cases
+	@for case in $(RULES_CASES); do \
+	    mode=$${case%%:*}; rest=$${case#*:}; stage=$${rest%%:*}; \
+	    ( FLOW_HOME=$(FLOW_HOME) BREAK_DEF=$(PLACED_DEF) BREAK_MODE=$$mode BREAK_OUT=$(RULES_DIR)/cases/$$mode.def \
+	        $(LAYOUT_VIEWER) -no_init -no_splash -exit tests/cases/rules_break.tcl > $(RULES_DIR)/cases/$$mode.break.log 2>&1 && \
+	      RULES_DEF=$(RULES_DIR)/cases/$$mode.def RULES_STAGE=$$stage RULES_REPORT=$(RULES_DIR)/cases/$$mode.rpt \
+	        $(RULES_RUN) > $(RULES_DIR)/cases/$$mode.log 2>&1; echo $$? > $(RULES_DIR)/cases/$$mode.status ) & \
+	done; wait
+	@failed=""; \
+	for case in $(RULES_CASES); do \
+	    mode=$${case%%:*}; expected=$${case##*:}; log=$(RULES_DIR)/cases/$$mode.log; \
+	    if [ ! -f $$log ]; then echo "rules-report-bad: $$mode copy not made, see $(RULES_DIR)/cases/$$mode.break.log"; \
+	        failed="$$failed $$mode"; continue; fi; \
+	    grep -E '^rules report: (padding [0-9]|FAIL|PASS)' $$log | sed "s/^/  $$mode: /"; \
+	    case $$mode in clock_*) rule="clock layers";; *) rule=$$mode;; esac; \
+	    if [ "$$expected" = fail ] && [ "$$(cat $(RULES_DIR)/cases/$$mode.status)" != 0 ] && grep -q '^rules report: FAIL$$' $$log && \
+	        grep -q "^rules report: .*$$rule [1-9]" $$log; then \
+	        echo "rules-report-bad: the $$mode copy fails on the $$rule rule, as it must"; \
+	    elif [ "$$expected" = pass ] && [ "$$(cat $(RULES_DIR)/cases/$$mode.status)" = 0 ] && grep -q '^rules report: PASS$$' $$log; then \
+	        echo "rules-report-bad: the $$mode copy passes, as it must"; \
+	    else echo "rules-report-bad: FAIL, the $$mode copy did not $$expected"; failed="$$failed $$mode"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "rules-report-bad: FAIL in$$failed"; exit 1; fi
+
 .PHONY: synth bench bench16 bench-bad-stimulus early ci ci-equivalence ci-early signoff views
-.PHONY: scan-shift scan-shift-bad reset-sim reset-sim-bad
+.PHONY: scan-shift scan-shift-bad reset-sim reset-sim-bad rules-report rules-report-placed rules-report-bad
