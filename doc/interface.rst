@@ -185,7 +185,8 @@ ahb_hrdata is a read multiplexer of flops behind a registered address.
      - out
      - 512
      - core_clk
-     - write data, valid with a write command
+     - write data of the last write command, held until the next one
+       (undefined from a core reset to the first)
    * - ctl_cmd_credit
      - in
      - 1
@@ -392,9 +393,11 @@ Controller commands
 
 The slice sends at most one command per core_clk cycle, and only while it
 holds a command credit. ctl_cmd_valid is high for exactly one cycle per
-command, and every command uses one credit. ctl_wdata is valid in the cycle
-of a write command. A read's tag {port, slot} is unique among the reads that
-are outstanding.
+command, and every command uses one credit. ctl_wdata carries the cell in the
+cycle of a write command and holds it until the next write command, so it
+changes only with a write command. From a core reset until the first write
+command after it, ctl_wdata is undefined. A read's tag {port, slot} is unique
+among the reads that are outstanding.
 
 Latency
 -------
@@ -472,10 +475,10 @@ commands after its edge 3.
 A read-starvation guard keeps reads moving when writes alone would keep every
 timer busy (for example at T_RC = 63 with one write per cycle). A counter
 counts the cycles in which some deferred read exists and no read is sent.
-When it reaches READ_WAIT_LIMIT = 128, ing_ready is held low until a read is
+When it reaches READ_WAIT_LIMIT = 320, ing_ready is held low until a read is
 sent, and the counter then clears. Writes already taken are still sent. While
 the controller grants a credit in every cycle and sends no refresh window, a
-read is sent at least once in every 128 + T_RC + 16 cycles in which a
+read is sent at least once in every 320 + T_RC + 16 cycles in which a
 deferred read exists.
 
 Returns
