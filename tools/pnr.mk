@@ -6,8 +6,12 @@ FLOW_HOME ?= /opt/orfs/flow
 PNR_DIR ?= build/pnr
 PNR_THREADS ?= 8
 PNR_NETLIST ?= $(SYNTH_NETLIST)
-PNR_SCRIPTS := $(wildcard flow/*.tcl)
-PNR_ENV = FLOW_HOME=$(FLOW_HOME) SYNTH_NETLIST=$(PNR_NETLIST) FUNC_SDC=$(FUNC_SDC) PNR_DIR=$(PNR_DIR)
+# Scripts of the stages behind placement; the floorplan's stamp leaves them out
+PNR_LATE_SCRIPTS := flow/corners.tcl flow/clock_report.tcl flow/clock_layers.tcl flow/scan_hold.tcl flow/cts.tcl flow/groute.tcl flow/droute.tcl flow/eco.tcl \
+    flow/views.tcl flow/bumps.tcl flow/image_route.tcl
+PNR_SCRIPTS := $(filter-out $(PNR_LATE_SCRIPTS),$(wildcard flow/*.tcl))
+PNR_SHARED_SCRIPTS := flow/corners.tcl flow/clock_report.tcl flow/clock_layers.tcl flow/scan_hold.tcl flow/constraints.tcl flow/stripes.tcl flow/rules.tcl flow/checks.tcl
+PNR_ENV = FLOW_HOME=$(FLOW_HOME) SYNTH_NETLIST=$(PNR_NETLIST) FUNC_SDC=$(FUNC_SDC) PNR_DIR=$(PNR_DIR) ECO_SPEF_DIR=$(ECO_SPEF_DIR)
 
 LAYOUT_RUN = $(PNR_ENV) $(LAYOUT) -threads $(PNR_THREADS) -no_splash -exit
 
@@ -75,7 +79,81 @@ slvt-share: $(PNR_DIR)/place.def
 	    if [ $$status -eq 0 ]; then echo "slvt-share: FAIL, the SLVT-heavy case passed"; exit 1; fi
 	@echo "slvt-share: the SLVT-heavy case fails, as it must"
 
+# Stamp a stage on its own script, the shared scripts and the constraints
+# $(1) stage name
+define stage_stamp
+$(PNR_DIR)/$(1).stamp: FORCE
+	@scripts/stamp.sh update $$@ "FLOW_HOME=$(FLOW_HOME)" flow/$(1).tcl $(PNR_SHARED_SCRIPTS) $(FUNC_SDC)
+endef
+$(foreach stage,cts groute droute eco,$(eval $(call stage_stamp,$(stage))))
+
+# Run a stage from its input database into its own database, and show its summary lines
+# $(1) stage name, $(2) summary prefixes, $(3) results removed on a failure
+define run_stage
+	@echo "pnr: $(1) with $(PNR_THREADS) threads, log $(PNR_DIR)/$(1).log"
+	@$(LAYOUT_RUN) flow/$(1).tcl > $(PNR_DIR)/$(1).log 2>&1 || \
+	    { rm -f $(3); tail -n 30 $(PNR_DIR)/$(1).log; echo "pnr: $(1) FAILED"; exit 1; }
+	@if grep -E $(UNMATCHED) $(PNR_DIR)/$(1).log; then \
+	    rm -f $(3); echo "pnr: $(1) FAILED, constraints name objects that do not exist"; exit 1; fi
+	@grep -E '^($(2)):' $(PNR_DIR)/$(1).log
+endef
+
+# Clock trees, timing repair at both corners and legalization
+$(PNR_DIR)/cts.odb: $(PNR_DIR)/place.def $(PNR_DIR)/cts.stamp
+	$(call run_stage,cts,cts|clock,$(PNR_DIR)/cts.odb $(PNR_DIR)/cts.def)
+$(PNR_DIR)/cts.def: $(PNR_DIR)/cts.odb
+
+# Global routing with zero overflow, timing repair on the routes
+$(PNR_DIR)/groute.odb: $(PNR_DIR)/cts.odb $(PNR_DIR)/groute.stamp
+	$(call run_stage,groute,groute|clock|\[INFO GRT-90(38|11)\],$(PNR_DIR)/groute.odb $(PNR_DIR)/groute.def)
+$(PNR_DIR)/groute.def: $(PNR_DIR)/groute.odb
+
+# Detailed routing, fill and the final database, netlist and DEF
+$(PNR_DIR)/final.odb: $(PNR_DIR)/groute.odb $(PNR_DIR)/droute.stamp
+	$(call run_stage,droute,droute|clock,$(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v)
+$(PNR_DIR)/final.def $(PNR_DIR)/final.v: $(PNR_DIR)/final.odb
+
+# Repair the last setup and hold misses on the routed database, with sign-off's parasitics where they exist
+ECO_SPEF_DIR ?= build/signoff/voq_slice/parasitics
+$(PNR_DIR)/eco.odb: $(PNR_DIR)/final.odb $(PNR_DIR)/eco.stamp
+	$(call run_stage,eco,eco,$(PNR_DIR)/eco.odb $(PNR_DIR)/eco.def $(PNR_DIR)/eco.v)
+$(PNR_DIR)/eco.def $(PNR_DIR)/eco.v: $(PNR_DIR)/eco.odb
+
+# Final layout of the flow, for sign-off, the rules report and the views: the routed database after its ECO
+# The ECO writes the routed database unchanged when nothing fails.
+FINAL_ODB ?= $(PNR_DIR)/eco.odb
+FINAL_NETLIST ?= $(PNR_DIR)/eco.v
+FINAL_DEF ?= $(PNR_DIR)/eco.def
+FINAL_GDS ?= $(PNR_DIR)/eco.gds
+
+# Draw the signal wires of M6 and M7 on the final layout
+$(PNR_DIR)/route.png: $(FINAL_DEF) flow/image_route.tcl
+	@QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) IMAGE_DEF=$< IMAGE_PNG=$@ \
+	    $(LAYOUT_VIEWER) -no_init -exit flow/image_route.tcl > $(PNR_DIR)/route_image.log 2>&1 || \
+	    { tail -n 20 $(PNR_DIR)/route_image.log; exit 1; }
+	@echo "pnr: picture $@"
+
+# Write the bump feed points of the final layout for sign-off's drop analysis
+bumps: $(FINAL_ODB)
+	@$(PNR_ENV) BUMPS_DB=$(FINAL_ODB) BUMPS_TOML=$(PNR_DIR)/final_power_sources.toml $(LAYOUT) -threads 1 -no_splash -exit \
+	    flow/bumps.tcl > $(PNR_DIR)/bumps.log 2>&1 || { tail -n 20 $(PNR_DIR)/bumps.log; exit 1; }
+	@grep -E '^bumps:' $(PNR_DIR)/bumps.log
+	@echo "bumps: feed points in $(PNR_DIR)/final_power_sources.toml"
+
+# Stream a routed DEF to GDS with the kit's cell layouts, the SRAMs kept as empty macros
+# The database is named too, since make takes the DEF, written by the same step, for unchanged within one call.
+$(PNR_DIR)/%.gds: $(PNR_DIR)/%.def $(PNR_DIR)/%.odb flow/stream.py
+	@echo "pnr: streaming $< to $@, log $(PNR_DIR)/$*_gds.log"
+	@FLOW_HOME=$(FLOW_HOME) STREAM_DEF=$< STREAM_GDS=$@ klayout -zz -r flow/stream.py > $(PNR_DIR)/$*_gds.log 2>&1 || \
+	    { rm -f $@; tail -n 20 $(PNR_DIR)/$*_gds.log; echo "pnr: streaming $< FAILED"; exit 1; }
+	@grep -E '^stream:' $(PNR_DIR)/$*_gds.log
+
 floorplan: $(PNR_DIR)/floorplan.odb
 place: $(PNR_DIR)/place.def $(PNR_DIR)/place.png
+cts: $(PNR_DIR)/cts.odb
+groute: $(PNR_DIR)/groute.odb
+droute: $(PNR_DIR)/final.odb
+final: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds $(PNR_DIR)/eco.def $(PNR_DIR)/eco.gds
+eco: $(PNR_DIR)/eco.def $(PNR_DIR)/eco.gds
 
-.PHONY: floorplan place check-floorplan slvt-share ir-estimate
+.PHONY: floorplan place cts groute droute final eco bumps check-floorplan slvt-share ir-estimate
