@@ -65,8 +65,9 @@ source $flow_dir/tracks.tcl
 # Place the macros
 source $flow_dir/macros.tcl
 
-# Swap the flops for scan flops
+# Swap the flops for scan flops and open every clock gate in shift
 swap_scan_flops
+enable_clock_gates_in_shift
 
 # Place taps and end caps
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \

@@ -50,14 +50,17 @@ set column_pitch [expr {$window_width + $channel_width}]
 
 # Place the window columns under their egress pins
 # Macros sit on the site grid in x, and in y on the M4 track grid that their pins need (0.048 um).
-set column_bottom [snap [expr {$core_ury - $north_band - 2 * $window_height}] 0.048]
+# The two macros of a column stand three M4 pitches apart. Abutted, the lowest pin of the upper macro lay against the
+# M4 obstruction of the lower one, which broke M4 spacing in every column.
+set stack_gap 0.144
+set column_bottom [snap [expr {$core_ury - $north_band - 2 * $window_height - $stack_gap}] 0.048]
 set column_x [dict create]
 for {set port 0} {$port < 4} {incr port} {
     set x [snap [expr {$core_llx + $west_width + $port * $column_pitch}] 0.108]
     dict set column_x $port $x
     place_macro -macro_name [[dict get $window_macros $port lo] getName] -location [list $x $column_bottom] -orientation MY
     place_macro -macro_name [[dict get $window_macros $port hi] getName] \
-        -location [list $x [expr {$column_bottom + $window_height}]] -orientation MY
+        -location [list $x [expr {$column_bottom + $window_height + $stack_gap}]] -orientation MY
 }
 
 # Place the retry lists facing each other in the south centre
@@ -68,6 +71,22 @@ set retry_y [expr {ceil($core_lly / 0.048 - 1e-6) * 0.048}]
 set centre_x [expr {($core_llx + $core_urx) / 2}]
 set retry_west_x [snap [expr {$centre_x - $retry_gap / 2 - $retry_width}] 0.108]
 set retry_east_x [snap [expr {$centre_x + $retry_gap / 2}] 0.108]
+
+# Keep the retry lists' pin columns off the M5 tracks
+# Their M4 pins are 0.024 um squares in one column at the pin edge, 0.012 um inside it. A column centred on an M5 track
+# drew the router's vias straight onto every pin, and the stacked vias of neighbouring pins broke spacing there (312
+# markers in a first detailed route). Each list steps away from the channel, one placement step at a time, until its pin
+# centres lie at least a third of the M5 pitch from a track.
+proc pin_track_distance {pin_x} {
+    set distance [expr {fmod($pin_x - 0.012 + 1000 * 0.048, 0.048)}]
+    return [expr {min($distance, 0.048 - $distance)}]
+}
+while {[pin_track_distance [expr {$retry_west_x + $retry_width - 0.012}]] < 0.016 - 1e-6} {
+    set retry_west_x [expr {$retry_west_x - 0.108}]
+}
+while {[pin_track_distance [expr {$retry_east_x + 0.012}]] < 0.016 - 1e-6} {
+    set retry_east_x [expr {$retry_east_x + 0.108}]
+}
 place_macro -macro_name [[dict get $retry_macros 0] getName] -location [list $retry_west_x $retry_y] -orientation MY
 place_macro -macro_name [[dict get $retry_macros 1] getName] -location [list $retry_east_x $retry_y] -orientation R0
 

@@ -48,7 +48,9 @@ add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m6_period 
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] -pitch $m9_pitch -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.080
+# The stacks from M5 to M8 keep to six rows of cuts. A full array under a 1.6 um M8 strap left M6 pieces 1.6 um tall
+# in every stack, over the deck's 0.64 um limit on the width of M6 (M6.W.2).
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.080 -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Build a grid over each macro's M4 pins
@@ -82,7 +84,7 @@ foreach inst [$block getInsts] {
     add_pdn_stripe -grid $grid_name -layer M5 -width $m5_width -spacing $m5_spacing -pitch $pitch \
         -offset [strap_offset [expr {[$box xMin] / double($dbu)}] $m7_period $m5_phase]
     add_pdn_connect -grid $grid_name -layers {M4 M5}
-    add_pdn_connect -grid $grid_name -layers {M5 M8} -cut_pitch 0.080
+    add_pdn_connect -grid $grid_name -layers {M5 M8} -cut_pitch 0.080 -max_rows 6
 }
 
 # Draw the grids

@@ -53,3 +53,50 @@ proc swap_scan_flops {} {
     }
     puts "scan swap: $swapped flops replaced by their scan twins"
 }
+
+# Drop a tie cell whose net has no load left
+proc drop_unloaded_tie {net} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } else {
+            return
+        }
+    }
+    if {[llength [$net getBTerms]] > 0} {
+        return
+    }
+    if {$driver ne "" && [string match TIE* [[$driver getMaster] getName]]} {
+        odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $net
+}
+
+# Put the test enable of every clock gate on scan_en
+# Synthesis ties the test enable of the gates that it infers low, which would stop their registers in shift.
+proc enable_clock_gates_in_shift {} {
+    set block [ord::get_db_block]
+    set scan_enable [[$block findBTerm scan_en] getNet]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] findMTerm GCLK] eq "NULL"} {
+            continue
+        }
+        set test_pin [$inst findITerm SE]
+        if {$test_pin eq "NULL"} {
+            continue
+        }
+        set net [$test_pin getNet]
+        if {$net ne "NULL" && [$net getName] eq [$scan_enable getName]} {
+            continue
+        }
+        $test_pin disconnect
+        $test_pin connect $scan_enable
+        incr moved
+        if {$net ne "NULL"} {
+            drop_unloaded_tie $net
+        }
+    }
+    puts "scan swap: $moved clock gates moved onto scan_en"
+}
