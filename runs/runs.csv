@@ -4,3 +4,12 @@ place_1,2026-12-20,uncommitted,place,60.1,0.0,-7.3,482,,18762,33723,"netlist of 
 place_2,2026-12-20,uncommitted,place,87.2,0.0,-7.1,382,,18884,34571,"netlist of 17:23 (29.6k cells, 9,504 flops); retry SRAMs on the south edge; see place_2.rst"
 place_3,2026-12-20,uncommitted,place,-25.7,-363.5,-7.2,450,,18866,34379,"netlist of 17:26 (29.4k cells, 9,504 flops); floorplan as place_2; worst path u_request.skid_valid to u_request.read_lists[9] (10 stages, a full adder); overflow from a trial global route (M6)"
 place_4,2026-12-20,uncommitted,place,117.2,0.0,-7.3,452,,18857,34262,"netlist of 17:35 (29.3k cells, 9,505 flops); floorplan as place_2; worst u_ctl_port.rtn_slot[19]/D; drop estimate VDD 1.38% VSS 2.10% with 3.5 mW per SRAM; signoff --early on its place.def: SIGNOFF PARTIAL, lock, placement, exceptions, sdc and constrained pass"
+route_1,2026-12-20,uncommitted,droute,138.0,0.0,7.2,0,374,,,"netlist of 17:35; first clock tree, global and detailed route; slack at global route (SS setup, FF hold); 312 of the markers on the pin column of retry list 1, which lay on an M5 track; see route_1.rst"
+route_2,2026-12-20,uncommitted,final,85.2,0.0,-8.1,0,4,,,"retry list 1 moved 0.216 um off the M5 tracks; slack extracted (SS setup, FF hold); 4 M4 spacing markers where the window macros of a column abut; see route_1.rst"
+route_3,2026-12-20,uncommitted,final,98.4,0.0,8.2,0,0,,,"window macros of a column 0.144 um apart; rules report: 214 clock layer violations on 27 trunk nets; signoff slack,electrical: hold/shift -53.9 ps at SS on 17 scan_in paths, 44 inputs without a buffer; see route_2.rst"
+route_4,2026-12-20,uncommitted,final,42.1,0.0,3.9,0,0,19631,42676,"clock trunks held to M6-M7, 1,151 input buffers, scan input hold kept in repair; rules report clean (scratch copy, see route_2.rst); signoff slack,electrical,clocks: setup +50.2 ps, hold +4.4 ps, clocks pass, 8 inputs without a buffer"
+route_5,2026-12-20,uncommitted,final,104.2,0.0,-1.0,0,0,19659,42755,"port buffers kept through repair; signoff: hold -1.0 ps at FF into u_window_0.u_data_lo wd_in[90] (1 endpoint, both modes), scan_out[11] without a buffer; core_clk skew 33.5 ps at SS, 29.8 at FF"
+eco_1,2026-12-20,uncommitted,eco,109.7,0.0,9.1,0,0,,43304,"ECO of route_5 on signoff's SS and FF parasitics: 549 cells, 6 port buffers; signoff slack and electrical pass (func SS setup +109.7 ps, FF hold +9.1 ps); figures are signoff's"
+eco_2,2026-12-20,uncommitted,eco,109.7,0.0,9.1,0,0,19695,43230,"the same ECO as make final builds it, on its own extraction (signoff's parasitics older than the database): 475 cells; signoff slack, electrical and clocks pass (func SS setup +109.7 ps, FF hold +9.1 ps, TT +226.5/+15.3 ps; clock latency 251 ps, skew 35.9 ps, port skew 8.9 ps, clock slew 33.7 ps); rules report clean; signoff placement, macros, grid and routing pass (0 router violations, utilisation 58.7%); the database of signoff/voq_slice.toml"
+route_6,2026-12-20,uncommitted,eco,107.5,0.0,9.8,0,0,,44005,"signoff drc on eco_2 (72 of 360 windows): 453 markers of M6.W.2 (M6 wider than 0.64 um across its direction) at the M5-M8 via stacks under the 1.6 um M8 straps; lvs passed; stacks now keep to six rows of cuts (flow/pdn.tcl); rebuilt from the floorplan with its ECO; signoff slack and electrical pass (func SS setup +107.5 ps, FF hold +9.8 ps); core_clk skew 20.1 ps at SS; signoff drc passes (72 of 360 windows; 33,276 markers in 12 stock rules not judged); see route_2.rst"
+signoff_1,2026-12-20,7eaa810,signoff,109.7,0.0,9.1,0,453,34820,43230,"first whole sign-off on eco_2: FAIL in drc (453 M6.W.2 markers in power via stacks under 1.6 um M8 straps) and record (no runs/signoff.csv yet); every other check passes; IR 1.37%; see signoff_1.rst"
