@@ -23,10 +23,10 @@ FINAL_GDS ?= build/pnr/final.gds
 # Synthesize the RTL
 synth: $(SYNTH_NETLIST)
 
-# Check the lock, the design description, the testbench and its mutants
+# Check the lock, the design description, the testbench, its mutants and coverage (from the RTL freeze on)
 bench:
-	@echo "bench: sign-off lock, design, bench and mutants into build/signoff/bench"
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants --out build/signoff/bench
+	@echo "bench: sign-off lock, design, bench, mutants and coverage into build/signoff/bench"
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
 # Build the testbench with the options of the sign-off bench
 # $(1) build folder, $(2) extra options

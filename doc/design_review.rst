@@ -112,8 +112,9 @@ First review
      - medium
      - A grid of M5 straps at 1 um or less per net over each retry macro, M8
        straps across both, and macro clocks gated by their enables.
-     - Sign-off ir on the routed layout and an estimate at placement, each
-       with a record in runs/.
+     - Sign-off ir on the routed layout: 1.37% (9.6 mV) against 3%, with
+       the bumps of the chip as feed points (runs/signoff_1.rst). The
+       placement estimate read 2.10% on VSS at the same macro power.
    * - DR-9
      - Every M5 to M8 crossing puts via metal on M6 and M7. With a stripe
        pattern chosen apart from the grid, stacks land on reserved tracks and
@@ -121,8 +122,9 @@ First review
      - medium
      - The stripe pattern and the strap pitches are chosen together, and the
        stacks are counted in the M6 and M7 budget.
-     - The rules report on the routed database, with a record in runs/ of the
-       report failing once on a grid shifted onto the stripes.
+     - The rules report on the routed database reads 0 stripe violations
+       among 122,900 M6 and M7 shapes. make rules-report-bad shifts the
+       grid's stacks 2.048 um onto the stripes and reads 4,164.
    * - DR-10
      - Padding (about 580 um2) was counted in the area that sized the core,
        but sign-off's utilisation_pct leaves padding out, and the core read
@@ -130,8 +132,9 @@ First review
      - medium
      - The core is sized from unpadded cells, taps and macros at 56%, and the
        padded density is checked separately.
-     - The CI floorplan check and sign-off's utilisation_pct on the placed
-       design, with a record in runs/.
+     - The CI floorplan check and sign-off's utilisation_pct: 56.19% after
+       placement (runs/place_2.rst). The clock tree and 8,000 hold buffers
+       raise it to 58.7% on the routed layout.
 
 The budget review also checked four budgets that fit without a change. The
 four macro columns with a 10 um north band leave room in the south band for

@@ -431,9 +431,22 @@ The core is sized at 56% utilization as sign-off counts it (cells, taps and
 macros over the core, padding not counted) on a 1.6:1 rectangle with its long
 edges north and south. The estimate is 13,000 um2 of macros and about 6,500
 um2 of cells, 19,500 um2 in all, which needs 34,800 um2 of core, about 236 by
-147.5 um. The figure from the first placement replaces this estimate, and is
-recorded in runs/. Padding adds about 0.029 um2 per padded cell, about 580 um2
-in all, and the padded density is checked separately.
+147.5 um. Padding adds about 0.029 um2 per padded cell, about 580 um2 in all,
+and the padded density is checked separately.
+
+The first placements measured 4,586 um2 of synthesized cells, which the flow
+sizes with their scan twins and a 7% allowance for placement repair. That
+gives a core of 231.876 by 144.720 um (1.602:1) inside a die of 236.196 by
+147.420 um, 34,820 um2, at 56.2% after placement (runs/place_2.rst). This
+outline is fixed from the RTL freeze on.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 651bc77. The first whole sign-off run on its
+layout called for no RTL change (runs/signoff_1.rst). From the freeze on, an
+RTL change needs a reason from a report, a review or a failing test, named in
+its commit, and line and branch coverage is part of CI.
 
 Macro placement
 ---------------
@@ -607,7 +620,13 @@ build time. They only tighten.
   chip's feedthrough routing.
 
 A rules report on the routed database prints each violation and a count, and
-must show zero.
+must show zero. It judges the clock rule on every net of a clock tree, traced
+from a clock port through buffers, inverters and clock gates, that connects to
+no register, clock gate or SRAM clock pin directly. Every wire and via of such
+a net lies on M6 or M7, except wires and vias below M6 that lie entirely
+within 1.0 um of one of the net's pins. It judges padding on the actual gaps to
+the row neighbours, and the stripes on every wire, via, fill and pin shape of
+M6 and M7, reading the stripe pattern from the flow's own definition.
 
 Scan
 ====
