@@ -12,4 +12,7 @@ route_5,2026-12-20,uncommitted,final,104.2,0.0,-1.0,0,0,19659,42755,"port buffer
 eco_1,2026-12-20,uncommitted,eco,109.7,0.0,9.1,0,0,,43304,"ECO of route_5 on signoff's SS and FF parasitics: 549 cells, 6 port buffers; signoff slack and electrical pass (func SS setup +109.7 ps, FF hold +9.1 ps); figures are signoff's"
 eco_2,2026-12-20,uncommitted,eco,109.7,0.0,9.1,0,0,19695,43230,"the same ECO as make final builds it, on its own extraction (signoff's parasitics older than the database): 475 cells; signoff slack, electrical and clocks pass (func SS setup +109.7 ps, FF hold +9.1 ps, TT +226.5/+15.3 ps; clock latency 251 ps, skew 35.9 ps, port skew 8.9 ps, clock slew 33.7 ps); rules report clean; signoff placement, macros, grid and routing pass (0 router violations, utilisation 58.7%); the database of signoff/voq_slice.toml"
 route_6,2026-12-20,uncommitted,eco,107.5,0.0,9.8,0,0,,44005,"signoff drc on eco_2 (72 of 360 windows): 453 markers of M6.W.2 (M6 wider than 0.64 um across its direction) at the M5-M8 via stacks under the 1.6 um M8 straps; lvs passed; stacks now keep to six rows of cuts (flow/pdn.tcl); rebuilt from the floorplan with its ECO; signoff slack and electrical pass (func SS setup +107.5 ps, FF hold +9.8 ps); core_clk skew 20.1 ps at SS; signoff drc passes (72 of 360 windows; 33,276 markers in 12 stock rules not judged); see route_2.rst"
-signoff_1,2026-12-20,7eaa810,signoff,109.7,0.0,9.1,0,453,34820,43230,"first whole sign-off on eco_2: FAIL in drc (453 M6.W.2 markers in power via stacks under 1.6 um M8 straps) and record (no runs/signoff.csv yet); every other check passes; IR 1.37%; see signoff_1.rst"
+signoff_1,2026-12-20,7eaa810,signoff,109.7,0.0,9.1,0,453,19541,43230,"first whole sign-off on eco_2: FAIL in drc (453 M6.W.2 markers in power via stacks under 1.6 um M8 straps) and record (no runs/signoff.csv yet); every other check passes; IR 1.37%; see signoff_1.rst"
+route_7,2026-12-20,c6847f5,eco,100.0,0.0,9.6,0,0,19571,43275,"rebuilt from the floorplan: power stacks of six rows of cuts, test enable of all 73 clock gates on scan_en; ECO on its own extraction; scan shift 17 of 17 chains"
+eco_3,2026-12-20,c6847f5,eco,100.0,0.0,9.6,0,3,,,"ECO of route_7 on sign-off 2's parasitics with repair_design: the slew miss cleared, 1,032 cells added, 3 router markers left; not taken"
+signoff_2,2026-12-20,c6847f5,signoff,112.8,0.0,9.5,0,0,19571,43275,"whole sign-off on route_7: FAIL in electrical only (load_slew12884/Y 0.3227 ns against 0.32 ns at SS, both modes), listed in signoff/pending; drc clean; IR 1.51%; see signoff_2.rst"
