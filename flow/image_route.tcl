@@ -23,4 +23,4 @@ set options {}
 foreach layer {M1 M2 M3 M4 M5 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
     lappend options -display_option [list Layers/$layer false]
 }
-save_image -width 1000 {*}$options $::env(IMAGE_PNG)
+save_image -width 480 {*}$options $::env(IMAGE_PNG)
