@@ -5,6 +5,7 @@ set flow_dir [file dirname [info script]]
 set results_dir $::env(PNR_DIR)
 set reports_dir $results_dir/reports
 file mkdir $reports_dir
+source $::env(PNR_HOOKS)
 source $flow_dir/corners.tcl
 read_db $results_dir/groute.odb
 set ::clock_tree_built 1
@@ -22,7 +23,7 @@ set_clock_trunk_layers
 
 # Route in detail along the global guides
 detailed_route -output_drc $reports_dir/droute_drc.rpt -verbose 1
-puts "droute: markers left after routing [finish_route]"
+puts "droute: markers left after routing [mend_route_markers]"
 
 # Check antennas on the routed wires
 puts "droute: antenna violations [check_antennas -report_file $reports_dir/droute_antennas.rpt]"
@@ -48,7 +49,7 @@ write_def $results_dir/final.def
 write_verilog -remove_cells $filler_masters $results_dir/final.v
 
 # Time the extracted layout at both corners
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_for_timing $platform_dir/rcx_patterns.rules
 report_clock_arrivals $reports_dir/final_clocks.rpt
 foreach corner {slow fast} {
     puts "droute: $corner setup [format %.1f [worst_slack -max -scene $corner]] ps, tns [format %.1f [total_negative_slack -max -scene $corner]] ps,\

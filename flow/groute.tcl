@@ -37,9 +37,11 @@ foreach corner {slow fast} {
     puts "groute: before repair, $corner setup [format %.1f [worst_slack -max -scene $corner]] ps, hold [format %.1f [worst_slack -min -scene $corner]] ps"
 }
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 15
 repair_timing -setup -setup_margin 5
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 10 -setup_margin 0
+set_dont_use $hold_cells
 set_case_analysis 0 [get_ports scan_en]
 
 # Legalize the changed cells and route their nets again

@@ -24,3 +24,8 @@ puts -nonewline $sdc_file [join $kept_lines \n]
 close $sdc_file
 set ::env(FUNC_SDC) $repair_sdc
 puts "scan hold: constraints of $repair_sdc keep the hold check of the scan inputs"
+
+# Name the hold cells, which only hold repair may use
+# The library's delay cells are weak drivers, barred with the other xp cells, but a hold fix wants delay for its area:
+# HB1xp67 is 0.216 um wide against 0.27 for BUFx2. Each repair stage frees them around its hold repair alone.
+set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
