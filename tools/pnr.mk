@@ -6,12 +6,14 @@ FLOW_HOME ?= /opt/orfs/flow
 PNR_DIR ?= build/pnr
 PNR_THREADS ?= 8
 PNR_NETLIST ?= $(SYNTH_NETLIST)
+# Commands of the layout tool that the flow's scripts call by name
+PNR_HOOKS := tools/pnr_hooks.tcl
 # Scripts of the stages behind placement; the floorplan's stamp leaves them out
-PNR_LATE_SCRIPTS := flow/corners.tcl flow/clock_report.tcl flow/clock_layers.tcl flow/scan_hold.tcl flow/cts.tcl flow/groute.tcl flow/droute.tcl flow/eco.tcl \
-    flow/views.tcl flow/bumps.tcl flow/image_route.tcl
+PNR_LATE_SCRIPTS := flow/corners.tcl flow/clock_report.tcl flow/macro_clocks.tcl flow/clock_layers.tcl flow/scan_hold.tcl flow/cts.tcl flow/groute.tcl flow/droute.tcl flow/eco.tcl \
+    flow/views.tcl flow/bumps.tcl flow/image_route.tcl $(wildcard flow/handoff_*.tcl)
 PNR_SCRIPTS := $(filter-out $(PNR_LATE_SCRIPTS),$(wildcard flow/*.tcl))
-PNR_SHARED_SCRIPTS := flow/corners.tcl flow/clock_report.tcl flow/clock_layers.tcl flow/scan_hold.tcl flow/constraints.tcl flow/stripes.tcl flow/rules.tcl flow/checks.tcl
-PNR_ENV = FLOW_HOME=$(FLOW_HOME) SYNTH_NETLIST=$(PNR_NETLIST) FUNC_SDC=$(FUNC_SDC) PNR_DIR=$(PNR_DIR) ECO_SPEF_DIR=$(ECO_SPEF_DIR)
+PNR_SHARED_SCRIPTS := $(PNR_HOOKS) flow/corners.tcl flow/clock_report.tcl flow/macro_clocks.tcl flow/clock_layers.tcl flow/scan_hold.tcl flow/constraints.tcl flow/stripes.tcl flow/rules.tcl flow/checks.tcl
+PNR_ENV = FLOW_HOME=$(FLOW_HOME) SYNTH_NETLIST=$(PNR_NETLIST) FUNC_SDC=$(FUNC_SDC) PNR_DIR=$(PNR_DIR) PNR_HOOKS=$(PNR_HOOKS)
 
 LAYOUT_RUN = $(PNR_ENV) $(LAYOUT) -threads $(PNR_THREADS) -no_splash -exit
 
@@ -113,8 +115,7 @@ $(PNR_DIR)/final.odb: $(PNR_DIR)/groute.odb $(PNR_DIR)/droute.stamp
 	$(call run_stage,droute,droute|clock,$(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v)
 $(PNR_DIR)/final.def $(PNR_DIR)/final.v: $(PNR_DIR)/final.odb
 
-# Repair the last setup and hold misses on the routed database, with sign-off's parasitics where they exist
-ECO_SPEF_DIR ?= build/signoff/voq_slice/parasitics
+# Repair the last setup, hold, slew and capacitance misses on the routed database
 $(PNR_DIR)/eco.odb: $(PNR_DIR)/final.odb $(PNR_DIR)/eco.stamp
 	$(call run_stage,eco,eco,$(PNR_DIR)/eco.odb $(PNR_DIR)/eco.def $(PNR_DIR)/eco.v)
 $(PNR_DIR)/eco.def $(PNR_DIR)/eco.v: $(PNR_DIR)/eco.odb
