@@ -13,7 +13,6 @@ source $flow_dir/stripes.tcl
 source $flow_dir/rules.tcl
 source $flow_dir/checks.tcl
 source $flow_dir/clock_report.tcl
-source $flow_dir/macro_clocks.tcl
 
 # Buffer the inputs that meet logic directly, and keep those buffers through every later repair
 # Sign-off asks for a buffer between every switching input and its logic, and repair at placement left some inputs on
@@ -68,12 +67,6 @@ read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_arrivals $reports_dir/cts_clocks_built.rpt
-
-# Clock the SRAMs earlier
-# The target and the bound are derived in the specification: 40 ps at the fast corner covers the SRAM inputs' hold, and
-# no more than 80 ps at the slow corner leaves the setup into the window macros at least 45 ps.
-puts "cts: [schedule_macro_clocks 40 80] SRAM clock pins moved up their trees"
-estimate_parasitics -placement
 puts "cts: before repair, slow setup [format %.1f [worst_slack -max -scene slow]] ps, fast hold [format %.1f [worst_slack -min -scene fast]] ps"
 
 # Repair setup and hold at both corners
