@@ -9,10 +9,10 @@ PNR_NETLIST ?= $(SYNTH_NETLIST)
 # Commands of the layout tool that the flow's scripts call by name
 PNR_HOOKS := tools/pnr_hooks.tcl
 # Scripts of the stages behind placement; the floorplan's stamp leaves them out
-PNR_LATE_SCRIPTS := flow/corners.tcl flow/clock_report.tcl flow/macro_clocks.tcl flow/clock_layers.tcl flow/scan_hold.tcl flow/cts.tcl flow/groute.tcl flow/droute.tcl flow/eco.tcl \
+PNR_LATE_SCRIPTS := flow/corners.tcl flow/clock_report.tcl flow/clock_layers.tcl flow/scan_hold.tcl flow/cts.tcl flow/groute.tcl flow/droute.tcl flow/eco.tcl \
     flow/views.tcl flow/bumps.tcl flow/image_route.tcl $(wildcard flow/handoff_*.tcl)
 PNR_SCRIPTS := $(filter-out $(PNR_LATE_SCRIPTS),$(wildcard flow/*.tcl))
-PNR_SHARED_SCRIPTS := $(PNR_HOOKS) flow/corners.tcl flow/clock_report.tcl flow/macro_clocks.tcl flow/clock_layers.tcl flow/scan_hold.tcl flow/constraints.tcl flow/stripes.tcl flow/rules.tcl flow/checks.tcl
+PNR_SHARED_SCRIPTS := $(PNR_HOOKS) flow/corners.tcl flow/clock_report.tcl flow/clock_layers.tcl flow/scan_hold.tcl flow/constraints.tcl flow/stripes.tcl flow/rules.tcl flow/checks.tcl
 PNR_ENV = FLOW_HOME=$(FLOW_HOME) SYNTH_NETLIST=$(PNR_NETLIST) FUNC_SDC=$(FUNC_SDC) PNR_DIR=$(PNR_DIR) PNR_HOOKS=$(PNR_HOOKS)
 
 LAYOUT_RUN = $(PNR_ENV) $(LAYOUT) -threads $(PNR_THREADS) -no_splash -exit
