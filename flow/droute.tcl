@@ -40,8 +40,10 @@ check_placement -verbose
 global_connect
 
 # Check the routed and filled layout against the router's rules
-set markers [drt::check_drc -output_file $reports_dir/final_drc.rpt]
-puts "droute: design rule violations after fill $markers"
+drt::check_drc -output_file $reports_dir/final_drc.rpt
+set report [open $reports_dir/final_drc.rpt]
+puts "droute: design rule violations after fill [regexp -all -line {^violation type:} [read $report]]"
+close $report
 
 # Write the final database before extraction, which drops the router's patches
 write_db $results_dir/final.odb

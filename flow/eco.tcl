@@ -1,10 +1,11 @@
-# Timing repair on the routed slice
+# Timing and limit repair on the routed slice
 
 # Read the final database at both corners
 set flow_dir [file dirname [info script]]
 set results_dir $::env(PNR_DIR)
 set reports_dir $results_dir/reports
 file mkdir $reports_dir
+source $::env(PNR_HOOKS)
 source $flow_dir/corners.tcl
 read_db $results_dir/final.odb
 set ::clock_tree_built 1
@@ -18,23 +19,12 @@ source $flow_dir/clock_layers.tcl
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set extraction_rules $platform_dir/rcx_patterns.rules
 
-# Time with sign-off's parasitics of each corner where they were extracted from this database, else extract here
-set spef_dir [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : ""}]
-set database_time [file mtime $results_dir/final.odb]
-if {$spef_dir ne "" && [file exists $spef_dir/SS.spef] && [file exists $spef_dir/FF.spef] &&
-        [file mtime $spef_dir/SS.spef] > $database_time && [file mtime $spef_dir/FF.spef] > $database_time} {
-    foreach {corner name} {slow SS fast FF} {
-        read_spef -corner $corner $spef_dir/$name.spef
-    }
-    puts "eco: parasitics of sign-off from $spef_dir"
-} else {
-    extract_parasitics -for_timing -ext_model_file $extraction_rules
-    puts "eco: parasitics extracted here, since sign-off's are missing or older than the database"
-}
+# Time the routed wires
+extract_for_timing $extraction_rules
 
 # Find the ports that meet logic directly
 # Sign-off asks for a buffer between every switching port and its logic. Clock inputs and the held scan enable have
-# their trees, and ports on tie cells never switch.
+# their trees, and ports on tie cells never switch. Hold repair may have sized a port buffer to a hold cell.
 proc bare_ports {} {
     set found {}
     foreach bterm [[ord::get_db_block] getBTerms] {
@@ -46,8 +36,33 @@ proc bare_ports {} {
         if {[lsearch -glob $masters TIE*] >= 0} {
             continue
         }
-        if {[lsearch -glob -not $masters BUF*] >= 0} {
+        if {[lsearch -regexp -not $masters {^(BUF|HB)}] >= 0} {
             lappend found [$bterm getName]
+        }
+    }
+    return $found
+}
+
+# Find the pins whose slew lies within the margin of its limit, with their slews
+# The limits are the library's 320 ps on every cell pin and the constraints' 200 ps on the outputs. The SRAM views set
+# none on their inputs.
+proc slew_pins_near_limit {margin} {
+    set found {}
+    foreach net [get_nets -hierarchical *] {
+        foreach pin [get_pins -quiet -of_objects $net] {
+            if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} {
+                continue
+            }
+            set slew [get_property $pin slew_max]
+            if {$slew ne "" && $slew ne "INF" && $slew > (1.0 - $margin / 100.0) * 320.0} {
+                lappend found [format "%s %.1f" [get_full_name $pin] $slew]
+            }
+        }
+    }
+    foreach port [get_ports -quiet * -filter "direction == output"] {
+        set slew [get_property $port slew_max]
+        if {$slew ne "" && $slew ne "INF" && $slew > (1.0 - $margin / 100.0) * 200.0} {
+            lappend found [format "%s %.1f" [get_full_name $port] $slew]
         }
     }
     return $found
@@ -61,11 +76,51 @@ proc report_slack {label} {
             hold [format %.1f [worst_slack -min -scene $corner]] ps, tns [format %.1f [total_negative_slack -min -scene $corner]] ps"
     }
 }
+
+# Count the markers of a rule check report
+proc count_markers {report} {
+    set file [open $report]
+    set count [regexp -all -line {^violation type:} [read $file]]
+    close $file
+    return $count
+}
+
+# Gather the nets that the router's markers name, signal nets only
+proc marker_nets {report} {
+    set nets [dict create]
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+        if {![regexp {^\s*srcs:} $line]} {
+            continue
+        }
+        foreach word [lrange $line 1 end] {
+            if {[string match net:* $word]} {
+                set net [[ord::get_db_block] findNet [string range $word 4 end]]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    dict set nets [$net getName] $net
+                }
+            }
+        }
+    }
+    close $file
+    return [dict values $nets]
+}
+
+# Set the repair margin for slew
+# The flow's extraction read slews within 12% of sign-off's on every pin at half its limit or more (route_7), so a
+# pin repaired to 88% of its limit stays within it at sign-off.
+set slew_margin 12
 report_slack "before repair"
-set worst [expr {min([worst_slack -max], [worst_slack -min])}]
 set ports [bare_ports]
+set near [slew_pins_near_limit $slew_margin]
 puts "eco: [llength $ports] ports meet logic directly: [lrange $ports 0 9]"
-if {$worst >= 0 && ![llength $ports]} {
+puts "eco: [llength $near] pins within ${slew_margin}% of their slew limit ([lrange $near 0 4]),\
+    [sta::max_capacitance_violation_count] over their capacitance limit"
+drt::check_drc -output_file $reports_dir/eco_start_drc.rpt
+set markers [count_markers $reports_dir/eco_start_drc.rpt]
+puts "eco: $markers markers on the routed database"
+set worst [expr {min([worst_slack -max], [worst_slack -min])}]
+if {$worst >= 0 && ![llength $ports] && ![llength $near] && ![sta::max_capacitance_violation_count] && !$markers} {
     puts "eco: no violations, the database is written unchanged"
 } else {
     # Note the cells as they stand
@@ -84,8 +139,11 @@ if {$worst >= 0 && ![llength $ports]} {
             -buffer_name eco_port_buffer -net_name eco_port_net
     }
     unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin $slew_margin
     repair_timing -setup -setup_margin 0
+    unset_dont_use $hold_cells
     repair_timing -hold -hold_margin 5 -setup_margin 0
+    set_dont_use $hold_cells
     set_case_analysis 0 [get_ports scan_en]
 
     # Legalize only the new and resized cells
@@ -103,19 +161,49 @@ if {$worst >= 0 && ![llength $ports]} {
         $inst setPlacementStatus PLACED
     }
     set added 0
+    set resized 0
     foreach inst [$block getInsts] {
-        if {![dict exists $standing [$inst getName]] && ![string match FILLER* [[$inst getMaster] getName]]} {
+        set name [$inst getName]
+        if {![dict exists $standing $name]} {
             incr added
+        } elseif {[dict get $standing $name] ne [[$inst getMaster] getName]} {
+            incr resized
         }
     }
-    puts "eco: $added cells added, [llength $locked] cells left in place"
+    puts "eco: $added cells added, $resized resized"
     global_connect
 
     # Route the changed nets again, the clock trunks on M6 and M7
     set_clock_trunk_layers
     global_route -end_incremental
     detailed_route -output_drc $reports_dir/eco_droute_drc.rpt -verbose 1
-    puts "eco: markers left after routing [finish_route]"
+    set markers [mend_route_markers]
+    puts "eco: markers left after routing $markers"
+
+    # Route the nets of any markers left from scratch, up to three times
+    # An incremental route can leave markers on nets that it did not touch, and detailed routing may have left some
+    # before. Their wires are removed and routed anew.
+    for {set round 1} {$markers > 0 && $round <= 3} {incr round} {
+        drt::check_drc -output_file $reports_dir/eco_markers_$round.rpt
+        set nets [marker_nets $reports_dir/eco_markers_$round.rpt]
+        if {![llength $nets]} {
+            error "eco: $markers markers left, but none names a signal net (see $reports_dir/eco_markers_$round.rpt)"
+        }
+        puts "eco: round $round, routing [llength $nets] nets of the markers anew: [lrange [lmap net $nets {$net getName}] 0 9]"
+        global_route -start_incremental
+        foreach net $nets {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental
+        detailed_route -output_drc $reports_dir/eco_droute_drc_$round.rpt -verbose 1
+        set markers [mend_route_markers]
+        puts "eco: round $round, markers left after routing $markers"
+    }
+    if {$markers > 0} {
+        error "eco: $markers markers left after three rounds of routing their nets anew"
+    }
 
     # Fill the rows again
     set filler_masters {}
@@ -129,6 +217,11 @@ if {$worst >= 0 && ![llength $ports]} {
 
 # Check the layout against the router's rules
 drt::check_drc -output_file $reports_dir/eco_drc.rpt
+set markers [count_markers $reports_dir/eco_drc.rpt]
+puts "eco: design rule violations after fill $markers"
+if {$markers} {
+    error "eco: $markers design rule violations after fill (see $reports_dir/eco_drc.rpt)"
+}
 puts "eco: antenna violations [check_antennas -report_file $reports_dir/eco_antennas.rpt]"
 
 # Write the repaired database before extraction
@@ -138,8 +231,11 @@ write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASA
     FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL} $results_dir/eco.v
 
 # Time the repaired layout on a fresh extraction
-extract_parasitics -for_timing -ext_model_file $extraction_rules
+extract_for_timing $extraction_rules
 report_slack "after repair"
+set near [slew_pins_near_limit $slew_margin]
+puts "eco: after repair, [llength $near] pins within ${slew_margin}% of their slew limit ([lrange $near 0 4]),\
+    [sta::max_slew_violation_count] over it, [sta::max_capacitance_violation_count] over their capacitance limit"
 report_clock_arrivals $reports_dir/eco_clocks.rpt
 set timing $reports_dir/eco_timing.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $timing
