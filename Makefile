@@ -118,6 +118,26 @@ signoff:
 # Hand-off views
 include views.mk
 
+# Compare the slews of the final layout under the flow's estimates and extraction with sign-off's extraction at SS
+# Sign-off's parasitics must come from the same layout (COMPARE_SPEF=..., default the last whole run's).
+COMPARE_DIR := build/checks/extraction
+COMPARE_SPEF ?= build/signoff/voq_slice/parasitics/SS.spef
+COMPARE_SOURCES := placement global_routing extraction
+extraction-compare:
+	@mkdir -p $(COMPARE_DIR)
+	@for file in $(FINAL_ODB) $(COMPARE_SPEF); do \
+	    if [ ! -f $$file ]; then echo "extraction-compare: FAIL, $$file is missing"; exit 1; fi; done
+	@for source in $(COMPARE_SOURCES) $(COMPARE_SPEF); do \
+	    name=$$(basename $$source .spef); \
+	    ( $(PNR_ENV) SLEWS_DB=$(FINAL_ODB) SLEWS_SOURCE=$$source SLEWS_TSV=$(COMPARE_DIR)/$$name.tsv \
+	        $(LAYOUT) -threads 2 -no_splash -exit scripts/extraction_slews.tcl > $(COMPARE_DIR)/$$name.log 2>&1 || \
+	        echo "extraction-compare: FAIL, see $(COMPARE_DIR)/$$name.log" > $(COMPARE_DIR)/$$name.failed ) & \
+	done; wait
+	@if ls $(COMPARE_DIR)/*.failed > /dev/null 2>&1; then cat $(COMPARE_DIR)/*.failed; rm -f $(COMPARE_DIR)/*.failed; exit 1; fi
+	@for source in $(COMPARE_SOURCES); do \
+	    python3 scripts/extraction_compare.py $(COMPARE_DIR)/$$source.tsv $(COMPARE_DIR)/$$(basename $(COMPARE_SPEF) .spef).tsv || exit 1; \
+	done
+
 # Models and build folder of the project's own checks
 CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MACRO_MODELS := sim/fakeram7_64x256.sv sim/fakeregfile_128x64.sv
@@ -227,4 +247,4 @@ rules-report-bad:
 	if [ -n "$$failed" ]; then echo "rules-report-bad: FAIL in$$failed"; exit 1; fi
 
 .PHONY: synth bench bench16 bench-bad-stimulus early ci ci-equivalence ci-early signoff views
-.PHONY: scan-shift scan-shift-bad reset-sim reset-sim-bad rules-report rules-report-placed rules-report-bad
+.PHONY: extraction-compare scan-shift scan-shift-bad reset-sim reset-sim-bad rules-report rules-report-placed rules-report-bad
