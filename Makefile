@@ -5,8 +5,9 @@ NUM_BANKS ?= 32
 
 SIGNOFF_CONFIG := signoff/voq_slice.toml
 
-# Cores for one sign-off run
+# Cores for one sign-off run, and options of the whole run (such as --record or --release)
 SIGNOFF_THREADS ?= 4
+SIGNOFF_FLAGS ?=
 
 include tools/tools.mk
 include tools/pnr.mk
@@ -104,7 +105,7 @@ signoff:
 	@$(MAKE) --no-print-directory final
 	@failed=""; \
 	echo "signoff: whole sign-off run into build/signoff/voq_slice"; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/voq_slice || failed="$$failed sign-off"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) -D pnr=$(PNR_DIR) $(SIGNOFF_FLAGS) --out build/signoff/voq_slice || failed="$$failed sign-off"; \
 	echo "signoff: SLVT share of $(FINAL_DEF)"; \
 	python3 scripts/slvt_share.py $(FINAL_DEF) || failed="$$failed slvt-share"; \
 	for check in rules-report check-floorplan; do \
@@ -117,6 +118,9 @@ signoff:
 
 # Hand-off views
 include views.mk
+
+# Hold buffer breakdown
+include holds.mk
 
 # Compare the slews of the final layout under the flow's estimates and extraction with sign-off's extraction at SS
 # Sign-off's parasitics must come from the same layout (COMPARE_SPEF=..., default the last whole run's).

@@ -5,7 +5,7 @@ HOLD_DIR ?= build/holds
 # Folder of SS.spef and FF.spef extracted from HOLD_DB; empty extracts the wires in the layout tool
 HOLD_SPEF_DIR ?=
 HOLD_THREADS ?= 4
-HOLD_RUN = FLOW_HOME=$(FLOW_HOME) FUNC_SDC=$(FUNC_SDC) HOLD_SPEF_DIR=$(HOLD_SPEF_DIR) \
+HOLD_RUN = FLOW_HOME=$(FLOW_HOME) FUNC_SDC=$(FUNC_SDC) HOLD_SPEF_DIR=$(HOLD_SPEF_DIR) PNR_HOOKS=$(PNR_HOOKS) \
     $(LAYOUT) -threads $(HOLD_THREADS) -no_splash -exit scripts/hold_buffers.tcl
 
 # Break the hold buffers of the routed database down by the endpoints that they serve, and time the SRAM clock pins

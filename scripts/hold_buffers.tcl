@@ -70,7 +70,8 @@ if {[info exists ::env(HOLD_SPEF_DIR)] && $::env(HOLD_SPEF_DIR) ne ""} {
     }
     set parasitics "read from $::env(HOLD_SPEF_DIR)"
 } else {
-    extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+    source $::env(PNR_HOOKS)
+    extract_for_timing $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
     set parasitics "extracted from the routed wires"
 }
 set worst_setup [worst_slack -max -scene slow]
