@@ -97,7 +97,7 @@ views-models:
 	$(call views_parallel,model sessions,slow fast,VIEWS_CORNER=$$case $(VIEWS_LAYOUT) flow/handoff_model.tcl,$(VIEWS_DIR)/model_$$case.log)
 	@python3 scripts/compare_model.py --dir $(VIEWS_DIR) --report $(VIEWS_DIR)/model_compare.rpt
 
-# Check the abstract against the stripes, the pin plan and the bumps, and its M6 and M7 obstructions against the layout
+# Check the abstract against the stripes, the pin plan and the bumps, and its M6 to M9 against the layout's metal
 CHECK_LEF = python3 scripts/check_lef.py --tech-lef $(TECH_LEF) --stripes flow/stripes.tcl --spec doc/spec.rst \
     --sources $(SIGNOFF_CONFIG)
 CHECK_LEF_LAYOUT = python3 scripts/check_lef_layout.py

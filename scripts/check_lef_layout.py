@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Check the abstract's M6 and M7 obstructions against the layout"""
+"""Check the abstract's upper obstructions and pins against the layout"""
 import argparse
 import sys
 
@@ -7,8 +7,15 @@ import klayout.db as db
 
 from check_lef import read_lef
 
-# GDS layers of the kit's M6 and M7, drawing and pin
-GDS_LAYERS = {"M6": ((60, 0), (60, 251)), "M7": ((70, 0), (70, 251))}
+# GDS layers of the kit's M6 to M9, drawing and pin
+# M6 and M7 are open on the reserved stripes, and M9 holds only the supply pins, so these are the layers where the
+# abstract could leave the block's metal uncovered.
+GDS_LAYERS = {
+    "M6": ((60, 0), (60, 251)),
+    "M7": ((70, 0), (70, 251)),
+    "M8": ((80, 0), (80, 251)),
+    "M9": ((90, 0), (90, 251)),
+}
 
 
 def say(text):
@@ -50,7 +57,7 @@ def main():
                     covered.insert(db.DBox(*box).to_itype(layout.dbu))
         outside = (metal - covered).merged()
         if outside.is_empty():
-            say(f"{layer}: all {metal.count()} shapes lie under the abstract's obstructions")
+            say(f"{layer}: all {metal.count()} shapes lie under the abstract's obstructions and pins")
             continue
         problems += outside.count()
         pieces = sorted((polygon.bbox() for polygon in outside.each()), key=lambda box: (box.left, box.bottom))

@@ -27,9 +27,11 @@ def main():
     parser.add_argument("--dir", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
+    # Read both sides at both corners
     corners = ("slow", "fast")
     block = {corner: read_slacks(f"{args.dir}/ports_block_{corner}.txt") for corner in corners}
     model = {corner: read_slacks(f"{args.dir}/ports_model_{corner}.txt") for corner in corners}
+    # Line up each port's slacks and their difference
     missing = []
     lines = []
     header = f"{'port':16} {'dir':6} {'check':5}"
