@@ -101,8 +101,9 @@ ci-early:
 
 # Rebuild the layout, run the whole sign-off and the project's own checks, every step even after a failure
 signoff:
-	@echo "signoff: rebuilding the layout to GDS"
+	@echo "signoff: rebuilding the layout to GDS, and the hand-off views that sign-off compares with the committed ones"
 	@$(MAKE) --no-print-directory final
+	@$(MAKE) --no-print-directory views
 	@failed=""; \
 	echo "signoff: whole sign-off run into build/signoff/voq_slice"; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) -D pnr=$(PNR_DIR) $(SIGNOFF_FLAGS) --out build/signoff/voq_slice || failed="$$failed sign-off"; \
