@@ -5,9 +5,15 @@ Integrating voq_slice
 voq_slice is a hard block that sits between the ingress side, the egress
 scheduler with its four egress receivers, and one HBM channel controller. The
 switch carries sixteen copies, one per channel. The block is flat, on ASAP7,
-and is delivered as a layout with its abstract, timing and netlist views.
+and you receive it as the hand-off views built by ``make views``.
 interface.rst specifies every port and register, and spec.rst describes the
 design. This document lists what the chip must provide and what it gets.
+
+The measured figures below come from the routed layout of run route_7 (flow
+commit c6847f5) and its whole sign-off run signoff_2. ``make measure``
+prints every table of this document from the routed database and the
+sign-off reports, so the figures can be taken again from a later layout. The
+run of each table is named above it.
 
 Ports and budgets
 =================
@@ -15,73 +21,267 @@ Ports and budgets
 Every port is registered inside the block. The outside share is the delay
 that the chip may spend between its own register and the block's pin, wire
 included. Minimum delays are 0. The shares count from the mean arrival of the
-clock at the block's port registers. The chip balances its clock to that
-arrival, which the Liberty view gives. The block's pins are driven, in its
-own analysis, by BUFx4_ASAP7_75t_R, and its outputs are loaded with 10 fF.
+clock at the block's registers (see Clocks). The block's pins are driven, in
+its own analysis, by BUFx4_ASAP7_75t_R, and its outputs are loaded with 10 fF.
+
+The pins of each group, their edge and layer, and where they lie along the
+edge (x on the north and south edges, y on the west edge, from the die's
+lower left corner) are taken from the routed layout of route_7. The budgets
+are the constraints' maximum delays in the func mode, and in the shift mode
+for the scan pins. Nothing is placed on the east edge.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 18 14 14 32
+   :widths: 20 8 16 7 15 10 12 12
 
-   * - Interface
+   * - Pins
      - Edge
+     - Layer (pins)
+     - Pins
+     - Along the edge (um)
      - Clock
-     - Outside share
-     - Partner
+     - Input delay
+     - Output delay
    * - ing\_
-     - west, lower part
+     - west
+     - M4 (538)
+     - 538
+     - 1.4 to 80.9
      - core_clk
      - 380 ps
-     - ingress side
-   * - req\_
-     - north, centre
-     - core_clk
      - 380 ps
-     - egress scheduler
-   * - egr0\_ to egr3\_
-     - north, over each window
-     - core_clk
-     - 420 ps
-     - egress receivers
-   * - ctl\_
-     - south
-     - core_clk
-     - 470 ps
-     - channel controller, across a channel
    * - ahb\_
-     - west, upper part
+     - west
+     - M4 (82)
+     - 82
+     - 102.9 to 145.8
      - fab_clk
      - 2.0 ns
-     - fabric AHB-Lite master
-   * - core_clk, fab_clk, core_rst_n, fab_rst_n
+     - 2.0 ns
+   * - core_clk
      - west
-     - 
-     - 
-     - clock and reset sources
+     - M4 (1)
+     - 1
+     - 81.2 to 81.2
+     - none
+     - none
+     - none
+   * - core_rst_n
+     - west
+     - M4 (1)
+     - 1
+     - 81.8 to 81.8
+     - none
+     - none
+     - none
+   * - fab_clk
+     - west
+     - M4 (1)
+     - 1
+     - 101.8 to 101.8
+     - none
+     - none
+     - none
+   * - fab_rst_n
+     - west
+     - M4 (1)
+     - 1
+     - 102.4 to 102.4
+     - none
+     - none
+     - none
    * - scan_en, scan_in, scan_out
      - west
-     - tester clock
-     - 3.0 ns in shift
-     - tester
+     - M4 (35)
+     - 35
+     - 82.3 to 101.2
+     - core_clk, fab_clk
+     - 3.0 ns (shift)
+     - 3.0 ns (shift)
+   * - req\_
+     - north
+     - M3 (16), M5 (15)
+     - 31
+     - 128.4 to 132.3
+     - core_clk
+     - 380 ps
+     - 380 ps
+   * - egr0\_
+     - north
+     - M3 (257), M5 (257)
+     - 514
+     - 31.8 to 81.3
+     - core_clk
+     - 420 ps
+     - 420 ps
+   * - egr1\_
+     - north
+     - M3 (257), M5 (257)
+     - 514
+     - 82.3 to 128.3
+     - core_clk
+     - 420 ps
+     - 420 ps
+   * - egr2\_
+     - north
+     - M3 (257), M5 (257)
+     - 514
+     - 132.9 to 182.4
+     - core_clk
+     - 420 ps
+     - 420 ps
+   * - egr3\_
+     - north
+     - M3 (257), M5 (257)
+     - 514
+     - 183.4 to 234.0
+     - core_clk
+     - 420 ps
+     - 420 ps
+   * - ctl_wdata
+     - south
+     - M3 (256), M5 (256)
+     - 512
+     - 2.2 to 39.0
+     - core_clk
+     - none
+     - 470 ps
+   * - ctl_cmd\_, ctl_ref\_, ctl_cmd_credit
+     - south
+     - M3 (21), M5 (21)
+     - 42
+     - 116.6 to 119.6
+     - core_clk
+     - 470 ps
+     - 470 ps
+   * - ctl_rtn\_
+     - south
+     - M3 (261), M5 (260)
+     - 521
+     - 40.2 to 233.9
+     - core_clk
+     - 470 ps
+     - none
 
-Clocks and resets
-=================
+The partners are the ingress side (ing\_), the egress scheduler (req\_), the
+four egress receivers (egrN\_), the channel controller across a channel
+(ctl\_), and the fabric's AHB-Lite master (ahb\_). The 521 ctl_rtn\_ pins lie
+on both sides of the command pins, under the window columns. The clock and
+reset pins lie between the ingress and scan pins.
+
+Clocks
+======
 
 core_clk runs at 943 ps and fab_clk at 4.0 ns, asynchronous to each other. In
 scan shift both clock pins take the 100 MHz tester clock. No port runs on a
 divided or derived clock.
 
+The block's trees insert the delays below (route_7, parasitics of signoff_2,
+each corner in a timing session of its own). An arrival is the midway point
+between the early and late arrival, which the 5% OCV derates set apart. Port
+registers are the registers that take data from a budgeted input or drive a
+budgeted output. The SRAM clock pins hang on the register tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 8 8 20 11 20 14
+
+   * - Clock
+     - Corner
+     - Flops
+     - Insertion min / mean / max (ps)
+     - Port registers
+     - Port registers min / mean / max (ps)
+     - SRAM clock pins (ps)
+   * - core_clk
+     - SS
+     - 9303
+     - 257.3 / 264.7 / 282.6
+     - 5259
+     - 257.3 / 264.9 / 281.3
+     - 264.2 to 277.2
+   * - core_clk
+     - FF
+     - 9303
+     - 157.9 / 163.7 / 175.7
+     - 5259
+     - 158.2 / 164.0 / 174.9
+     - 158.7 to 169.5
+   * - fab_clk
+     - SS
+     - 202
+     - 136.5 / 139.9 / 145.1
+     - 132
+     - 136.5 / 139.6 / 144.8
+     - none
+   * - fab_clk
+     - FF
+     - 202
+     - 80.2 / 82.1 / 86.9
+     - 132
+     - 80.2 / 82.0 / 86.9
+     - none
+
+The port budgets count from the mean arrival over all registers of the clock,
+264.7 ps for core_clk and 139.9 ps for fab_clk at SS (163.7 ps and 82.1 ps at
+FF). Balance the chip's tree so that the chip's registers at these ports see
+that mean. The port registers of each interface then lie within the spread
+below (route_7).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 12 30 30
+
+   * - Interface
+     - Clock
+     - Registers
+     - SS min / mean / max (ps)
+     - FF min / mean / max (ps)
+   * - ing\_
+     - core_clk
+     - 2077
+     - 258.6 / 260.8 / 265.9
+     - 158.6 / 161.2 / 164.3
+   * - req\_
+     - core_clk
+     - 32
+     - 261.8 / 264.4 / 265.7
+     - 161.0 / 164.5 / 166.4
+   * - egr\_
+     - core_clk
+     - 2056
+     - 262.9 / 271.4 / 281.3
+     - 158.2 / 166.8 / 174.9
+   * - ctl\_
+     - core_clk
+     - 1094
+     - 257.3 / 260.3 / 278.8
+     - 159.5 / 164.1 / 173.8
+   * - ahb\_
+     - fab_clk
+     - 132
+     - 136.5 / 139.6 / 144.8
+     - 80.2 / 82.0 / 86.9
+
+Resets
+======
+
 core_rst_n and fab_rst_n are asynchronous, active low, and may be asserted and
 released in any order and overlap in any way. Hold each low for at least 8
-cycles of its own clock, with both clocks running. After fab_rst_n rises, the
-fabric master starts its first transfer to the block no earlier than the
-fourth fab_clk edge.
+cycles of its own clock, with both clocks running. Inside the block a reset
+takes effect, and ends, two or three rising edges of its clock after the pin
+changes, and no port of that domain takes a transfer while it is in effect.
+After fab_rst_n rises, the fabric master starts its first transfer to the
+block no earlier than the fourth fab_clk edge.
 
 core_rst_n is also the reset of the channel controller and of the four egress
 receivers. They must drop their queued work with it and grant their credits
 again after it. Their first credit pulse must come no earlier than 4 core_clk
 cycles after core_rst_n rises, because the block's reset synchronizer may
-still hold earlier pulses off.
+still hold earlier pulses off. After a core reset the block loads its
+configuration from the register file before ing_ready and req_ready rise,
+within 32 fab_clk cycles when the fab domain is out of reset. interface.rst
+gives the outcome of each reset alone and of overlapping resets.
 
 Credit protocols
 ================
@@ -137,57 +337,185 @@ share of reads, and spec.rst derives the bound.
 Scan
 ====
 
-scan_en is 0 in functional use. In shift there are 17 chains, scan_in[15:0]
-and scan_out[15:0] on core_clk and scan_in[16] and scan_out[16] on fab_clk, of
-about 600 flops each. No chain mixes the domains, and the chains can be joined
-into the chip's chains per domain without lockup latches. Apply both resets
-after scan use.
-
-Power and routing
-=================
-
-The block has one supply, VDD and VSS, at a nominal 0.7 V. Its grid uses M1
-and M2 rails, M5 straps, and a mesh on M8 and M9. Signals route on M1 to M7,
-and no signal of the block uses M8 or M9.
-
-The chip feeds the block through its bumps, which land on the block's M9
-straps at a regular pitch over the whole block. The block's static IR drop is
-checked from those M9 points down to the cells against 3% of the supply (21
-mV). The drop from the bumps to M9 lies outside the block and adds to it, so
-the chip's share must be budgeted on top.
-
-25% of the M6 and M7 tracks over the block are reserved, in a fixed stripe
-pattern, for the chip's feedthrough routing. The block puts no wire or via on
-them, and its LEF leaves them free of obstructions. Clock nets above the leaf
-buffers use M6 and M7 outside the reserved stripes.
-
-Views
-=====
-
-``make views`` builds every hand-off view from a clean checkout with the
-installed tools:
+scan_en is 0 in functional use, and the block has no other test pin. For
+shift, hold scan_en at 1 and drive both clock pins with the tester clock at
+10 ns. scan_en also opens every clock gate, so every chain shifts on every
+edge. The scan pins have 3.0 ns in and out in shift, counted from the mean
+clock arrival as in the func mode. The chains of route_7 are:
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 16 12 24 24 24
 
-   * - View
-     - Content
-   * - GDS
-     - layout of the block with the SRAM macros
-   * - LEF
-     - abstract with pins, obstructions and the reserved tracks
-   * - Liberty
-     - timing model of the block at the slow and fast corners
-   * - netlist
-     - routed Verilog netlist
-   * - SPEF
-     - extracted parasitics of the routed block
-   * - SDC
-     - constraints of the func and shift modes
+   * - Clock
+     - Chains
+     - Ports
+     - Flops a chain
+     - Flops
+   * - core_clk
+     - 16
+     - scan_in[15:0]
+     - 581 to 582
+     - 9303
+   * - fab_clk
+     - 1
+     - scan_in[16]
+     - 202
+     - 202
 
-Because the SRAM views are typical only, the timing of every path through a
-macro is an estimate that carries a 10% derate.
+A load takes 582 shifts, 5.82 us at 10 ns. Each flop passes QN to the next
+flop's scan input, so a chain inverts once per flop, and a pattern comes out
+of a chain of odd length inverted. The layout flow writes every chain's flops
+in order to scan_chains.txt beside the routed database. No chain mixes the domains, and the chains can be
+joined into the chip's chains per domain without lockup latches. Apply both
+resets after scan use.
+
+Power
+=====
+
+The block has one supply, VDD and VSS, at a nominal 0.7 V. Its grid uses M1
+and M2 rails, M5 straps, and a mesh on M8 and M9. M6 and M7 carry only the
+via stacks from M5 to M8. Signals route on M1 to M7, and no signal of the
+block uses M8 or M9. The straps of the top layers in route_7 are (centres
+from the die's lower left corner):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 14 14 18 18 12
+
+   * - Layer
+     - Net
+     - Direction
+     - Width (um)
+     - Pitch of the net (um)
+     - First centre (um)
+     - Straps
+   * - M8
+     - VDD
+     - horizontal
+     - 1.600
+     - 8.192
+     - 1.556
+     - 18
+   * - M8
+     - VSS
+     - horizontal
+     - 1.600
+     - 8.192
+     - 5.652
+     - 18
+   * - M9
+     - VDD
+     - vertical
+     - 1.600
+     - 10.240
+     - 4.160
+     - 23
+   * - M9
+     - VSS
+     - vertical
+     - 1.600
+     - 10.240
+     - 9.280
+     - 22
+
+The chip feeds the block through bumps that land on the block's M9 straps.
+The block's IR analysis models them as a 16 um bump of each rail every 50 um
+in x and y, the first VDD bump centred at 12.5 um and the VSS bumps half a
+pitch (25 um) away in both directions. Each bump feeds the M9 straps of its
+rail that run under it. Place the chip's bumps on that pattern, or closer,
+over the straps of their rail. With 10.24 um between the straps of one rail,
+a 16 um bump always covers at least one of them.
+
+In the hierarchy the IR limit of 3% (21 mV at 0.7 V) is shared between the
+block and the chip above it, because their drops add. The block's static drop
+from the bumps to its cells, measured by signoff_2 on route_7 with the
+workload's activity and 3.5 mW for each SRAM, leaves the chip this share
+from its supply to the bumps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 18 26 22
+
+   * - Rail
+     - Block's drop
+     - Limit
+     - Left to the chip
+     - Bump feed points
+   * - VDD
+     - 8.7 mV (1.25%)
+     - 21 mV (3%)
+     - 12.3 mV (1.75%)
+     - 27
+   * - VSS
+     - 10.6 mV (1.51%)
+     - 21 mV (3%)
+     - 10.4 mV (1.49%)
+     - 24
+
+The block draws 56.1 mW on the workload at TT (signoff_2), about 80 mA.
+
+Routing over the block
+======================
+
+25% of the M6 and M7 tracks over the block are reserved, in a fixed stripe
+pattern, for the chip's feedthrough routing. The pattern is tied to the die's
+lower left corner. On each layer the tracks start at the first track and
+repeat at the pitch, and in every period of tracks the reserved ones form one
+band:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 11 11 9 15 14 12 20
+
+   * - Layer
+     - Direction
+     - First track (um)
+     - Pitch (um)
+     - Period
+     - Reserved tracks of each period
+     - Reserved band (um)
+     - Reserved tracks
+   * - M6
+     - horizontal
+     - 0.016
+     - 0.064
+     - 64 tracks, 4.096 um
+     - 48 to 63
+     - 1.024
+     - 576 of 2304 (25.0%)
+   * - M7
+     - vertical
+     - 0.016
+     - 0.064
+     - 12 tracks, 0.768 um
+     - 9 to 11
+     - 0.192
+     - 921 of 3691 (25.0%)
+
+The block leaves the reserved tracks open. It puts no wire or via on them,
+which the rules report on the routed database checks, and the LEF leaves them
+free for the chip. Clock nets above the leaf buffers use M6 and M7 outside
+the reserved stripes.
+
+Figures that rest on the SRAM views
+===================================
+
+The SRAM macros (fakeram7_64x256 and fakeregfile_128x64) have one Liberty
+view, at the typical corner. Timing reads that same view at SS and at FF, and
+the constraints derate its delays by 10% in both directions at every corner.
+These figures therefore rest on the typical view and are estimates:
+
+- the slack of every path that starts or ends at a macro, such as the return
+  data into the windows and the window and retry reads;
+- the arrival at the SRAM clock pins in the clock table, whose loads come from
+  the same view;
+- the block's IR drop, in which each macro counts 3.5 mW on top of the
+  placeholder's own power;
+- any arc through a macro in the hand-off timing views.
+
+The port budgets, the clock insertion at the flops and the port register
+spread do not depend on the SRAM views.
 
 Sign-off status
 ===============
