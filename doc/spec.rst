@@ -10,10 +10,16 @@ and returns the cells to four egress ports, each in the order of its requests.
 The controller sees one command per core_clk cycle, sustained, which is 542.9
 Gb/s at 943 ps against a target of 540 Gb/s.
 
-The block is one flat level, voq_slice, on ASAP7, with about 47,000 placed
-instances and ten SRAM macros. The ports, registers and every rule that you
-can see at the pins are given in interface.rst. This document describes how
-the block is built and derives its sizes and margins.
+The block is one flat level, voq_slice, on ASAP7, with 43,275 placed cells
+(taps and fill not counted) and ten SRAM macros, as sign-off run signoff_2
+measured on run route_7. The size was estimated at about 47,000 instances
+before synthesis. NUM_BANKS = 32 is the setting of the accepted range (16 to
+64) nearest that estimate. At 16 the block is smaller still (24,805 cells
+after synthesis against 29,259), and a value above 32 tracks nothing on this
+channel, which has 32 banks. Nothing is padded to reach the estimate and no
+function is cut to stay under it. The ports, registers and every rule that
+you can see at the pins are given in interface.rst. This document describes
+how the block is built and derives its sizes and margins.
 
 Clocks, resets and modes
 ========================
@@ -674,6 +680,262 @@ simulation through every chain, a four-state reset simulation in which no
 control output is unknown after reset, the SLVT share (at most 25% of cells),
 the floorplan and scan targets, and the rules report. Each is seen to fail
 once on a bad input.
+
+Known risks, measured
+=====================
+
+Four risks were named when the block was planned. This section gives the
+measured answer to each on the routed layout of run route_7 (flow commit
+c6847f5), with slack from that layout's whole sign-off run signoff_2. ``make
+measure`` takes every figure again from the routed database and the sign-off
+reports, and prints these tables. It times the layout at SS and at FF, each corner in a session of its
+own, on sign-off's parasitics, and checks that its worst setup slack equals
+sign-off's.
+
+Return data to all eight window macros
+--------------------------------------
+
+The 512 return flops sit in the south band behind the ctl_rtn\_ pins. Each
+return bit drives one data pin on each of four window macros, the low or high
+half of every port, so the bus reaches all eight macros. A bit's tree is
+counted from the return flop's output through every buffer and inverter to
+its four macro pins. Its length is compared with the shortest rectilinear
+spanning tree over the same pins, so 1.00 would be a route without a detour.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 32 18
+
+   * - Figure
+     - Measured
+     - Run
+   * - Return bits, macro pins reached
+     - 512 bits, 2048 pins
+     - route_7
+   * - Routed length of a bit's tree, mean / longest
+     - 295 / 395 um
+     - route_7
+   * - Routed length against the shortest spanning length
+     - 1.21 (worst bit 1.79)
+     - route_7
+   * - Buffers and inverters, in all / most on one bit
+     - 937 / 5
+     - route_7
+   * - Layers of the trees (5% and more)
+     - M4 8%, M5 13%, M6 47%, M7 26%
+     - route_7
+   * - Setup slack, return flop to macro, SS (estimate)
+     - 358.7 ps, 2 cells
+     - signoff_2
+   * - Hold slack, return flop to macro, FF (estimate)
+     - 14.4 ps
+     - signoff_2
+   * - Setup slack, ctl_rtn_data pin to return flop, SS
+     - 205.2 ps
+     - signoff_2
+   * - Hold slack, ctl_rtn_data pin to return flop, FF
+     - 10.9 ps
+     - signoff_2
+
+The trees run mostly on M6 and M7, over the macros, which block M1 to M4
+only, and need only a few buffers or inverters a bit. The slack into the
+macros is an estimate, because it ends at a pin of the typical-only SRAM view
+(see Memories).
+
+The 512-bit buses across the edges
+----------------------------------
+
+Seven stages of 512-bit connections carry the data between the west, south and north
+edges: ingress to the write queue, the write queue to the command data flops
+and the ctl_wdata pins, the return pins to the return flops and on to the
+macros, and the macros to the egress flops and the egrN_data pins. A
+connection is one bit of one stage, traced from its starting flop, macro pin
+or input through buffers, inverters and the write queue's multiplexer to its
+ending flop, macro pin or output. Its routed length is compared with the
+shortest rectilinear spanning tree over its pins. The queue stage is a few
+microns of multiplexer, so its ratio is large on very short wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 8 16 16 12 16
+
+   * - Connection
+     - Bits
+     - Routed mean / longest (um)
+     - Against spanning length, all / worst
+     - Buffers and inverters
+     - Main layers
+   * - ing_data pins to the write queue
+     - 512
+     - 25 / 55
+     - 1.15 / 2.39
+     - 2034
+     - M4, M2
+   * - write queue to the command data flops
+     - 512
+     - 13 / 72
+     - 2.24 / 13.69
+     - 512
+     - M3, M2
+   * - command data flops to the ctl_wdata pins
+     - 512
+     - 45 / 118
+     - 1.02 / 1.53
+     - 1041
+     - M5, M3
+   * - ctl_rtn_data pins to the return flops
+     - 512
+     - 15 / 33
+     - 1.22 / 2.64
+     - 2275
+     - M3, M2
+   * - return flops to the eight window macros
+     - 512
+     - 295 / 395
+     - 1.21 / 1.79
+     - 937
+     - M6, M7
+   * - window macros to the egress flops
+     - 2048
+     - 84 / 165
+     - 1.05 / 1.77
+     - 0
+     - M5, M6
+   * - egress flops to the egrN_data pins
+     - 2048
+     - 10 / 88
+     - 1.07 / 7.44
+     - 4097
+     - M3, M2
+
+These buses fit at 56% utilization (56.2% placed, place_2) with every
+padding rule applied and a quarter of the M6 and M7 tracks reserved. The
+rules report on route_7 shows 0 padding, stripe and clock-layer violations.
+Global routing of route_7 ended with no overflow, after 54,776 tracks of
+overflow in its first routes. Its demand was 21.91% of all free resources,
+and its tightest area, at (102.6, 18.2) um in the south band, needed 120% of
+what detailed routing can fill, with 2.1% of the die above 100%. Detailed
+routing left no violations, and signoff_2 judged no DRC marker.
+
+The table gives the track use per layer after detailed routing, as routed
+wire length over the length of the free tracks in the region (the reserved
+tracks of M6 and M7 are not counted). The south band lies below the window
+macros, and a window column is the width of its two macros over the full
+height above the band. The global route demand is the router's own count
+over its free resources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 11 15 15 15 20
+
+   * - Layer
+     - Direction
+     - Free tracks
+     - Global route demand
+     - Routed, whole block
+     - Routed, south band
+     - Routed, over the window columns
+   * - M2
+     - horizontal
+     - 3821
+     - 7.69%
+     - 4.4%
+     - 8.1%
+     - 0.7 to 0.9%
+   * - M3
+     - vertical
+     - 6561
+     - 22.40%
+     - 10.5%
+     - 15.4%
+     - 2.7 to 2.9%
+   * - M4
+     - horizontal
+     - 3071
+     - 17.66%
+     - 9.5%
+     - 15.1%
+     - 1.8 to 2.6%
+   * - M5
+     - vertical
+     - 4921
+     - 24.16%
+     - 24.5%
+     - 12.9%
+     - 31.9 to 33.5%
+   * - M6
+     - horizontal
+     - 1728
+     - 32.69%
+     - 28.0%
+     - 13.4%
+     - 23.3 to 54.5%
+   * - M7
+     - vertical
+     - 2770
+     - 24.20%
+     - 13.7%
+     - 8.8%
+     - 7.3 to 18.1%
+
+M6 carries the most wire, most of all over the window columns. No layer fills
+its free tracks in any of these regions.
+
+One-cycle conflict check against 32 timers
+------------------------------------------
+
+The bank state tests every timer and pending-write count one edge ahead, and
+registers the result in eligible_ahead and blocked_ahead. The issue decision
+then masks these flags with the banks issued at the last edge (issued_banks),
+checks the new read, picks a retry head round-robin, and chooses between the
+read side and the oldest write, all within one cycle against all 32 tracked
+banks. The worst setup paths at SS are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 10 24 24
+
+   * - Path
+     - Slack at SS
+     - Logic levels
+     - From
+     - To
+   * - timers to the eligible and blocked flags, a cycle ahead
+     - 433.8 ps
+     - 6
+     - u_bank_state.g_bank[0].row_timer[5]
+     - u_issue.blocked_ahead[0]
+   * - issue decision, from the flags and issued banks
+     - 112.8 ps
+     - 17
+     - u_bank_state.issued_banks[1]
+     - u_retry.listed[30]
+   * - issue decision into the command registers
+     - 163.4 ps
+     - 13
+     - u_bank_state.issued_banks[1]
+     - u_issue.cmd_addr[16]
+   * - worst core_clk path
+     - 112.8 ps
+     - 17
+     - u_bank_state.issued_banks[1]
+     - u_retry.listed[30]
+
+The issue decision is the worst path of core_clk and meets the 943 ps clock
+at SS. It was not split.
+
+Read latency of a free bank
+---------------------------
+
+The bench's latency run asserts that every read that it judges free reaches
+the controller within 5 cycles, counted from the edge that takes the request
+to the edge at which the controller samples the command. A monitor of the
+ports, built around the same bench by ``make measure``, counts those cycles
+for every read of that run (+test=latency +seed=2). A read to a free bank
+takes 4 cycles, which 45 of its 73 reads took. Another 4 took 5 cycles, which
+the bench allows for a read that loses one turn to a write. The bench's bound of 5 cycles held on all 37
+reads that it judged free, and the run passed. Reads that met a busy bank
+waited longer, as the issue rules intend.
 
 Targets
 =======
