@@ -34,7 +34,7 @@ for the scan pins. Nothing is placed on the east edge.
    :header-rows: 1
    :widths: 20 8 16 7 15 10 12 12
 
-   * - Pins
+   * - Group
      - Edge
      - Layer (pins)
      - Pins

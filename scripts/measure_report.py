@@ -153,7 +153,7 @@ def main():
                      f"{entry['low']:.1f} to {entry['high']:.1f}", ", ".join(f"{clock}_clk" for clock in clocks) or "none",
                      budget_in, budget_out])
     fragments["integration_pins"] = table(
-        ["Pins", "Edge", "Layer (pins)", "Pins", "Along the edge (um)", "Clock", "Input delay", "Output delay"],
+        ["Group", "Edge", "Layer (pins)", "Pins", "Along the edge (um)", "Clock", "Input delay", "Output delay"],
         rows, [20, 8, 16, 7, 15, 10, 12, 12])
     figure("pins", sum(group["pins"] for group in routes["pin_groups"].values()), args.run)
 
