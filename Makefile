@@ -123,6 +123,12 @@ include views.mk
 # Hold buffer breakdown
 include holds.mk
 
+# Measured figures of the documents
+include measure.mk
+
+# Worst paths of a sign-off run
+include verif.mk
+
 # Compare the slews of the final layout under the flow's estimates and extraction with sign-off's extraction at SS
 # Sign-off's parasitics must come from the same layout (COMPARE_SPEF=..., default the last whole run's).
 COMPARE_DIR := build/checks/extraction

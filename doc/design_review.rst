@@ -205,3 +205,70 @@ Second review
        is invalid, the register file starts from its reset values at once,
        and the core then loads from it.
      - test=overlap_reset, in both orders.
+
+Layout review
+=============
+
+The routed database of sign-off 2 and the hand-off views were reviewed
+against the sign-off reports and the integration notes. RV-5 is a weakness
+that stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV-1
+     - A buffer that placement's repair inserted drove three window macros
+       over a detoured 57.7 fF net to 322.7 ps against the 320 ps limit at
+       SS. Global-route repair took each pin to exactly its limit on an
+       estimate that reads up to 49% low, and the ECO did not look at slew.
+     - high
+     - Global-route repair keeps a 15% slew margin (the 95th percentile of
+       the estimate's error), the ECO repairs with 12% (the largest error of
+       the flow's extraction) on its own extraction, and it routes the nets
+       of any marker left anew.
+     - ``make extraction-compare`` (runs/route_8.rst). Sign-off 3:
+       electrical passes, worst slew 268 ps at SS.
+   * - RV-2
+     - 7,370 of the 43,275 placed cells of route_7 were hold buffers, with
+       FF hold slack of +9.5 ps.
+     - medium
+     - Hold repair may use the library's hold cells. An earlier SRAM clock
+       was tried and not taken, because the SRAM inputs hold 3% of the hold
+       buffers and the move cost 55 ps of setup elsewhere.
+     - runs/hold_buffers.rst, runs/route_8.rst: 6,272 hold buffers and
+       401 um2 against 610 um2.
+   * - RV-3
+     - The abstract was written with every layer bloated, so a chip router
+       would see no feedthrough track over the block, against the
+       integration notes.
+     - high
+     - The abstract blocks M1 to M5 and M8 over the die, M6 and M7 only
+       between the reserved bands, and has the supplies as pins on the M9
+       straps.
+     - ``make check-lef`` in ``make views``, and ``make check-lef-bad``
+       fails on the bloated abstract.
+   * - RV-4
+     - The hand-off constraints sourced the sign-off command's helper for
+       their port budgets, which a chip team's timer cannot read.
+     - medium
+     - The hand-off constraints of each mode name a reference register of
+       the routed tree for every port delay, with no source line.
+     - The read-back in ``make views`` matches every port and gives slacks
+       within 2.1 ps of the project's constraints. ``make
+       sdc-readback-bad`` fails on a dropped input delay.
+   * - RV-5
+     - The SRAM views set no transition limit on their inputs, and the
+       timer does not apply their library's default of 227 ps. On route_8,
+       973 of the 2,412 SRAM inputs are slower than 227 ps at SS, the worst
+       434 ps, on the return data that fans out to the window columns.
+     - medium
+     - Open. The constraints can't set a transition limit on a pin
+       (set_max_transition takes ports and clocks), so repair would need a
+       run-time copy of the SRAM views with the limit on their inputs.
+     - ``make extraction-compare`` on route_8 with sign-off's parasitics.
