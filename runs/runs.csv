@@ -16,3 +16,10 @@ signoff_1,2026-12-20,7eaa810,signoff,109.7,0.0,9.1,0,453,19541,43230,"first whol
 route_7,2026-12-20,c6847f5,eco,100.0,0.0,9.6,0,0,19571,43275,"rebuilt from the floorplan: power stacks of six rows of cuts, test enable of all 73 clock gates on scan_en; ECO on its own extraction; scan shift 17 of 17 chains"
 eco_3,2026-12-20,c6847f5,eco,100.0,0.0,9.6,0,3,,,"ECO of route_7 on sign-off 2's parasitics with repair_design: the slew miss cleared, 1,032 cells added, 3 router markers left; not taken"
 signoff_2,2026-12-20,c6847f5,signoff,112.8,0.0,9.5,0,0,19571,43275,"whole sign-off on route_7: FAIL in electrical only (load_slew12884/Y 0.3227 ns against 0.32 ns at SS, both modes), listed in signoff/pending; drc clean; IR 1.51%; see signoff_2.rst"
+trial2,2026-12-20,uncommitted,groute,52.9,0.0,9.5,0,,19460,,"place of route_7; hold cells in hold repair, slew and capacitance margins of 15% at CTS and GR; CTS setup +25.6 ps; 5,635 hold buffers at GR; see route_8.rst"
+trial4,2026-12-20,uncommitted,cts,52.4,0.0,9.7,,,,,"place of route_7; slew and capacitance margins of 15% at CTS without hold cells: the margins cost 50 ps of setup; see route_8.rst"
+trial5,2026-12-20,uncommitted,groute,115.2,0.0,9.6,0,,19463,,"place of route_7; hold cells at CTS and GR, slew margin 15% at GR only (taken); 5,527 hold buffers at GR against 6,510; see route_8.rst"
+trial7,2026-12-20,272b9a3,groute,60.5,0.0,5.7,0,,19491,,"as trial5 with the ten SRAM clock gates one tree level earlier (27-35 ps at FF); skew 30.8 ps at SS; 6,171 hold buffers; not taken; see route_8.rst"
+trial8,2026-12-20,uncommitted,groute,25.0,0.0,8.8,0,,19462,,"as trial5 with the two retry read clocks earlier only; 5,899 hold buffers; not taken; see route_8.rst"
+route_8,2026-12-20,65980f8,eco,113.9,0.0,10.4,0,0,,42169,"rebuilt from the floorplan: hold cells, slew margins 15% at GR and 12% in the ECO, ECO routes marker nets anew; 6,272 hold buffers (401.5 um2); signoff slack, electrical, routing, placement pass (worst slew 268 ps); see route_8.rst"
+signoff_3,2026-12-20,71d6b16,signoff,123.5,0.0,10.0,0,0,,42169,"make signoff from a clean clone (synthesis to GDS, 38 minutes): SIGNOFF PASS, 28 checks, power 54.9 mW, IR 1.44%; database identical to route_8; own checks pass; see signoff_3.rst"
