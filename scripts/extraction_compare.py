@@ -40,8 +40,13 @@ def main():
     near = {"flow": 0, "signoff": 0}
     worst = {"flow": ("", 0.0, 0.0), "signoff": ("", 0.0, 0.0)}
     upper = []
+    capacitance = []
     for pin, (cell, direction, slew) in flow.items():
         other = signoff[pin][2]
+        if direction == "net":
+            if other >= 5.0 and not cell.startswith("fake"):
+                capacitance.append((other - slew) / slew)
+            continue
         differences.append((other - slew, pin, cell, slew, other))
         bound = limit(cell, direction)
         if bound is None:
@@ -61,6 +66,12 @@ def main():
     print(f"  relative, pins above 20 ps: mean {100 * statistics.mean(relative):.2f}%, "
           f"99th percentile {100 * relative[int(0.99 * len(relative))]:.2f}%, max {100 * relative[-1]:.2f}%")
     upper.sort()
+    capacitance.sort()
+    if not capacitance:
+        sys.exit("extraction compare: FAIL, no net capacitance in the tables")
+    print(f"  net capacitance, {len(capacitance)} nets of 5 fF or more: mean {100 * statistics.mean(capacitance):.2f}%, "
+          f"95th percentile {100 * capacitance[int(0.95 * (len(capacitance) - 1))]:.2f}%, "
+          f"99th percentile {100 * capacitance[int(0.99 * (len(capacitance) - 1))]:.2f}%, max {100 * capacitance[-1]:.2f}%")
     if upper:
         print(f"  relative, {len(upper)} pins at half their limit or more: mean {100 * statistics.mean(upper):.2f}%, "
               f"95th percentile {100 * upper[int(0.95 * (len(upper) - 1))]:.2f}%, "

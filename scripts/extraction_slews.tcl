@@ -44,10 +44,15 @@ switch -glob $source {
     }
 }
 
-# Write the slew of every driver and load pin of each signal net
+# Write the slew of every driver and load pin of each signal net, and each net's capacitance at its driver
 set out [open $::env(SLEWS_TSV) w]
 set count 0
 foreach net [get_nets -hierarchical *] {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] == 1} {
+        set master [get_property [get_cells -of_objects $driver] ref_name]
+        puts $out "[get_full_name $net]\t$master\tnet\t[get_property $net capacitance]"
+    }
     foreach pin [get_pins -quiet -of_objects $net] {
         set slew [get_property $pin slew_max]
         if {$slew eq "" || $slew eq "INF"} {
