@@ -427,6 +427,38 @@ are inside:
 Flat timing across a hierarchy does not apply, because this block is
 implemented flat as one level.
 
+Repair margins
+--------------
+
+Repair runs on estimates of the wires until the ECO, and sign-off judges its
+own extraction. The margins below come from ``make extraction-compare`` on
+route_7 against sign-off 2's parasitics at SS, over 166,242 pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Parasitics
+     - Slew error, pins at half their limit or more (95th percentile, max)
+     - Capacitance error, nets of 5 fF or more (95th percentile, max)
+     - Margin taken
+   * - Global-route estimate
+     - 14.4%, 49.3%
+     - 5.6%, 57.0%
+     - slew 15% in global-route repair
+   * - Flow's extraction
+     - 0.1%, 12.2%
+     - -0.3%, 12.5%
+     - slew 12% in the ECO
+
+A positive error means sign-off reads more than the flow. Global-route repair
+keeps the 95th percentile. The ECO keeps the largest error of the flow's own
+extraction, so every pin that it leaves below 88% of its limit is within the
+limit at sign-off, and it repairs every pin above. No capacitance margin is
+taken, because slew binds first. The smallest capacitance slack of route_7 is
+20.2 fF, on a pin that loads 2.9 fF of its 23.0 fF limit. A 15% capacitance
+margin at the clock tree stage cost 50 ps of setup at SS (runs/route_8.rst).
+
 Floorplan
 =========
 
