@@ -4,6 +4,7 @@
 define_corners slow fast
 
 # Read the cells of every flavour at both corners, the macros last
+source [file dirname [info script]]/macro_limits.tcl
 set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach {corner tag} {slow SS fast FF} {
     foreach vt {LVT RVT SLVT} {
@@ -12,6 +13,6 @@ foreach {corner tag} {slow SS fast FF} {
         }
     }
     foreach macro {fakeram7_64x256 fakeregfile_128x64} {
-        read_liberty -corner $corner $library_dir/$macro.lib
+        read_macro_liberty $library_dir/$macro.lib -corner $corner
     }
 }

@@ -44,17 +44,22 @@ proc bare_ports {} {
 }
 
 # Find the pins whose slew lies within the margin of its limit, with their slews
-# The limits are the library's 320 ps on every cell pin and the constraints' 200 ps on the outputs. The SRAM views set
-# none on their inputs.
+# The limits are the library's 320 ps on every cell pin, the SRAM views' own limit on their inputs and the
+# constraints' 200 ps on the outputs.
 proc slew_pins_near_limit {margin} {
     set found {}
     foreach net [get_nets -hierarchical *] {
         foreach pin [get_pins -quiet -of_objects $net] {
-            if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} {
-                continue
+            set master [get_property [get_cells -of_objects $pin] ref_name]
+            set limit 320.0
+            if {[info exists ::macro_slew_limits($master)]} {
+                if {[get_property $pin direction] ne "input"} {
+                    continue
+                }
+                set limit $::macro_slew_limits($master)
             }
             set slew [get_property $pin slew_max]
-            if {$slew ne "" && $slew ne "INF" && $slew > (1.0 - $margin / 100.0) * 320.0} {
+            if {$slew ne "" && $slew ne "INF" && $slew > (1.0 - $margin / 100.0) * $limit} {
                 lappend found [format "%s %.1f" [get_full_name $pin] $slew]
             }
         }

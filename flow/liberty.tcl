@@ -11,6 +11,7 @@ foreach vt {LVT RVT SLVT} {
 }
 
 # Read the macros last
+source [file dirname [info script]]/macro_limits.tcl
 foreach macro {fakeram7_64x256 fakeregfile_128x64} {
-    read_liberty $library_dir/$macro.lib
+    read_macro_liberty $library_dir/$macro.lib
 }

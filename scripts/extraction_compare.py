@@ -21,7 +21,7 @@ def limit(cell, direction):
     if cell == "port":
         return 200.0 if direction == "output" else None
     if cell.startswith("fake"):
-        return None
+        return 227.0 if direction == "input" else None
     return 320.0
 
 
