@@ -210,8 +210,7 @@ Layout review
 =============
 
 The routed database of sign-off 2 and the hand-off views were reviewed
-against the sign-off reports and the integration notes. RV-5 is a weakness
-that stays open.
+against the sign-off reports and the integration notes.
 
 .. list-table::
    :header-rows: 1
@@ -264,11 +263,13 @@ that stays open.
        sdc-readback-bad`` fails on a dropped input delay.
    * - RV-5
      - The SRAM views set no transition limit on their inputs, and the
-       timer does not apply their library's default of 227 ps. On route_8,
-       973 of the 2,412 SRAM inputs are slower than 227 ps at SS, the worst
-       434 ps, on the return data that fans out to the window columns.
+       timer does not apply their library's default of 227 ps, where their
+       setup and hold tables end. On route_8, 973 of the 2,412 SRAM inputs
+       were slower than 227 ps at SS, the worst 434 ps, on the return data
+       that fans out to the window columns.
      - medium
-     - Open. The constraints can't set a transition limit on a pin
-       (set_max_transition takes ports and clocks), so repair would need a
-       run-time copy of the SRAM views with the limit on their inputs.
-     - ``make extraction-compare`` on route_8 with sign-off's parasitics.
+     - Every repair stage reads run-time copies of the SRAM views with the
+       227 ps limit on each input (the constraints can't set a limit on a
+       pin). The ECO holds them to its 12% margin too.
+     - runs/route_9.rst: the worst SRAM input at 120 ps on the flow's
+       extraction, at a cost of 24 ps of setup and about 1,900 cells.
