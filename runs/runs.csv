@@ -25,3 +25,4 @@ route_8,2026-12-20,65980f8,eco,113.9,0.0,10.4,0,0,,42169,"rebuilt from the floor
 signoff_3,2026-12-20,71d6b16,signoff,123.5,0.0,10.0,0,0,,42169,"make signoff from a clean clone (synthesis to GDS, 38 minutes): SIGNOFF PASS, 28 checks, power 54.9 mW, IR 1.44%; database identical to route_8; own checks pass; see signoff_3.rst"
 trial10,2026-12-20,uncommitted,eco,89.7,0.0,9.6,0,0,,,"floorplan of route_8; SRAM inputs held to their views' 227 ps limit in every repair; worst SRAM input slew 120 ps on the flow's extraction (434 ps at sign-off on route_8); see route_9.rst"
 route_9,2026-12-20,0212501,eco,89.7,0.0,9.6,0,0,,44078,"make final views in a clean clone: SRAM input limits; 5,967 hold buffers (382.1 um2); 3 markers from detailed routing routed anew in the ECO; views rebuilt; see route_9.rst"
+signoff_4,2026-12-21,4f5e243,signoff,91.8,0.0,9.5,0,0,,44078,"make signoff --record on route_9 in the clean clone (views rebuilt, 28 minutes): SIGNOFF PASS, 29 checks with rebuilt; power 55.1 mW, IR 1.34%, skew 14.7 ps; own checks pass; see signoff_4.rst"

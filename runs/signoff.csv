@@ -2,17 +2,17 @@ name,figure,value
 voq_slice,bench_read_rate_at_trc_banks,0.467
 voq_slice,bench_read_share_pct,47.2
 voq_slice,bench_throughput_gbps,542
-voq_slice,cell_area_um2,6340.56
+voq_slice,cell_area_um2,6458.04
 voq_slice,core_area_um2,33557.1
 voq_slice,die_area_um2,34820
 voq_slice,die_aspect,1.6022
 voq_slice,excepted_endpoints,11468
 voq_slice,exceptions,22
-voq_slice,hold_slack_ns,0.01
+voq_slice,hold_slack_ns,0.009549
 voq_slice,max_delays_ns,0.943
 voq_slice,period_ns,0.943
-voq_slice,power_mw,54.9168
-voq_slice,setup_slack_ns,0.123529
+voq_slice,power_mw,55.0803
+voq_slice,setup_slack_ns,0.091844
 voq_slice,synth_cells,29249
 voq_slice,timed_endpoints,47982
-voq_slice,wire_length_um,553522
+voq_slice,wire_length_um,565175
