@@ -67,6 +67,23 @@ Figures
      - 0
      - 0 (3 left by detailed routing, routed anew)
 
+``make extraction-compare`` on route_9 against sign-off 4's parasitics at SS
+(SRAM inputs now count against their 227 ps):
+
+.. code-block:: text
+
+   global_routing: relative, 522 pins at half their limit or more: mean -3.57%,
+     95th percentile 14.63%, 99th percentile 29.82%, max 43.10%
+   extraction: relative, 522 pins at half their limit or more: mean -2.38%,
+     95th percentile 1.14%, 99th percentile 9.29%, max 19.67%
+   extraction: worst slew 252.8 ps at rebuffer7255/A, 0 pins within 5% of their limit
+   sign-off: worst slew 242.2 ps at rebuffer7255/A, 0 pins within 5% of their limit
+
+The largest error of the flow's extraction, 19.7%, is on a hold cell input
+at 218 ps (68% of its limit). The three pins at 70% of their limit or more
+read 4% higher in the flow than at sign-off, so the ECO's 12% margin still
+holds where it matters.
+
 The hold buffers by endpoint class (``make hold-buffers``), each buffer
 counted once:
 
