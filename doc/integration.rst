@@ -9,8 +9,8 @@ and you receive it as the hand-off views built by ``make views``.
 interface.rst specifies every port and register, and spec.rst describes the
 design. This document lists what the chip must provide and what it gets.
 
-The measured figures below come from the routed layout of run route_7 (flow
-commit c6847f5) and its whole sign-off run signoff_2. ``make measure``
+The measured figures below come from the routed layout of run route_9 (flow
+commit 0212501) and its whole sign-off run signoff_4. ``make measure``
 prints every table of this document from the routed database and the
 sign-off reports, so the figures can be taken again from a later layout. The
 run of each table is named above it.
@@ -26,7 +26,7 @@ its own analysis, by BUFx4_ASAP7_75t_R, and its outputs are loaded with 10 fF.
 
 The pins of each group, their edge and layer, and where they lie along the
 edge (x on the north and south edges, y on the west edge, from the die's
-lower left corner) are taken from the routed layout of route_7. The budgets
+lower left corner) are taken from the routed layout of route_9. The budgets
 are the constraints' maximum delays in the func mode, and in the shift mode
 for the scan pins. Nothing is placed on the east edge.
 
@@ -176,7 +176,7 @@ core_clk runs at 943 ps and fab_clk at 4.0 ns, asynchronous to each other. In
 scan shift both clock pins take the 100 MHz tester clock. No port runs on a
 divided or derived clock.
 
-The block's trees insert the delays below (route_7, parasitics of signoff_2,
+The block's trees insert the delays below (route_9, parasitics of signoff_4,
 each corner in a timing session of its own). An arrival is the midway point
 between the early and late arrival, which the 5% OCV derates set apart. Port
 registers are the registers that take data from a budgeted input or drive a
@@ -196,37 +196,37 @@ budgeted output. The SRAM clock pins hang on the register tree.
    * - core_clk
      - SS
      - 9303
-     - 257.3 / 264.7 / 282.6
+     - 231.7 / 236.8 / 246.2
      - 5259
-     - 257.3 / 264.9 / 281.3
-     - 264.2 to 277.2
+     - 231.7 / 236.1 / 242.7
+     - 237.7 to 254.2
    * - core_clk
      - FF
      - 9303
-     - 157.9 / 163.7 / 175.7
+     - 136.9 / 143.8 / 151.7
      - 5259
-     - 158.2 / 164.0 / 174.9
-     - 158.7 to 169.5
+     - 136.9 / 144.2 / 148.7
+     - 139.4 to 154.9
    * - fab_clk
      - SS
      - 202
-     - 136.5 / 139.9 / 145.1
+     - 127.9 / 130.7 / 137.9
      - 132
-     - 136.5 / 139.6 / 144.8
+     - 127.9 / 130.2 / 136.6
      - none
    * - fab_clk
      - FF
      - 202
-     - 80.2 / 82.1 / 86.9
+     - 73.8 / 76.0 / 85.4
      - 132
-     - 80.2 / 82.0 / 86.9
+     - 73.8 / 76.0 / 83.1
      - none
 
 The port budgets count from the mean arrival over all registers of the clock,
-264.7 ps for core_clk and 139.9 ps for fab_clk at SS (163.7 ps and 82.1 ps at
+236.8 ps for core_clk and 130.7 ps for fab_clk at SS (143.8 ps and 76.0 ps at
 FF). Balance the chip's tree so that the chip's registers at these ports see
 that mean. The port registers of each interface then lie within the spread
-below (route_7).
+below (route_9).
 
 .. list-table::
    :header-rows: 1
@@ -240,28 +240,28 @@ below (route_7).
    * - ing\_
      - core_clk
      - 2077
-     - 258.6 / 260.8 / 265.9
-     - 158.6 / 161.2 / 164.3
+     - 231.7 / 234.5 / 239.0
+     - 140.5 / 143.3 / 146.2
    * - req\_
      - core_clk
      - 32
-     - 261.8 / 264.4 / 265.7
-     - 161.0 / 164.5 / 166.4
+     - 235.7 / 237.0 / 238.7
+     - 138.7 / 139.9 / 142.7
    * - egr\_
      - core_clk
      - 2056
-     - 262.9 / 271.4 / 281.3
-     - 158.2 / 166.8 / 174.9
+     - 235.6 / 237.9 / 242.7
+     - 143.1 / 145.2 / 148.1
    * - ctl\_
      - core_clk
      - 1094
-     - 257.3 / 260.3 / 278.8
-     - 159.5 / 164.1 / 173.8
+     - 232.7 / 235.8 / 240.4
+     - 136.9 / 144.1 / 148.7
    * - ahb\_
      - fab_clk
      - 132
-     - 136.5 / 139.6 / 144.8
-     - 80.2 / 82.0 / 86.9
+     - 127.9 / 130.2 / 136.6
+     - 73.8 / 76.0 / 83.1
 
 Resets
 ======
@@ -341,7 +341,7 @@ scan_en is 0 in functional use, and the block has no other test pin. For
 shift, hold scan_en at 1 and drive both clock pins with the tester clock at
 10 ns. scan_en also opens every clock gate, so every chain shifts on every
 edge. The scan pins have 3.0 ns in and out in shift, counted from the mean
-clock arrival as in the func mode. The chains of route_7 are:
+clock arrival as in the func mode. The chains of route_9 are:
 
 .. list-table::
    :header-rows: 1
@@ -376,7 +376,7 @@ Power
 The block has one supply, VDD and VSS, at a nominal 0.7 V. Its grid uses M1
 and M2 rails, M5 straps, and a mesh on M8 and M9. M6 and M7 carry only the
 via stacks from M5 to M8. Signals route on M1 to M7, and no signal of the
-block uses M8 or M9. The straps of the top layers in route_7 are (centres
+block uses M8 or M9. The straps of the top layers in route_9 are (centres
 from the die's lower left corner):
 
 .. list-table::
@@ -429,7 +429,7 @@ a 16 um bump always covers at least one of them.
 
 In the hierarchy the IR limit of 3% (21 mV at 0.7 V) is shared between the
 block and the chip above it, because their drops add. The block's static drop
-from the bumps to its cells, measured by signoff_2 on route_7 with the
+from the bumps to its cells, measured by signoff_4 on route_9 with the
 workload's activity and 3.5 mW for each SRAM, leaves the chip this share
 from its supply to the bumps:
 
@@ -443,17 +443,17 @@ from its supply to the bumps:
      - Left to the chip
      - Bump feed points
    * - VDD
-     - 8.7 mV (1.25%)
+     - 8.9 mV (1.28%)
      - 21 mV (3%)
-     - 12.3 mV (1.75%)
+     - 12.1 mV (1.72%)
      - 27
    * - VSS
-     - 10.6 mV (1.51%)
+     - 9.4 mV (1.34%)
      - 21 mV (3%)
-     - 10.4 mV (1.49%)
+     - 11.6 mV (1.66%)
      - 24
 
-The block draws 56.1 mW on the workload at TT (signoff_2), about 80 mA.
+The block draws 55.1 mW on the workload at TT (signoff_4), about 79 mA.
 
 Routing over the block
 ======================
@@ -516,6 +516,62 @@ These figures therefore rest on the typical view and are estimates:
 
 The port budgets, the clock insertion at the flops and the port register
 spread do not depend on the SRAM views.
+
+Hand-off views
+==============
+
+``make views`` builds every view from the final routed database into
+``build/views/``, and ``make views-update`` copies the abstract and the two
+timing models into ``views/``, where sign-off holds them to the views just
+built. The figures in this section come from the views of route_9, built in
+the run of sign-off 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Content
+   * - ``voq_slice.gds``
+     - the layout, SRAMs as empty macros to be merged with their own layouts
+   * - ``voq_slice.lef``
+     - the abstract, with M1 to M5 and M8 blocked over the die, M6 and M7
+       blocked only between the reserved bands, and VDD and VSS as pins on the
+       M9 straps
+   * - ``voq_slice_slow.lib``, ``voq_slice_fast.lib``
+     - timing models at SS and FF, each written in a session of its own
+   * - ``voq_slice.v``
+     - the routed netlist with supply connections, fill left out
+   * - ``voq_slice_slow.spef``, ``voq_slice_fast.spef``
+     - parasitics of the routed layout at both corners
+   * - ``voq_slice_func.sdc``, ``voq_slice_shift.sdc``
+     - stand-alone constraints of both modes, with every port delay referred
+       to a register of the routed tree (``-reference_pin``)
+
+The abstract check (``make check-lef``) finds no M6 or M7 obstruction on a
+reserved band, every signal pin on its planned edge and layer (north 2,087
+on M3 and M5, south 1,075 on M3 and M5, west 659 on M4), and all 27 VDD and
+24 VSS bump points on a strap of their net. ``make check-lef-bad`` shows it
+failing on the abstract that blocks every layer.
+
+The hand-off constraints were read back at SS and FF against the project's
+own. They constrain the same ports with the same clocks, and the worst
+slacks agree within 1.9 ps (func, SS, fab_clk setup). Every hold slack is
+the same. A slack can move because the hand-off file names one reference
+register for both corners, where the project's constraints take the mean
+arrival of each.
+
+The timing models were written from the functional constraints without a
+driving cell, which would otherwise count into every arc. They carry no
+on-chip variation, so you must apply your 5% derate to them as to any cell.
+With that derate, the slack at the ports of each interface differs from the
+routed block's own timing by at most 0.49 ps at SS and 0.28 ps at FF (ing,
+req, egr, ctl and ahb ports, setup and hold). The scan ports are not
+modelled for the shift mode. In the func mode their paths are bounded by
+``set_max_delay -ignore_clock_latency``, which a model with the clock
+latency folded in can't represent, so their arcs differ by up to 242 ps.
+Time scan in the shift mode on the block itself, or with the hand-off
+constraints of that mode.
 
 Sign-off status
 ===============
