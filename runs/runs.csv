@@ -26,3 +26,4 @@ signoff_3,2026-12-20,71d6b16,signoff,123.5,0.0,10.0,0,0,,42169,"make signoff fro
 trial10,2026-12-20,uncommitted,eco,89.7,0.0,9.6,0,0,,,"floorplan of route_8; SRAM inputs held to their views' 227 ps limit in every repair; worst SRAM input slew 120 ps on the flow's extraction (434 ps at sign-off on route_8); see route_9.rst"
 route_9,2026-12-20,0212501,eco,89.7,0.0,9.6,0,0,,44078,"make final views in a clean clone: SRAM input limits; 5,967 hold buffers (382.1 um2); 3 markers from detailed routing routed anew in the ECO; views rebuilt; see route_9.rst"
 signoff_4,2026-12-21,4f5e243,signoff,91.8,0.0,9.5,0,0,,44078,"make signoff --record on route_9 in the clean clone (views rebuilt, 28 minutes): SIGNOFF PASS, 29 checks with rebuilt; power 55.1 mW, IR 1.34%, skew 14.7 ps; own checks pass; see signoff_4.rst"
+release_1,2026-12-21,17ab5c8,signoff,91.8,0.0,9.5,0,0,,44078,"signoff run --release on route_9 in the clean clone (21 minutes): SIGNOFF PASS, 30 checks with record and rebuilt, nothing open; see release_1.rst"
