@@ -55,7 +55,7 @@ views-sdc:
 	    $(VIEWS_TIMER) flow/handoff_sdc.tcl,$(VIEWS_DIR)/handoff_sdc_$$case.log)
 	@grep -h -E '^handoff sdc:' $(VIEWS_DIR)/handoff_sdc_func.log $(VIEWS_DIR)/handoff_sdc_shift.log
 	@if grep -l -E '^source|at_mean_arrival' $(VIEWS_DIR)/voq_slice_func.sdc $(VIEWS_DIR)/voq_slice_shift.sdc; then \
-	    echo "views: FAIL, the hand-off constraints still source the helper"; exit 1; fi
+	    echo "views: FAIL, the hand-off constraints still source the sign-off SDC library"; exit 1; fi
 
 # Read the project's and the hand-off constraints back in fresh timer sessions, one a mode and corner, and compare them
 READBACK_CASES := project:func:slow project:func:fast project:shift:slow project:shift:fast \

@@ -253,7 +253,7 @@ against the sign-off reports and the integration notes.
      - ``make check-lef`` in ``make views``, and ``make check-lef-bad``
        fails on the bloated abstract.
    * - RV-4
-     - The hand-off constraints sourced the sign-off command's helper for
+     - The hand-off constraints sourced the sign-off command's SDC library for
        their port budgets, which a chip team's timer cannot read.
      - medium
      - The hand-off constraints of each mode name a reference register of

@@ -43,7 +43,8 @@ set lines [split [string trimright [read $input] "\n"] "\n"]
 close $input
 
 # Write the file with every port delay resolved
-# The helper's source line and its variables go; each use of a variable becomes the clock and its reference pin.
+# The source line of the sign-off command's SDC library and its variables go; each use of a variable becomes the clock and
+# its reference pin.
 set variables [dict create]
 set output_lines {}
 foreach line $lines {

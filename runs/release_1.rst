@@ -54,4 +54,5 @@ row.
 The figures equal those of sign-off 4 (runs/signoff_4.rst): setup +91.8 ps
 at SS, hold +9.5 ps at FF, power 55.1 mW, IR drop 1.34%, 44,078 placed cells.
 
-The commits after 17ab5c8 change only records and documents.
+The commits after 17ab5c8 change records and documents, and the wording of
+one comment and one message of the views.
