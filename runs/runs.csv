@@ -27,3 +27,4 @@ trial10,2026-12-20,uncommitted,eco,89.7,0.0,9.6,0,0,,,"floorplan of route_8; SRA
 route_9,2026-12-20,0212501,eco,89.7,0.0,9.6,0,0,,44078,"make final views in a clean clone: SRAM input limits; 5,967 hold buffers (382.1 um2); 3 markers from detailed routing routed anew in the ECO; views rebuilt; see route_9.rst"
 signoff_4,2026-12-21,4f5e243,signoff,91.8,0.0,9.5,0,0,,44078,"make signoff --record on route_9 in the clean clone (views rebuilt, 28 minutes): SIGNOFF PASS, 29 checks with rebuilt; power 55.1 mW, IR 1.34%, skew 14.7 ps; own checks pass; see signoff_4.rst"
 release_1,2026-12-21,17ab5c8,signoff,91.8,0.0,9.5,0,0,,44078,"signoff run --release on route_9 in the clean clone (21 minutes): SIGNOFF PASS, 30 checks with record and rebuilt, nothing open; see release_1.rst"
+signoff_5,2026-12-21,f18185c,signoff,91.8,0.0,9.5,0,0,,44078,"make signoff --record from an empty build in a fresh clone (25 minutes): SIGNOFF PASS, own checks pass; DEF identical to route_9, record unchanged; see signoff_5.rst"
