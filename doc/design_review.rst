@@ -240,8 +240,8 @@ against the sign-off reports and the integration notes.
      - Hold repair may use the library's hold cells. An earlier SRAM clock
        was tried and not taken, because the SRAM inputs hold 3% of the hold
        buffers and the move cost 55 ps of setup elsewhere.
-     - runs/hold_buffers.rst, runs/route_8.rst: 6,272 hold buffers and
-       401 um2 against 610 um2.
+     - runs/hold_buffers.rst, runs/route_8.rst, runs/route_9.rst: 5,967
+       hold buffers and 382 um2 on route_9, against 7,370 and 610 um2.
    * - RV-3
      - The abstract was written with every layer bloated, so a chip router
        would see no feedthrough track over the block, against the
