@@ -13,6 +13,11 @@ committed abstract and timing models with the views that ``make views`` had
 built from route_9 in the run of sign-off 4. ``signoff/pending`` holds no
 row.
 
+.. image:: route_9.png
+   :width: 480
+
+The picture shows route_9, the released layout.
+
 .. code-block:: text
 
    N/A   frozen       the configuration freezes nothing

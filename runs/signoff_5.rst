@@ -12,6 +12,9 @@ The routed DEF is byte for byte that of route_9, and the record left
 ``runs/signoff.csv`` unchanged, so every figure of sign-off 4
 (runs/signoff_4.rst) holds for this run. The picture is route_9's.
 
+.. image:: route_9.png
+   :width: 480
+
 .. code-block:: text
 
    N/A   frozen       the configuration freezes nothing
