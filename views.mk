@@ -31,13 +31,19 @@ views: $(FINAL_ODB) $(FINAL_DEF) $(FINAL_GDS)
 	@echo "views: GDS, LEF, Liberty, netlist, SPEF and SDC of $(FINAL_ODB) into $(VIEWS_DIR)"
 	@rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)/readback
 	@start=$$(date +%s); \
-	for step in views-corners views-sdc views-readback views-models check-lef; do \
+	for step in views-corners views-sdc views-readback views-models check-lef views-rules; do \
 	    $(MAKE) --no-print-directory $$step || exit 1; \
 	done; \
 	cp $(FINAL_GDS) $(VIEWS_DIR)/voq_slice.gds; \
 	rm -f $(VIEWS_DIR)/*.status $(VIEWS_DIR)/readback/*.status; \
 	echo "views: all views built and checked in $$(( $$(date +%s) - start )) s"
 	@ls $(VIEWS_DIR)
+
+# Write the manufacturability rules report of the final database, which is handed off with the layout
+views-rules:
+	@$(MAKE) --no-print-directory rules-report RULES_DEF=$(FINAL_DEF) RULES_STAGE=routed RULES_DIR=$(VIEWS_DIR)/rules
+	@cp $(VIEWS_DIR)/rules/routed.rpt $(VIEWS_DIR)/voq_slice_rules.rpt
+	@echo "views: rules report $(VIEWS_DIR)/voq_slice_rules.rpt"
 
 # Write the parasitics, timing models, port slacks, netlist and abstract, one session a corner
 # The models are written from constraints without set_driving_cell, which would count the port driver into every arc.
@@ -137,4 +143,4 @@ views-update:
 	@cp $(VIEWS_DIR)/voq_slice.lef $(VIEWS_DIR)/voq_slice_slow.lib $(VIEWS_DIR)/voq_slice_fast.lib $(VIEWS_COMMITTED)/
 	@echo "views-update: $(VIEWS_COMMITTED)/ now holds the abstract and models of $(VIEWS_DIR)"
 
-.PHONY: views views-corners views-sdc views-readback views-models check-lef check-lef-bad sdc-readback-bad views-update
+.PHONY: views views-rules views-corners views-sdc views-readback views-models check-lef check-lef-bad sdc-readback-bad views-update

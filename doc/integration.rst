@@ -547,12 +547,23 @@ the run of sign-off 4.
    * - ``voq_slice_func.sdc``, ``voq_slice_shift.sdc``
      - stand-alone constraints of both modes, with every port delay referred
        to a register of the routed tree (``-reference_pin``)
+   * - ``voq_slice_rules.rpt``
+     - the manufacturability rules report of the routed database (cell
+       padding, reserved stripes, clock layers), with the count of violations
+       for each rule
 
 The abstract check (``make check-lef``) finds no M6 or M7 obstruction on a
 reserved band, every signal pin on its planned edge and layer (north 2,087
 on M3 and M5, south 1,075 on M3 and M5, west 659 on M4), and all 27 VDD and
 24 VSS bump points on a strap of their net. ``make check-lef-bad`` shows it
 failing on the abstract that blocks every layer.
+
+The rules report of route_9 (``build/views/voq_slice_rules.rpt``) counts 0
+violations of each rule: padding among 17,495 cells that need it, the
+reserved stripes among 107,820 shapes of M6 and M7, and the clock layers on
+the 177 clock nets above the leaf buffers. ``make views`` fails when the
+report does not pass, and ``make rules-report-bad`` shows the report failing
+on broken copies of the placed database.
 
 The hand-off constraints were read back at SS and FF against the project's
 own. They constrain the same ports with the same clocks, and the worst
