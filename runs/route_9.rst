@@ -125,3 +125,92 @@ dropped by half once hold repair could use the hold cells (route_8). The scan
 hops keep about one buffer each (1.1 an endpoint). Their capture clock comes
 on average 0.1 ps after the launch, so skew is not the cause, and the hold
 margin and the uncertainty stay as they are.
+
+Floorplan picture
+-----------------
+
+.. image:: route_9_floorplan.png
+   :width: 480
+
+``runs/route_9_floorplan.png`` is a generated file. ``scripts/floorplan_picture.py``
+drew it from route_9's routed DEF with ``make picture PICTURE_DEF=PNR/eco.def``,
+where PNR is the ``pnr`` folder of route_9's build, in about 5 seconds. In a
+build of route_9 you get the same from a plain ``make picture``. The picture
+is 1200 pixels wide so that it still reads when shown 360 pixels wide, as in
+the README, and the command also writes that width as
+``build/picture/floorplan_360.png``.
+
+Each standard cell is filled with the colour of its top-level unit of
+voq_slice, as the legend shows. The ten SRAM macros carry their instance
+names, the window macros in a pale shade of their window's colour and the
+retry macros (``u_retry.u_list_pc0`` and ``u_list_pc1``) in pale purple. The
+pins are short bars outside their edge, in the colour of the unit behind
+their port prefix, and black for clocks, resets and scan. The grey lines
+across the die are the reserved bands of M6, 1.024 um every 4.096 um, as
+``flow/stripes.tcl`` lays them. The M7 stripes (0.192 um every 0.768 um) are
+finer than a pixel, and the 36 M8 and 45 M9 straps hid the units at this
+size, so neither is drawn.
+
+The netlist is flat, so only the flops, the RTL's clock gates, the tie cells
+and the macros keep their unit in their names. Every other cell takes, round by round, the unit that most of
+its already assigned neighbours have on signal nets of at most 40 pins (on a
+tie, the first unit name in order), and keeps it. Six rounds reached every
+cell but the clock tree. Its 661 buffers, 1.5% of the cells and 2.1% of their
+area, stay grey. Repair and hold buffers count with the units they connect,
+so the colours show where each unit's logic and buffering were placed.
+
+.. code-block:: text
+
+   picture: 9779 cells named by their unit, 33638 more by connection in 6 rounds
+   picture: unassigned 661 of 44078 cells (1.5%, 2.1% of the cell area): 661 clock tree buffers
+   picture: 36 reserved M6 bands of 1.024 um every 4.096 um
+   picture: 3821 signal pins in 16 groups
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Legend group
+     - Cells
+     - Units
+   * - ingress
+     - 6,617
+     - u_ingress
+   * - request
+     - 652
+     - u_request
+   * - bank state
+     - 3,812
+     - u_bank_state
+   * - issue
+     - 732
+     - u_issue
+   * - retry
+     - 9,675
+     - u_retry
+   * - controller port
+     - 6,515
+     - u_ctl_port
+   * - window 0
+     - 3,297
+     - u_window_0
+   * - window 1
+     - 3,091
+     - u_window_1
+   * - window 2
+     - 3,127
+     - u_window_2
+   * - window 3
+     - 2,589
+     - u_window_3
+   * - control, counters
+     - 3,310
+     - u_ahb, u_regs, u_cfg_sync, u_cnt_sync, u_counters, the reset synchronizers
+   * - clock tree
+     - 661
+     - none
+
+The assignment was not checked against a netlist with hierarchy, so a cell
+between two units may be shown in either. Part of window 0's logic lies
+in the centre channel beside window 1's, and the controller port's cells run
+along the south edge and up the ingress area with the ctl_wdata path.
