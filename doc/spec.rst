@@ -427,6 +427,172 @@ are inside:
 Flat timing across a hierarchy does not apply, because this block is
 implemented flat as one level.
 
+Timing exceptions
+-----------------
+
+The timing exceptions bound the paths that have no budget against a clock:
+the scan pins in func, the functional pins in shift, the resets and the
+crossings between the clocks. Every bound is a pair over the same points, a ``set_max_delay
+-ignore_clock_latency`` of one core period for setup and a ``set_false_path
+-hold``. There are no multicycle paths, minimum delays or clock groups. The
+table gives the timed endpoints that each exception reaches on run route_9,
+that is the endpoints where a path under it meets a setup or hold check, from
+``make exceptions`` (build/exceptions/exceptions.rpt names every pin). The
+line is the exception's line in its mode's constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 7 33 40 12
+
+   * - Mode
+     - Line
+     - Exception
+     - Reason
+     - Endpoints
+   * - func
+     - 92
+     - ``set_max_delay 943 -from scan_in[*]``
+     - scan pins have no budget in func, where scan_en holds the chains
+     - 17
+   * - func
+     - 93
+     - ``set_false_path -hold -from scan_in[*]``
+     - as line 92
+     - 17
+   * - func
+     - 94
+     - ``set_max_delay 943 -to scan_out[*]``
+     - as line 92
+     - 17
+   * - func
+     - 95
+     - ``set_false_path -hold -to scan_out[*]``
+     - as line 92
+     - 17
+   * - func
+     - 103
+     - ``set_max_delay 943 -from`` both resets
+     - asynchronous resets into their own two-flop synchronizers
+     - 2
+   * - func
+     - 104
+     - ``set_false_path -hold -from`` both resets
+     - as line 103
+     - 2
+   * - func
+     - 109
+     - ``set_max_delay 943`` core_clk to fab_clk
+     - asynchronous clocks, every crossing ends at a synchronizer or at data held by the handshake
+     - 107
+   * - func
+     - 110
+     - ``set_max_delay 943`` fab_clk to core_clk
+     - as line 109
+     - 73
+   * - func
+     - 111
+     - ``set_false_path -hold`` core_clk to fab_clk
+     - as line 109
+     - 107
+   * - func
+     - 112
+     - ``set_false_path -hold`` fab_clk to core_clk
+     - as line 109
+     - 73
+   * - func
+     - 36
+     - ``set_case_analysis 0 scan_en``
+     - holds scan shift off
+     - not counted
+   * - shift
+     - 67
+     - ``set_max_delay 943 -from`` functional inputs
+     - the tester holds them still while it shifts, no budget in shift
+     - 2,699
+   * - shift
+     - 68
+     - ``set_false_path -hold -from`` functional inputs
+     - as line 67
+     - 0 (2,699 unchecked)
+   * - shift
+     - 69
+     - ``set_max_delay 943 -to`` functional outputs
+     - the tester ignores them while it shifts, no budget in shift
+     - 2,637
+   * - shift
+     - 70
+     - ``set_false_path -hold -to`` functional outputs
+     - as line 69
+     - 0 (2,637 unchecked)
+   * - shift
+     - 78
+     - ``set_max_delay 943 -from`` both resets
+     - as func line 103
+     - 2
+   * - shift
+     - 79
+     - ``set_false_path -hold -from`` both resets
+     - as func line 103
+     - 2
+   * - shift
+     - 83
+     - ``set_max_delay 943`` core_clk to fab_clk
+     - the functional crossings keep their func bound
+     - 107
+   * - shift
+     - 84
+     - ``set_max_delay 943`` fab_clk to core_clk
+     - as line 83
+     - 73
+   * - shift
+     - 85
+     - ``set_false_path -hold`` core_clk to fab_clk
+     - as line 83
+     - 107
+   * - shift
+     - 86
+     - ``set_false_path -hold`` fab_clk to core_clk
+     - as line 83
+     - 73
+   * - shift
+     - 36
+     - ``set_case_analysis 1 scan_en``
+     - holds scan shift on
+     - not counted
+
+In func 216 of the 23,991 timed endpoints (0.9%) have a path under some
+exception, and in shift 5,518 of 23,991 (23.0%), because the bounds on the
+functional pins reach all 2,699 endpoints behind the functional inputs and all
+2,637 functional outputs. No endpoint is reached by two exceptions of one
+check. The two hold false paths on the functional pins in
+shift cut nothing: those pins have no port delays in shift, so their paths
+meet no hold check with the false paths or without them (unchecked in the
+table).
+
+Sign-off gives 11,468 excepted endpoints of 47,982 timed ones for the same
+layout (signoff_5). It adds each exception's endpoints over all exceptions and
+both modes, and counts the unchecked ones too, so each endpoint above counts
+once for its maximum delay and once for its hold false path, and 11,468 is
+twice the 5,734 endpoints of the two modes. Its 47,982 is the two modes'
+23,991 timed endpoints added.
+``make exceptions`` checks both sums against sign-off's report.
+
+No path from one core_clk register to another is under an exception in func.
+Three pairs reach paths that core_clk launches and captures at a port, where
+an input launches on the clock of its input delay and an output captures on
+the clock of its output delay:
+
+- Lines 92 and 93 reach the scan input of the first flop of each of the 16
+  core_clk chains from scan_in[15:0]. The timer holds the scan enable of all
+  16 flops at 0 from the case analysis on scan_en, so those inputs are
+  deselected in func.
+- Lines 94 and 95 reach scan_out[15:0] from the last flop of each core_clk
+  chain. interface.rst leaves scan_out undefined in func, so the chip must not
+  sample it.
+- Lines 103 and 104 reach the first flop of the core reset synchronizer from
+  core_rst_n, which is asynchronous at the pin. Sign-off's crossings check
+  holds that input to its two-flop synchronizer.
+
 Repair margins
 --------------
 
