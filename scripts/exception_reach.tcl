@@ -109,7 +109,7 @@ foreach macro {fakeram7_64x256 fakeregfile_128x64} {
 # drops the plain arc as a default, so only the falling edge passes the gate and the gated flops launch nothing. The
 # copies leave that condition out. It is true whenever SE is 1, and in func it is no constant, so nothing else moves.
 set library_dir $platform_dir/lib/NLDM
-set copy_dir [file join [file dirname $::env(EXCEPTIONS_OUT)] liberty_$mode]
+set copy_dir [file rootname $::env(EXCEPTIONS_OUT)]_liberty
 file mkdir $copy_dir
 foreach vt {LVT RVT SLVT} {
     foreach {group version} {SEQ 220123 INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120} {
