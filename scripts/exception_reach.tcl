@@ -205,11 +205,13 @@ proc parse_exception {where name words} {
         set_max_delay { set sides max }
         set_min_delay { set sides min }
         default {
+            set setup_only [expr {[dict get $parsed setup] && ![dict get $parsed hold]}]
+            set hold_only [expr {[dict get $parsed hold] && ![dict get $parsed setup]}]
             set sides {}
-            if {![dict get $parsed hold]} {
+            if {!$hold_only} {
                 lappend sides max
             }
-            if {![dict get $parsed setup] || ($name eq "set_multicycle_path" && ![dict get $parsed hold])} {
+            if {!$setup_only || $name eq "set_multicycle_path"} {
                 lappend sides min
             }
         }
