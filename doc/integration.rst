@@ -567,10 +567,19 @@ on broken copies of the placed database.
 
 The hand-off constraints were read back at SS and FF against the project's
 own. They constrain the same ports with the same clocks, and the worst
-slacks agree within 1.9 ps (func, SS, fab_clk setup). Every hold slack is
+slacks agree within 2.4 ps (shift, FF, fab_clk setup). Every hold slack is
 the same. A slack can move because the hand-off file names one reference
 register for both corners, where the project's constraints take the mean
 arrival of each.
+
+Note that the kit's sequential views give each clock gate a falling clock
+arc under the condition ENA + !ENA * SE beside its plain arc. With scan_en
+held at 1 in shift, OpenSTA then drops the plain arc, so the flops behind
+clock gates launch and capture nothing, and only 7,207 of the 23,991
+endpoints are timed. The read-back, like sign-off, reads copies of these
+views without that condition. If you time the shift mode with the views as
+the kit ships them, make the same edit, or the shift checks of most flops
+are silently left out.
 
 The timing models were written from the functional constraints without a
 driving cell, which would otherwise count into every arc. They carry no

@@ -6,9 +6,29 @@ set tag [dict get {slow SS fast FF} $corner]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set library_dir $platform_dir/lib/NLDM
 define_corners $corner
+
+# Read the sequential cells through run-time copies without the clock gates' conditional arc
+# Each clock gate has a falling clock arc under ENA + !ENA * SE beside its plain arc. With scan_en held at 1 in shift
+# the condition is true and the timer drops the plain arc, so the gated flops would launch and capture nothing. The
+# condition is no constant in func, so the copies change nothing there.
+set copy_dir $::env(READBACK_OUT)_liberty
+file mkdir $copy_dir
 foreach vt {LVT RVT SLVT} {
     foreach {group version} {SEQ 220123 INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120} {
-        read_liberty -corner $corner [glob $library_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_${version}.lib*]
+        set library_file [glob $library_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_${version}.lib*]
+        if {$group eq "SEQ"} {
+            set handle [open $library_file]
+            set library_text [read $handle]
+            close $handle
+            if {![regsub -all {\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $library_text "" library_text]} {
+                error "read-back: $library_file has no clock gate arc under ENA + !ENA * SE"
+            }
+            set library_file $copy_dir/[file tail $library_file]
+            set handle [open $library_file w]
+            puts -nonewline $handle $library_text
+            close $handle
+        }
+        read_liberty -corner $corner $library_file
     }
 }
 foreach macro {fakeram7_64x256 fakeregfile_128x64} {
