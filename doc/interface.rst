@@ -698,7 +698,22 @@ that gets ERROR changes nothing.
        core in reset
      - ERROR without wait states
    * - the core enters reset while such an access waits
-     - ERROR
+     - ERROR (a counter read ends by the 8th rising edge of fab_clk after
+       core_rst_n falls)
+
+The bound of a counter read counts the edge that ends the second ERROR cycle,
+and adds up as follows:
+
+- 1 edge, because the core drops its side of the handshake within four
+  core_clk cycles (3.8 ns) of core_rst_n falling, which is less than one
+  fab_clk cycle,
+- 2 or 3 edges of the two-flop synchronizer into fab_clk,
+- 1 edge at which the fab domain ends the wait,
+- 1 edge at which the slave raises ahb_hresp,
+- 2 edges of the ERROR response.
+
+A counter read that the core had already answered when its reset took effect
+may end with OKAY and the snapshot instead, within the same bound.
 
 Resets
 ======
