@@ -1,0 +1,20 @@
+# Core reset bound of the testbench
+
+# See the bound of a counter read at a core reset fail when the bench expects one edge less than the read takes
+# The read of test=core_reset ends 6 fab_clk edges after core_rst_n falls, so a bound of 5 must end in BENCH FAIL.
+# The bench is the one of bench-bad-stimulus, built with the same options, so a second build reuses it.
+BAD_RESET_BOUND_EDGES := 5
+bench-bad-reset-bound:
+	$(call build_bench,$(BAD_STIMULUS_DIR),)
+	@log=$(BAD_STIMULUS_DIR)/run.test=core_reset,seed=9,bound=$(BAD_RESET_BOUND_EDGES).log; \
+	echo "bench-bad-reset-bound: running +test=core_reset with the bound at $(BAD_RESET_BOUND_EDGES) fab_clk edges, which must end in BENCH FAIL on it"; \
+	$(BAD_STIMULUS_DIR)/obj/bench +verilator+seed+1 +test=core_reset +seed=9 +period_ns=0.943 \
+	    +counter_abort_edges=$(BAD_RESET_BOUND_EDGES) > $$log 2>&1; \
+	last=$$(grep -v '^- ' $$log | tail -n 1); \
+	grep '(counter read abort bound)' $$log | sed 's/^/  /'; \
+	if echo "$$last" | grep -q '^BENCH FAIL' && grep -q '(counter read abort bound)' $$log; then \
+	    echo "bench-bad-reset-bound: PASS, the bench failed on the bound"; exit 0; \
+	fi; \
+	echo "bench-bad-reset-bound: FAIL, last line: $$last (see $$log)"; exit 1
+
+.PHONY: bench-bad-reset-bound
