@@ -17,20 +17,26 @@ folders, and the default draw into ``build/verif/mutants_default``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 22 22 22 22
+   :widths: 10 15 15 15 15 15 15
 
    * - Draw
      - All modules, first run
      - Control logic, first run
      - All modules, new tests
      - Control logic, new tests
+     - All modules, 1c033ec
+     - Control logic, 1c033ec
    * - default
      - 29 of 30
      - 19 of 20
      - 29 of 30
      - 19 of 20
+     - 29 of 30
+     - 20 of 20
    * - ``--seed 2``
      - 28 of 30
+     - 20 of 20
+     - 30 of 30
      - 20 of 20
      - 30 of 30
      - 20 of 20
@@ -39,6 +45,11 @@ folders, and the default draw into ``build/verif/mutants_default``.
      - 19 of 20
      - 30 of 30 (2 set aside)
      - 20 of 20
+     - 30 of 30 (2 set aside)
+     - 20 of 20
+
+The last two columns come from commit 1c033ec, which adds the counter read at
+a core reset described below.
 
 The default draw's first figures are those of sign-off 2. With the new tests
 it leaves the same two survivors (extra reads of a retry SRAM, and
@@ -149,6 +160,69 @@ The new tests add one branch to coverage, with its four lines, the one of
 mutant 23 (``rtl/voq_cfg_sync.sv:247``). The counter crossing's abort of a read
 that waits as the core enters reset (``rtl/voq_cnt_sync.sv:107``) is still not
 reached by any run.
+
+Counter read at a core reset
+----------------------------
+
+Commit 1c033ec adds a case at the end of test=core_reset. In mid-traffic,
+core_rst_n falls half a nanosecond after the third wait state of a counter
+read, when its request has just left for the core. The read must end with
+ERROR by the 8th fab_clk edge after the fall, the bound that voq_slice ports
+and registers now gives under Errors. A counter read offered in the core's
+first cycle after the reset must then get ERROR without wait states or the
+snapshot within 16. The bench now also forgets refresh windows at a core
+reset, as it did the bank timers, because the core clears both.
+
+The read ends with ERROR 6 edges after the fall, and the abort at
+``rtl/voq_cnt_sync.sv:107`` is reached for the first time. The read in the
+first cycle after the reset gets ERROR without wait states. The case also
+catches the default draw's survivor ``u_cnt_sync.u_armed_sync.first`` stuck
+at 1 (control mutant 100). With the armed status held high, the read waits
+for an answer that the core never gives, because the core arms itself again
+only once the request has fallen, and the AHB transfer does not end.
+
+The default draw was run with ``make bench`` into ``build/signoff/bench``, and
+draws 2 and 3 into the folders above. Draws 2 and 3 catch the same mutants as
+before. A bench run with the bound set one edge below the measured one
+(``make bench-bad-reset-bound``) ends in BENCH FAIL on the bound.
+
+.. code-block:: text
+
+   counter read at the core reset: ERROR after 7 wait states, 6 fab_clk edges after core_rst_n fell (bound 8)
+   counter read in the first cycle after the core reset: ERROR after 0 wait states, value 274
+   mutants control: 100 % (at least 70), 20 of 20 caught (0 others proved equivalent, 1 set aside)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - New tests
+     - 1c033ec
+   * - Runs passing
+     - 12 of 12
+     - 12 of 12
+   * - Line coverage
+     - 98.7% (808 of 819)
+     - 99.3% (813 of 819)
+   * - Branch coverage
+     - 97.9% (320 of 327)
+     - 98.2% (321 of 327)
+   * - Throughput (workload run)
+     - 542.0 Gb/s
+     - 542.0 Gb/s
+   * - Simulated time, core_reset
+     - 4.4 us
+     - 5.7 us
+   * - Simulated time, all twelve runs
+     - 141.5 us
+     - 142.8 us
+
+The six branches still not reached are the default arms of two state
+machines, three IDLE waits of the crossings for the core's armed status while
+the core runs, and a counter index above the last counter. Setting writes that wait
+as the core enters reset have no bound in the documents yet. The gate-level
+runs (gatesim) were not repeated.
 
 The four changed runs also pass at NUM_BANKS = 16 in a bench built outside
 sign-off with ``-DTRACKED_BANKS_16``, together with the other runs of
