@@ -104,7 +104,8 @@ First review
        the core enters reset.
      - test=fab_reset (a seed write gets ERROR and the data stays intact).
        test=core_reset (traffic on the programmed values, a counter read
-       across the start of the reset).
+       across the start of the reset, and one that waits on the core when
+       the reset starts, see RV-6).
    * - DR-8
      - 3.5 mW on a retry macro is 12.5 W/mm2, and sign-off adds it to the
        placeholder Liberty's own power. One or two stock M5 straps over the
@@ -273,3 +274,78 @@ against the sign-off reports and the integration notes.
        pin). The ECO holds them to its 12% margin too.
      - runs/route_9.rst: the worst SRAM input at 120 ps on the flow's
        extraction, at a cost of 24 ps of setup and about 1,900 cells.
+
+Release review
+==============
+
+Release 1.0 (route_9, the bench and the hand-off views) was checked again
+against the requirements, the review table and the sign-off reports. Each
+finding below is covered in release 1.0.1, with the RTL and the layout
+unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV-6
+     - A counter read that waits on the core when core_rst_n falls must end
+       with ERROR (DR-7), but no run reached the counter crossing's abort of
+       such a read (``rtl/voq_cnt_sync.sv`` line 107). test=core_reset
+       lowered core_rst_n before its read reached the crossing, so the read
+       ended without waiting on the core. A mutant that holds the core's
+       armed status high, with which such a read never ends, survived the
+       default draw, and the error table gave no bound.
+     - medium
+     - test=core_reset also lowers core_rst_n in mid-traffic while a counter
+       read waits on the core, and expects ERROR by the 8th fab_clk edge
+       after the fall, the bound that the error table now gives. It then
+       reads a counter in the core's first cycle after the reset.
+     - test=core_reset: ERROR 6 edges after the fall, and the abort branch is
+       reached (runs/mutants_seeds.rst). The default draw catches 20 of 20
+       control mutants. ``make bench-bad-reset-bound`` fails on a bound of
+       5.
+   * - RV-7
+     - The README showed the routed picture of route_9 at 360 pixels, where
+       the M6 and M7 wires hide the macro columns, the retry macros, the
+       units' placement, the pin edges and the reserved stripes.
+     - low
+     - The README shows a floorplan picture of route_9 drawn by
+       ``make picture``: the macros with their names, the standard cells
+       coloured by top-level unit, the pins by port prefix and the reserved
+       M6 bands. The routed picture stays in the record of route_9.
+     - runs/route_9.rst, "Floorplan picture": 661 of 44,078 cells (the
+       clock tree) left without a unit.
+   * - RV-8
+     - The requirements' hand-off lists the rules report with the GDS, LEF,
+       netlist and SDC, and ``make views`` did not write it.
+     - low
+     - ``make views`` writes the rules report of the final database into
+       ``build/views/voq_slice_rules.rpt`` and fails when it does not pass.
+       The README and the integration notes list it.
+     - ``make views`` on route_9: 0 padding, 0 stripe and 0 clock-layer
+       violations.
+   * - RV-9
+     - Sign-off counts 11,468 of 47,982 timed endpoints under a timing
+       exception, and nothing said which paths those are or whether any lies
+       inside core_clk. The figure adds each exception over both modes, so
+       every bound counts twice (maximum delay and hold false path). The
+       distinct endpoints are 216 of 23,991 in func and 5,518 of 23,991 in
+       shift. In func three pairs reach paths that core_clk launches and
+       captures, all at ports: scan_in[15:0] to the first scan input of each
+       core chain, the last flop of each core chain to scan_out[15:0], and
+       core_rst_n to its synchronizer.
+     - low
+     - None to the constraints. The timer holds SE at 0 on the 16 scan
+       inputs by the case analysis on scan_en, scan_out is undefined in func
+       (voq_slice ports and registers, "Scan"), and core_rst_n enters its two-flop
+       synchronizer, which sign-off's crossings check holds. The
+       specification lists every exception with its reason and reach.
+     - ``make exceptions`` on route_9 against signoff_5: 216 and 5,518
+       endpoints, with sums equal to sign-off's 11,468 and 47,982. ``make
+       exceptions-bad`` fails on an unclassified command, a -rise_from bound
+       and an exception whose pins match nothing.

@@ -587,8 +587,8 @@ the clock of its output delay:
   16 flops at 0 from the case analysis on scan_en, so those inputs are
   deselected in func.
 - Lines 94 and 95 reach scan_out[15:0] from the last flop of each core_clk
-  chain. interface.rst leaves scan_out undefined in func, so the chip must not
-  sample it.
+  chain. scan_out is undefined in func (voq_slice ports and registers,
+  "Scan"), so the chip must not sample it.
 - Lines 103 and 104 reach the first flop of the core reset synchronizer from
   core_rst_n, which is asynchronous at the pin. Sign-off's crossings check
   holds that input to its two-flop synchronizer.
