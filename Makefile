@@ -129,6 +129,9 @@ include measure.mk
 # Worst paths of a sign-off run
 include verif.mk
 
+# Power and area baseline
+include baseline.mk
+
 # Compare the slews of the final layout under the flow's estimates and extraction with sign-off's extraction at SS
 # Sign-off's parasitics must come from the same layout (COMPARE_SPEF=..., default the last whole run's).
 COMPARE_DIR := build/checks/extraction
