@@ -2,10 +2,10 @@
 Design review
 =============
 
-The plan of voq_slice was reviewed before design work by reviewers who had no
-part in it and read only the requirements and the plan. Each finding below
-was shown with a failing case and led to a change of the plan, which
-spec.rst and interface.rst now state. No requirement was eased. A second
+The plan of voq_slice was reviewed before design work against the
+requirements alone. Each finding below was shown with a failing case and led
+to a change of the plan, which the specification and voq_slice ports and
+registers now state. No requirement was eased. A second
 review of the plan and the requirements added the cases numbered SR-1 to
 SR-5.
 
