@@ -94,7 +94,7 @@ What changed since release 1.0
      - ERROR 6 fab_clk edges after core_rst_n falls, bound 8
    * - DRC windows judged over all draws
      - 151 of 360 (three draws)
-     - 222 of 360 (seven draws)
+     - 264 of 360 (thirteen draws)
    * - Hand-off views
      - GDS, LEF, Liberty, netlist, SPEF, SDC
      - the same and the rules report
@@ -108,25 +108,33 @@ one that changes no output, which was wrong.
 DRC on more windows
 -------------------
 
-Four more draws of sign-off's drc ran on route_9, each into a folder of its
-own::
+Ten more draws of sign-off's drc ran on route_9, each into a folder of its
+own, draws 4 to 7 before the release run and 8 to 13 after it::
 
-   signoff run signoff/voq_slice.toml --only drc --seed N -j 2 --out build/signoff/drc_seedN   (N = 4 to 7)
+   signoff run signoff/voq_slice.toml --only drc --seed N -j 2 --out build/signoff/drc_seedN   (N = 4 to 13)
 
-All four passed with no judged marker (35,851 to 36,482 markers in the 12 or
+All ten passed with no judged marker (35,617 to 37,739 markers in the 12 or
 13 rules that stock blocks break too, which sign-off does not judge). Each
-took about 21 minutes at two threads, four side by side.
+took 21 to 24 minutes at two threads, three or four side by side.
 ``scripts/drc_windows.py`` gives the windows of each draw. Placing each at
 its centre on the 24 by 15 grid of the die's 360 windows, the default draw
-and draws 2 to 7 judged 72, 119, 151, 178, 197, 209 and 222 distinct
-windows in total. 138 windows have not been judged.
+and draws 2 to 13 judged these distinct windows in total:
+
+=====  ==  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+Draws  1   2    3    4    5    6    7    8    9    10   11   12   13
+Total  72  119  151  178  197  209  222  228  240  246  251  258  264
+=====  ==  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+
+96 windows, about a quarter of the die, have not been judged. Each new draw
+now adds about six.
 
 Continuous integration
 ----------------------
 
-``.ci/run`` (``make ci``) passed on a fresh clone of commit a1e12c3, which
-holds the same bench, RTL and flow as the release commit, with HOME unset,
-in 704 seconds.
+``.ci/run`` (``make ci``) passed with HOME unset on fresh clones of commit
+a1e12c3, which holds the same bench, RTL and flow as the release commit, in
+704 seconds, and of commit 022d88c, the release record, in 892 seconds
+beside three drc draws.
 
 Not run
 -------

@@ -28,5 +28,6 @@ route_9,2026-12-20,0212501,eco,89.7,0.0,9.6,0,0,,44078,"make final views in a cl
 signoff_4,2026-12-21,4f5e243,signoff,91.8,0.0,9.5,0,0,,44078,"make signoff --record on route_9 in the clean clone (views rebuilt, 28 minutes): SIGNOFF PASS, 29 checks with rebuilt; power 55.1 mW, IR 1.34%, skew 14.7 ps; own checks pass; see signoff_4.rst"
 release_1,2026-12-21,17ab5c8,signoff,91.8,0.0,9.5,0,0,,44078,"signoff run --release on route_9 in the clean clone (21 minutes): SIGNOFF PASS, 30 checks with record and rebuilt, nothing open; see release_1.rst"
 signoff_5,2026-12-21,f18185c,signoff,91.8,0.0,9.5,0,0,,44078,"make signoff --record from an empty build in a fresh clone (25 minutes): SIGNOFF PASS, own checks pass; DEF identical to route_9, record unchanged; see signoff_5.rst"
-drc_seeds_4_7,2026-12-21,11edbdf,signoff,,,,,0,,44078,"signoff run --only drc --seed 4..7 on route_9, four draws side by side at 2 threads (21 minutes each): 0 judged markers in each; 222 of 360 windows judged over seven draws; see release_1_0_1.rst"
+drc_seeds_4_7,2026-12-21,11edbdf,signoff,,,,,0,,44078,"signoff run --only drc --seed 4..7 on route_9, four draws side by side at 2 threads (21 minutes each): 0 judged markers in each; 222 of 360 windows judged over seven draws at the time; see release_1_0_1.rst"
 release_1_0_1,2026-12-21,a24c31b,signoff,91.8,0.0,9.5,0,0,,44078,"make signoff SIGNOFF_FLAGS=--release on route_9 in a fresh clone (31 minutes with the views): SIGNOFF PASS, 30 checks, nothing open; coverage 99.3%/98.2%, mutants 29/30 and 20/20; own checks pass; DEF identical to route_9; see release_1_0_1.rst"
+drc_seeds_8_13,2026-12-21,022d88c,signoff,,,,,0,,44078,"signoff run --only drc --seed 8..13 on route_9, three draws side by side at 2 threads (21 to 24 minutes each): 0 judged markers in each; 264 of 360 windows judged over thirteen draws; see release_1_0_1.rst"
