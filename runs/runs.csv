@@ -33,3 +33,4 @@ release_1_0_1,2026-12-21,a24c31b,signoff,91.8,0.0,9.5,0,0,,44078,"make signoff S
 drc_seeds_8_13,2026-12-21,022d88c,signoff,,,,,0,,44078,"signoff run --only drc --seed 8..13 on route_9, three draws side by side at 2 threads (21 to 24 minutes each): 0 judged markers in each; 264 of 360 windows judged over thirteen draws; see release_1_0_1.rst"
 exceptions_1,2026-12-21,6b3d057,measure,,,,,,,44078,"make exceptions on route_9 against signoff_5 (45 s): 216 of 23,991 endpoints under an exception in func and 5,518 in shift, sums equal to sign-off's 11,468 and 47,982; no register-to-register core_clk path excepted; see spec.rst Timing exceptions"
 power_baseline,2026-12-21,51ce6d8,measure,91.8,,9.5,,,,44078,"make power-baseline on route_9 and signoff_5 (28 minutes): classes add up to 55.08 mW; 5,488 of 6,231 setup repair buffers above 200 ps at SS; 2,759 of 5,967 hold buffers needed at 5 ps (estimate); about 0.6 mW recoverable without the RTL; see power_baseline.rst"
+views_readback_2,2026-12-21,de2641d,measure,,,,,,,44078,"make views-readback on route_9 with the clock gates' conditional arc taken out of the sequential views: shift now times all 23,991 endpoints (7,207 before), shift hold at FF 9.6 ps, hand-off constraints within 2.4 ps of the project's; see integration.rst Hand-off views"
