@@ -141,6 +141,9 @@ include bench_reset.mk
 # Power and area baseline
 include baseline.mk
 
+# Hold margin of the ECO at FF
+include holdmargin.mk
+
 # Compare the slews of the final layout under the flow's estimates and extraction with sign-off's extraction at SS
 # Sign-off's parasitics must come from the same layout (COMPARE_SPEF=..., default the last whole run's).
 COMPARE_DIR := build/checks/extraction
