@@ -34,3 +34,4 @@ drc_seeds_8_13,2026-12-21,022d88c,signoff,,,,,0,,44078,"signoff run --only drc -
 exceptions_1,2026-12-21,6b3d057,measure,,,,,,,44078,"make exceptions on route_9 against signoff_5 (45 s): 216 of 23,991 endpoints under an exception in func and 5,518 in shift, sums equal to sign-off's 11,468 and 47,982; no register-to-register core_clk path excepted; see spec.rst Timing exceptions"
 power_baseline,2026-12-21,51ce6d8,measure,91.8,,9.5,,,,44078,"make power-baseline on route_9 and signoff_5 (28 minutes): classes add up to 55.08 mW; 5,488 of 6,231 setup repair buffers above 200 ps at SS; 2,759 of 5,967 hold buffers needed at 5 ps (estimate); about 0.6 mW recoverable without the RTL; see power_baseline.rst"
 views_readback_2,2026-12-21,de2641d,measure,,,,,,,44078,"make views-readback on route_9 with the clock gates' conditional arc taken out of the sequential views: shift now times all 23,991 endpoints (7,207 before), shift hold at FF 9.6 ps, hand-off constraints within 2.4 ps of the project's; see integration.rst Hand-off views"
+hold_margin,2026-12-21,2044f11,measure,,,9.5,,,,44078,"make hold-margin on route_9 and signoff_5's FF.spef (10 s): FF hold slack of the 23,930 endpoints with a hold check on the flow's extraction (worst 9.6 ps) and on sign-off's SPEF (9.5 ps), 0 endpoints pass in the flow and fail at sign-off; flow minus sign-off at most +5.7 ps under 30 ps and +7.9 ps on endpoints served by hold cells, so the ECO should keep an 8 ps hold margin; see hold_margin.rst"
