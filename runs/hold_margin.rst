@@ -45,7 +45,7 @@ Results
 
 The figures are run ``hold_margin``'s. The worst FF hold slack is 9.60 ps on
 the flow's extraction and 9.55 ps on sign-off's SPEF in both modes, as in runs route_9 (9.6 ps) and signoff_5
-(9.5 ps). Of the 23,991 endpoints, 23,930 have a hold check with scan_en free. No endpoint meets hold on the flow's extraction and fails at
+(9.5 ps). With scan_en free, 23,930 endpoints have a hold check at FF. No endpoint meets hold on the flow's extraction and fails at
 sign-off. Freeing scan_en moves no slack, because the scan inputs' hold
 checks do not depend on it, so the two modes differ only by the 17 endpoints
 that scan_in drives. The table gives the scan-free mode, in ps, with
