@@ -36,38 +36,49 @@ foreach inst [$block getInsts] {
     dict set standing [$inst getName] [[$inst getMaster] getName]
 }
 
+# Give the cells that are not among those noted, renamed with a prefix and a count
+proc rename_new_cells {prefix} {
+    set renamed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $::standing $name]} {
+            incr renamed
+            if {![$inst rename $prefix$renamed]} {
+                error "hold: $name could not be renamed $prefix$renamed"
+            }
+            dict set ::standing $prefix$renamed [[$inst getMaster] getName]
+        }
+    }
+    return $renamed
+}
+
 # Repair slew and hold between the marks of an incremental route
 # The joined nets load their drivers more, so slews are repaired to 88% of their limits first, as the release's ECO
-# did, since the flow's extraction read slews within 12% of sign-off's.
+# did, since the flow's extraction read slews within 12% of sign-off's. New cells are named apart from the release's.
+set released $standing
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 12
+set slew_buffers [rename_new_cells recovery_slew_]
 unset_dont_use $hold_cells
 repair_hold_to_margin $hold_margin $setup_aim
 set_dont_use $hold_cells
-
-# Name the new buffers apart from the release's hold buffers
-set added 0
+set hold_buffers [rename_new_cells recovery_hold_]
 set resized 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $standing $name]} {
-        incr added
-        if {![$inst rename recovery_hold_$added]} {
-            error "hold: $name could not be renamed"
-        }
-    } elseif {[dict get $standing $name] ne [[$inst getMaster] getName]} {
+dict for {name master} $released {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [[$inst getMaster] getName] ne $master} {
         incr resized
-        puts "hold: $name resized from [dict get $standing $name] to [[$inst getMaster] getName]"
+        puts "hold: $name resized from $master to [[$inst getMaster] getName]"
     }
 }
-puts "hold: $added cells added, $resized cells resized"
+puts "hold: $slew_buffers slew buffers and $hold_buffers hold buffers added, $resized cells resized"
 
 # Legalize only the new and resized cells
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $standing $name] && [dict get $standing $name] eq [[$inst getMaster] getName] &&
+    if {[dict exists $released $name] && [dict get $released $name] eq [[$inst getMaster] getName] &&
             [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
