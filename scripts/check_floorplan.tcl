@@ -34,7 +34,12 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set die [$block getDieArea]
-puts "floorplan check: $::env(CHECK_DEF)"
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "placed"}]
+if {$stage ni {placed routed}} {
+    puts "floorplan check: FAIL, unknown stage $stage (placed or routed)"
+    exit 1
+}
+puts "floorplan check: $::env(CHECK_DEF), judged as a $stage database"
 
 # Break a copy on request, to see the check fail
 # The window macro of port 0's low half is turned to R0, ing_valid is moved to the north edge, and a VDD strap is drawn
@@ -72,7 +77,13 @@ foreach inst [$block getInsts] {
     set counted [expr {$counted + double([$master getWidth]) * [$master getHeight]}]
 }
 set utilization [expr {100.0 * $counted / ([$core dx] * double([$core dy]))}]
-verdict [expr {abs($utilization - 56.0) <= 1.0}] [format "utilization %.2f%% (56 +- 1, cells, taps and macros over the core)" $utilization]
+# The clock tree and timing repair add cells after placement, so the starting utilization is judged on a placed
+# database alone; a routed one keeps the outline, which the aspects below hold.
+if {$stage eq "placed"} {
+    verdict [expr {abs($utilization - 56.0) <= 1.0}] [format "utilization %.2f%% (56 +- 1, cells, taps and macros over the core)" $utilization]
+} else {
+    puts [format "  note  utilization %.2f%%, not judged: the starting 56%% +- 1 holds for the placed database" $utilization]
+}
 set aspect [expr {double([$core dx]) / [$core dy]}]
 verdict [expr {abs($aspect - 1.6) <= 0.02}] [format "core aspect %.3f (1.6 +- 0.02, long edges north and south)" $aspect]
 set die_aspect [expr {double([$die dx]) / [$die dy]}]
@@ -142,13 +153,14 @@ verdict [expr {[$west getOrient] eq "MY" && [$east getOrient] eq "R0" && [[$west
     "retry macros face each other (pc0 MY on the west, pc1 R0 on the east)"
 
 # Check the padding of flops, clock gates and cells of five or more signal pins
+# Fill cells are no neighbours, since a routed database fills the padding sites.
 set padded [dict create]
 foreach name $padded_masters {
     dict set padded $name 1
 }
 set rows_cells [dict create]
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] isBlock] || [regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
         continue
     }
     set box [$inst getBBox]
