@@ -62,15 +62,20 @@ $(PNR_DIR)/place.png: $(PNR_DIR)/place.def
 	@echo "pnr: picture $@"
 
 # Hold the placed design to the floorplan and scan targets, then see the check fail on a copy broken in memory
-CHECK_RUN = FLOW_HOME=$(FLOW_HOME) CHECK_DEF=$(PNR_DIR)/place.def CHECK_CHAINS=$(PNR_DIR)/scan_chains.txt \
+# (CHECK_DEF=... CHECK_STAGE=routed CHECK_LOG_DIR=... for a routed database)
+CHECK_DEF ?= $(PNR_DIR)/place.def
+CHECK_STAGE ?= placed
+CHECK_LOG_DIR ?= $(PNR_DIR)
+CHECK_RUN = FLOW_HOME=$(FLOW_HOME) CHECK_DEF=$(CHECK_DEF) CHECK_STAGE=$(CHECK_STAGE) CHECK_CHAINS=$(PNR_DIR)/scan_chains.txt \
     $(LAYOUT_VIEWER) -no_init -exit scripts/check_floorplan.tcl
-check-floorplan: $(PNR_DIR)/place.def
-	@$(CHECK_RUN) > $(PNR_DIR)/check_floorplan.log 2>&1; status=$$?; \
-	    grep -E '^(floorplan check|  )' $(PNR_DIR)/check_floorplan.log; exit $$status
+check-floorplan: $(CHECK_DEF)
+	@mkdir -p $(CHECK_LOG_DIR)
+	@$(CHECK_RUN) > $(CHECK_LOG_DIR)/check_floorplan.log 2>&1; status=$$?; \
+	    grep -E '^(floorplan check|  )' $(CHECK_LOG_DIR)/check_floorplan.log; exit $$status
 	@echo "check-floorplan: self-test on a broken copy (a window macro in R0, ing_valid north, an M6 strap on a stripe)"
-	@if CHECK_BREAK=1 $(CHECK_RUN) > $(PNR_DIR)/check_floorplan_broken.log 2>&1; then \
+	@if CHECK_BREAK=1 $(CHECK_RUN) > $(CHECK_LOG_DIR)/check_floorplan_broken.log 2>&1; then \
 	    echo "check-floorplan: FAIL, the broken copy passed"; exit 1; fi
-	@grep -E '^  FAIL' $(PNR_DIR)/check_floorplan_broken.log
+	@grep -E '^  FAIL' $(CHECK_LOG_DIR)/check_floorplan_broken.log
 	@echo "check-floorplan: the broken copy fails, as it must"
 
 # Count the SLVT share of the placed design, then see the count fail on a netlist that is three quarters SLVT
