@@ -99,7 +99,8 @@ ci-early:
 	@echo "ci: early sign-off on the placed DEF $(PLACED_DEF)"
 	@$(MAKE) --no-print-directory early EARLY_INPUT=$(PLACED_DEF)
 
-# Rebuild the layout, run the whole sign-off and the project's own checks, every step even after a failure
+# Rebuild the layout, run the whole sign-off and the project's own checks, every step even after a failure, then the
+# same for the release 1.1 ECO on it
 signoff:
 	@echo "signoff: rebuilding the layout to GDS, and the hand-off views that sign-off compares with the committed ones"
 	@$(MAKE) --no-print-directory final
@@ -114,6 +115,7 @@ signoff:
 	done; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST) || failed="$$failed scan-shift"; \
 	$(MAKE) --no-print-directory reset-sim RESET_DESIGNS="rtl=$(subst $(space),$(comma),$(strip $(RTL_FILES))) final=$(FINAL_NETLIST)" || failed="$$failed reset-sim"; \
+	$(recovery_signoff_steps) \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "signoff: PASS"
 
@@ -146,6 +148,9 @@ include recovery.mk
 
 # Hold margin of the ECO at FF
 include holdmargin.mk
+
+# Sign-off and views of the release 1.1 ECO
+include recovery_signoff.mk
 
 # Compare the slews of the final layout under the flow's estimates and extraction with sign-off's extraction at SS
 # Sign-off's parasitics must come from the same layout (COMPARE_SPEF=..., default the last whole run's).
