@@ -45,7 +45,7 @@ endef
 $(RECOVERY_DIR)/vt.odb: $(RECOVERY_START_DB) $(RECOVERY_DIR)/vt.stamp
 	$(call run_recovery_stage,vt,$(RECOVERY_DIR)/vt.odb $(RECOVERY_DIR)/vt.def)
 
-# Take every hold buffer out and route the joined nets
+# Take out the hold buffers that the swapped flops don't need at the hold margin, and route the joined nets
 $(RECOVERY_DIR)/unbuffer.odb: $(RECOVERY_DIR)/vt.odb $(RECOVERY_DIR)/unbuffer.stamp
 	$(call run_recovery_stage,unbuffer,$(RECOVERY_DIR)/unbuffer.odb $(RECOVERY_DIR)/unbuffer.def $(RECOVERY_DIR)/unbuffer.v)
 

@@ -159,6 +159,10 @@ set_case_analysis 0 [get_ports scan_en]
 
 # Take the buffers out and join their nets
 # The removal takes the detailed wires off every net that it changes, so the router takes each joined net anew.
+# remove_buffers with no names takes out every buffer, the clock tree too, so an empty choice stops the stage.
+if {![llength $removed]} {
+    error "unbuffer: no hold buffer to remove"
+}
 remove_fillers
 global_route -start_incremental
 remove_buffers $removed
