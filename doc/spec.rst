@@ -1183,3 +1183,110 @@ Targets
      - 44,078 placed instances and 10 macros, measured at NUM_BANKS = 32
        (first estimated at about 47,000)
      - sign-off placed_cells
+
+Targets of release 1.1
+----------------------
+
+Release 1.1 takes power and area back from the routed release database by an
+ECO that changes cell thresholds and hold buffers only (Recovery ECO,
+below). Its targets start from release 1.0.1's sign-off figures and
+the power baseline of the same database, and each is derived below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 18 34
+
+   * - Figure
+     - Release 1.0.1
+     - Release 1.1
+     - Measured by
+   * - Workload power at TT, with the SRAMs' fixed 35 mW
+     - 55.08 mW
+     - at most 54.67 mW
+     - sign-off power_mw, a goal
+   * - Standard-cell power at TT
+     - 13.91 mW
+     - at most 13.50 mW
+     - sign-off power_mw less the macros' power, a goal
+   * - Standard-cell leakage at SS, 0.63 V, 100 C
+     - 0.362 mW
+     - at most 0.200 mW
+     - own power baseline
+   * - Placed cells
+     - 44,078
+     - at most 41,000
+     - sign-off placed_cells, a goal
+   * - Standard-cell area
+     - 6,458.0 um2
+     - at most 6,300 um2
+     - sign-off cell_area_um2, a goal
+   * - Setup slack at SS, both modes
+     - +91.8 ps
+     - at least +20 ps
+     - sign-off setup_slack_ns, a goal
+   * - Hold slack at FF, both modes
+     - +9.5 ps
+     - at least 0
+     - sign-off hold_slack_ns, a goal
+
+- Power: the flops in RVT save 0.28 mW at TT in the baseline's what-if step,
+  and the hold buffers that they free save at least 0.13 mW of the 0.11 to
+  0.19 mW that the baseline estimates, so the total falls by 0.41 mW to
+  54.67 mW and the standard cells' share to 13.50 mW.
+- Leakage at SS: the flops leak 0.207 mW less in RVT, which leaves 0.155 mW,
+  and 0.045 mW is kept for the cells that hold and slew repair may add back,
+  so the bar is 0.200 mW.
+- Placed cells: 3,208 hold buffers are not needed at a 5 ps margin on
+  route_9's wires, and 130 of them are allowed back for the rejoined nets,
+  so 3,078 go and 41,000 remain.
+- Area: those 3,208 buffers hold 189.1 um2, of which 158 um2 must go,
+  which leaves 6,300 um2.
+- Setup: 20 ps are kept beyond the 28 ps setup uncertainty, because the SRAM
+  views are typical only and every path through a macro is an estimate.
+- Hold: sign-off's bar of 0 stands. The ECO keeps its own margin on the
+  flow's extraction, derived in Hold margin of the ECO, below.
+
+Every other target above holds for release 1.1 unchanged: ports and port
+skew, slews (SRAM inputs within their views' 227 ps), capacitance, fanout,
+IR drop, routing, DRC and LVS, the SLVT share, the rules report at zero and
+at least 540 Gb/s on the netlist.
+
+Recovery ECO
+~~~~~~~~~~~~
+
+The ECO starts from route_9's routed database as ``make final`` rebuilds it,
+runs as make stages into a build folder of its own (``make recovery``), and
+adds no logic. Macros, pins, rows, the grid and the outline stay where they
+are. Its stages, in order:
+
+1. Threshold swaps by slack, timed on the flow's extraction: every flop from
+   LVT to RVT, with the flops at both ends of any path under the ECO's setup
+   aim at SS (30 ps) taken back to LVT, then the SLVT clock gates to RVT one
+   at a time, each kept only while setup stays at the aim and hold at FF
+   above a floor that the hold stage can repair. A swap keeps the footprint and needs no new routing. The clock
+   buffers stay in LVT, because in RVT they moved the port registers' clock
+   arrivals past the ports' skew limit.
+2. Hold buffer removal: a hold buffer goes where every load that it serves
+   would still meet the hold margin without it; its nets are joined.
+3. Hold repair back to the margin: the joined nets are routed
+   incrementally and extracted, slews are repaired to 88% of their limits
+   (Repair margins, above), and a buffer is put back only at an endpoint
+   that misses the margin. The new cells are legalized with every other cell
+   locked, routed, and the layout is filled again.
+
+The ECO's sign-off configuration holds it to route_9's ports, pins, outline,
+placement and clock tree, and proves its netlist equal to the release's; the
+removed hold buffers and the swapped clock gates are its only exceptions.
+
+Hold margin of the ECO
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO times hold with the flow's extraction, and sign-off with its own. On
+route_9, endpoint by endpoint at FF, the flow read at most 7.9 ps more hold
+slack than sign-off over the endpoints that are under 30 ps or served by hold
+cells (a window SRAM write data input); scan hops differed by at most 3.9 ps
+and port registers by 3.8 ps, and no endpoint met hold on the flow's
+extraction while failing at sign-off. The ECO therefore keeps 8 ps of hold
+slack at FF on its own extraction, so that every endpoint it passes meets 0
+at sign-off. The 5 ps of the release's flow would have left the window SRAM
+inputs up to 2.9 ps short.
