@@ -11,7 +11,7 @@ import statistics
 import sys
 import tomllib
 
-REPAIR = re.compile(r"(hold|rebuffer|split|load_slew|wire|max_cap|fanout|port_buffer|eco_port_buffer)\d+")
+REPAIR = re.compile(r"(hold|rebuffer|split|load_slew|wire|max_cap|fanout|port_buffer|eco_port_buffer|recovery_hold_|recovery_slew_)\d+")
 
 # Classes of the power table, in its order
 CLASSES = [
@@ -20,10 +20,10 @@ CLASSES = [
     ("gates", "Clock gates"),
     ("clock", "Clock tree buffers (clkbuf*)"),
     ("setup", "Setup repair buffers (rebuffer*)"),
-    ("hold", "Hold buffers (hold*)"),
+    ("hold", "Hold buffers (hold*, recovery_hold_*)"),
     ("hold_other", "Hold cells named port_buffer* or rebuffer*"),
     ("port", "Port buffers (port_buffer*, eco_port_buffer*)"),
-    ("slew", "Slew repair buffers (load_slew* and the like)"),
+    ("slew", "Slew repair buffers (load_slew*, recovery_slew_* and the like)"),
     ("logic", "Other logic, tie cells included"),
 ]
 
@@ -91,7 +91,7 @@ def classify(name, cell):
         return "physical"
     if cell.startswith("fake"):
         return "sram"
-    if re.fullmatch(r"hold\d+", name):
+    if re.fullmatch(r"(recovery_)?hold_?\d+", name):
         return "hold"
     if REPAIR.fullmatch(name) and cell.startswith("HB"):
         return "hold_other"
@@ -99,7 +99,7 @@ def classify(name, cell):
         return "setup"
     if re.fullmatch(r"(eco_)?port_buffer\d+", name):
         return "port"
-    if re.fullmatch(r"(load_slew|split|max_cap|wire|fanout)\d+", name):
+    if re.fullmatch(r"(load_slew|split|max_cap|wire|fanout|recovery_slew_)\d+", name):
         return "slew"
     if name.startswith("clkbuf"):
         return "clock"

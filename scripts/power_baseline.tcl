@@ -76,10 +76,12 @@ puts $facts "worst_hold\t[format %.3f [worst_slack -min]]"
 progress "worst setup [format %.1f [worst_slack -max]] ps, worst hold [format %.1f [worst_slack -min]] ps"
 
 # Sort the repair cells by the name that their inserting step gave them
-set repair_pattern {^(hold|rebuffer|split|load_slew|wire|max_cap|fanout|port_buffer|eco_port_buffer)[0-9]+$}
+# The recovery ECO names its hold buffers recovery_hold_N and its slew buffers recovery_slew_N.
+set repair_pattern {^(hold|rebuffer|split|load_slew|wire|max_cap|fanout|port_buffer|eco_port_buffer|recovery_hold_|recovery_slew_)[0-9]+$}
 set repair_cells [dict create]
 foreach inst [$block getInsts] {
     if {[regexp $repair_pattern [$inst getName] -> kind]} {
+        set kind [string map {recovery_hold_ hold recovery_slew_ load_slew} $kind]
         dict set repair_cells [$inst getName] $kind
     }
 }
