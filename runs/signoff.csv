@@ -16,3 +16,21 @@ voq_slice,setup_slack_ns,0.091844
 voq_slice,synth_cells,29249
 voq_slice,timed_endpoints,47982
 voq_slice,wire_length_um,565175
+voq_slice-recovery,bench_read_rate_at_trc_banks,0.467
+voq_slice-recovery,bench_read_share_pct,47.2
+voq_slice-recovery,bench_throughput_gbps,542
+voq_slice-recovery,cell_area_um2,6229.49
+voq_slice-recovery,core_area_um2,33557.1
+voq_slice-recovery,die_area_um2,34820
+voq_slice-recovery,die_aspect,1.6022
+voq_slice-recovery,excepted_endpoints,11468
+voq_slice-recovery,exceptions,22
+voq_slice-recovery,hold_slack_ns,0.009452
+voq_slice-recovery,max_delays_ns,0.943
+voq_slice-recovery,period_ns,0.943
+voq_slice-recovery,power_mw,54.5735
+voq_slice-recovery,setup_slack_ns,0.046339
+voq_slice-recovery,standard_cell_power_mw,13.4044
+voq_slice-recovery,synth_cells,29249
+voq_slice-recovery,timed_endpoints,47982
+voq_slice-recovery,wire_length_um,563927
