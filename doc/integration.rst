@@ -593,6 +593,80 @@ latency folded in can't represent, so their arcs differ by up to 242 ps.
 Time scan in the shift mode on the block itself, or with the hand-off
 constraints of that mode.
 
+Release 1.1
+===========
+
+Release 1.1 is an ECO of route_9 that recovers power and area
+(spec.rst, Targets of release 1.1): every flop and the 80 SLVT clock gates
+go from their faster flavours to RVT, and 3,890 of the 5,967 hold buffers
+are taken out. ``make recovery`` builds it into ``build/recovery/``,
+``make views-recovery`` writes its hand-off views into
+``build/recovery/views/`` by the same steps as ``make views``, and the
+committed abstract and models of release 1.1 are in ``views/recovery/``.
+The release 1.0.1 views stay buildable by ``make views``. The figures of
+this section come from run recovery_4 and its whole sign-off
+recovery_signoff_1.
+
+What does not change:
+
+* Ports, pin positions, pin layers and pin order, the outline, the macros,
+  the power grid, the bump pattern and the routing keep-outs. The abstract
+  ``views/recovery/voq_slice.lef`` is byte for byte the release's.
+* The function: sign-off proves the ECO's netlist equal to the release's,
+  and the bench passes on it, 542.0 Gb/s on the RTL and 541.5 to 542.0 Gb/s
+  on the routed netlist from four start states.
+* The constraints of both modes, the port budgets and the scan chains.
+
+What changes:
+
+* The timing models ``voq_slice_slow.lib`` and ``voq_slice_fast.lib``.
+  With your 5% derate, their port slacks differ from the routed block's by
+  at most 0.93 ps on the interface ports (0.49 ps in release 1.0.1). Setup
+  inside the block is +46.3 ps at SS and hold +9.5 ps at FF, both modes.
+* The clock arrivals, from which the port budgets count. RVT flops load
+  the tree a little more, and the RVT clock gates delay their branches. The
+  mean arrival over all registers of each clock, which the hand-off
+  constraints refer to:
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 20 20 30 30
+
+     * - Clock
+       - Corner
+       - Release 1.0.1 (ps)
+       - Release 1.1 (ps)
+     * - core_clk
+       - SS
+       - 236.8
+       - 243.8
+     * - core_clk
+       - FF
+       - 143.8
+       - 146.0
+     * - fab_clk
+       - SS
+       - 130.7
+       - 141.8
+     * - fab_clk
+       - FF
+       - 76.0
+       - 79.7
+
+  Balance the chip's tree to the new means. The port registers lie within
+  11.4 ps of the mean for core_clk at SS (7.0 ps before; sign-off's limit is
+  47.2 ps) and within 25.0 ps for fab_clk (limit 200 ps). The fab_clk
+  figure is ``u_cfg_sync.fab_view``, a register behind a swapped clock gate;
+  the AHB budget of 2.0 ns leaves it far inside.
+* The hand-off constraints name the reference registers of the 1.1 tree
+  (``build/recovery/views/voq_slice_func.sdc`` and
+  ``voq_slice_shift.sdc``). Use those with the 1.1 views, not the release's.
+* Power: 54.57 mW on the workload at TT (55.08 mW), of which the standard
+  cells draw 13.40 mW (13.91 mW). The static drop is 8.8 mV on VDD and
+  9.4 mV on VSS, so the share left to the chip stays as in Power above.
+* The GDS, the netlist and the parasitics, since cells were swapped and
+  removed and 7,613 nets rerouted.
+
 Sign-off status
 ===============
 

@@ -35,3 +35,10 @@ exceptions_1,2026-12-21,6b3d057,measure,,,,,,,44078,"make exceptions on route_9 
 power_baseline,2026-12-21,51ce6d8,measure,91.8,,9.5,,,,44078,"make power-baseline on route_9 and signoff_5 (28 minutes): classes add up to 55.08 mW; 5,488 of 6,231 setup repair buffers above 200 ps at SS; 2,759 of 5,967 hold buffers needed at 5 ps (estimate); about 0.6 mW recoverable without the RTL; see power_baseline.rst"
 views_readback_2,2026-12-21,de2641d,measure,,,,,,,44078,"make views-readback on route_9 with the clock gates' conditional arc taken out of the sequential views: shift now times all 23,991 endpoints (7,207 before), shift hold at FF 9.6 ps, hand-off constraints within 2.4 ps of the project's; see integration.rst Hand-off views"
 hold_margin,2026-12-21,2044f11,measure,,,9.5,,,,44078,"make hold-margin on route_9 and signoff_5's FF.spef (10 s): FF hold slack of the 23,930 endpoints with a hold check on the flow's extraction (worst 9.6 ps) and on sign-off's SPEF (9.5 ps), 0 endpoints pass in the flow and fail at sign-off; flow minus sign-off at most +5.7 ps under 30 ps and +7.9 ps on endpoints served by hold cells, so the ECO should keep an 8 ps hold margin; see hold_margin.rst"
+recovery_1,2026-12-21,uncommitted,eco,33.3,,,,,,,"release 1.1 ECO trial on route_9, stage scripts by hand: 9,505 flops, 80 SLVT clock gates and 658 of 661 clock buffers to RVT; setup 33.3 ps SS, core_clk skew 14.1 to 41.2 ps, port registers up to 21.4 ps from the mean, and 3,409 hold buffers put back after all were taken out, so the clock buffers stay LVT; see recovery_1.rst"
+recovery_2,2026-12-21,uncommitted,eco,,,,,,6282.4,41259,"release 1.1 ECO attempt 1: clock buffers LVT, all 5,967 hold buffers out, hold repair at 5 ps put 3,148 back: 41,259 cells, 6,282.4 um2, over the cell target; see recovery_1.rst"
+recovery_3,2026-12-21,uncommitted,eco,,,,,,,,"release 1.1 ECO attempt 2: hold buffers not needed at 5 ps out (1,408 kept), but hold repair padded ends that met the margin and added 1,515; stopped; see recovery_1.rst"
+recovery_4,2026-12-21,037aa8e,eco,40.5,0.0,8.5,0,0,6229.5,40189,"make recovery on route_9 (5 minutes at 8 threads): 9,505 flops and 80 clock gates to RVT, 3,890 hold buffers out at an 8 ps margin, repair only at ends under it (0 hold buffers, 1 slew buffer added); flow's extraction setup 40.5 ps SS, hold 8.5 ps FF, SS leakage 0.116 mW; the release 1.1 database; see recovery_1.rst"
+recovery_signoff_1,2026-12-21,d014f38,signoff,46.3,0.0,9.5,0,0,6229.5,40189,"signoff run signoff/voq_slice_recovery.toml -j 8 on recovery_4 (30 minutes): 30 checks pass, every goal met (54.57 mW, 13.40 mW standard cells, 40,189 cells, 6,229.5 um2), record failed for want of rows; see recovery_signoff_1.rst"
+recovery_signoff_2,2026-12-21,d014f38,signoff,46.3,0.0,9.5,0,0,6229.5,40189,"the same run with --record (31 minutes): SIGNOFF PASS, 18 figures written to runs/signoff.csv; see recovery_signoff_1.rst"
+recovery_baseline,2026-12-21,037aa8e,measure,46.3,,9.5,,,6229.5,40189,"make power-baseline on recovery_4 and recovery_signoff_1 (38 minutes beside other runs): classes add up to 54.57 mW, standard cells 13.40 mW, SS standard-cell leakage 0.124 mW (0.362 in release 1.0.1); 1,359 of the 2,077 hold buffers left needed at 5 ps (estimate); see recovery_baseline.rst"
