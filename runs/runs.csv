@@ -42,3 +42,6 @@ recovery_4,2026-12-21,037aa8e,eco,40.5,0.0,8.5,0,0,6229.5,40189,"make recovery o
 recovery_signoff_1,2026-12-21,d014f38,signoff,46.3,0.0,9.5,0,0,6229.5,40189,"signoff run signoff/voq_slice_recovery.toml -j 8 on recovery_4 (30 minutes): 30 checks pass, every goal met (54.57 mW, 13.40 mW standard cells, 40,189 cells, 6,229.5 um2), record failed for want of rows; see recovery_signoff_1.rst"
 recovery_signoff_2,2026-12-21,d014f38,signoff,46.3,0.0,9.5,0,0,6229.5,40189,"the same run with --record (31 minutes): SIGNOFF PASS, 18 figures written to runs/signoff.csv; see recovery_signoff_1.rst"
 recovery_baseline,2026-12-21,037aa8e,measure,46.3,,9.5,,,6229.5,40189,"make power-baseline on recovery_4 and recovery_signoff_1 (38 minutes beside other runs): classes add up to 54.57 mW, standard cells 13.40 mW, SS standard-cell leakage 0.124 mW (0.362 in release 1.0.1); 1,359 of the 2,077 hold buffers left needed at 5 ps (estimate); see recovery_baseline.rst"
+drc_rec_seeds_2_14,2026-12-21,d014f38,signoff,,,,,0,,40189,"signoff run signoff/voq_slice_recovery.toml --only drc --seed 2..14 on recovery_4, two to five side by side at 2 threads (40 to 44 minutes each beside other runs): 0 judged markers in each; 270 of 360 windows judged over fourteen draws; see release_1_1.rst"
+release_1_1,2026-12-21,2541e99,signoff,46.3,0.0,9.5,0,0,6229.5,40189,"make signoff PNR_THREADS=8 SIGNOFF_THREADS=10 SIGNOFF_FLAGS=--release from an empty build in a fresh clone (100 minutes): route_9 and recovery_4 rebuilt byte for byte (DEF); SIGNOFF PASS for voq_slice (30 checks) and voq_slice-recovery (31 checks) with nothing open; own checks pass on both; see release_1_1.rst"
+ci_1_1,2026-12-21,2541e99,ci,,,,,,,,".ci/run with HOME unset on a fresh clone (1,474 s beside four DRC draws): ci: PASS"
