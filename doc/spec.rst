@@ -1263,9 +1263,12 @@ are. Its stages, in order:
    LVT to RVT, with the flops at both ends of any path under the ECO's setup
    aim at SS (30 ps) taken back to LVT, then the SLVT clock gates to RVT one
    at a time, each kept only while setup stays at the aim and hold at FF
-   above a floor that the hold stage can repair. A swap keeps the footprint and needs no new routing. The clock
-   buffers stay in LVT, because in RVT they moved the port registers' clock
-   arrivals past the ports' skew limit.
+   above a floor that the hold stage can repair. The flops go first because
+   they hold two thirds of the standard cells' leakage at SS, and because
+   they launch later in RVT, which frees hold buffers for the next stage. A
+   swap keeps the footprint and pins, so no wire moves. The clock buffers
+   stay in LVT, because in RVT they moved the port registers' clock arrivals
+   past the ports' skew limit.
 2. Hold buffer removal: a hold buffer goes where every load that it serves
    would still meet the hold margin without it; its nets are joined.
 3. Hold repair back to the margin: the joined nets are routed

@@ -1,4 +1,4 @@
-# Shared procedures of the release 1.1 recovery stages
+# Recovery ECO procedures
 
 set extraction_rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 

@@ -1,4 +1,4 @@
-# Release 1.1 recovery, stage 3: hold buffers back where a load fails
+# Recovery ECO hold repair
 
 # Read the database without hold buffers
 set eco_dir [file dirname [info script]]

@@ -1,4 +1,4 @@
-# Release 1.1 recovery, stage 2: hold buffers out
+# Recovery ECO hold buffer removal
 
 # Read the swapped database
 set eco_dir [file dirname [info script]]

@@ -1,10 +1,4 @@
-# Release 1.1 recovery, stage 1: threshold swaps by slack on the routed release database
-#
-# Only masters change, each to the same cell of another threshold flavour, whose footprint and pins are the same, so
-# no wire moves. The flops go from LVT to RVT first: they hold two thirds of the standard cells' leakage at SS, and
-# they launch later in RVT, which frees hold buffers for the next stage. Then the SLVT clock gates go to RVT, one by
-# one, where timing allows. Every swap is timed on the flow's extraction of the routed wires at both corners; a swap
-# that leaves an endpoint under the setup aim is taken back.
+# Recovery ECO threshold swaps
 
 set eco_dir [file dirname [info script]]
 set flow_dir [file join $eco_dir .. flow]
