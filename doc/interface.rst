@@ -727,8 +727,9 @@ the cycle that starts at the fourth rising edge of the domain's clock after
 its pin rises. While a domain's reset is in effect, no port of that domain
 takes a transfer: ing_ready, req_ready, ctl_cmd_valid and egrN_valid are low
 on the core side, and the AHB slave ignores ahb_hsel and holds ahb_hreadyout
-high and ahb_hresp at OKAY. Credit pulses and returns that arrive during a
-core reset are ignored.
+high and ahb_hresp at OKAY. Credit pulses, returns and refresh windows that
+arrive during a core reset are ignored, up to the edge at which the core's
+reset ends.
 
 Each copy of the configuration, the core's and the register file's, carries
 a valid flag. That flag decides which side reloads from which.
@@ -749,6 +750,10 @@ is therefore taken at the first edge with ready high. When the fab
 domain is out of reset, the readies rise no later than 32 fab_clk cycles
 after core_rst_n rises. Reads of CTRL to EGR_CREDITS and STATUS keep working
 during the core reset, and STATUS then reads 3 (idle and in reset).
+
+Until the load ends, the core runs on the reset values of the settings. A
+refresh window sampled before then keeps its banks busy for 200 cycles (the
+reset value of T_RFC), whatever the register file holds.
 
 Fab reset alone
 ---------------
