@@ -140,6 +140,9 @@ include exceptions.mk
 # Testbench self-test of the core reset bound
 include bench_reset.mk
 
+# Testbench self-test of the window fill bound
+include bench_window.mk
+
 # Power and area baseline
 include baseline.mk
 
