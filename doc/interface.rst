@@ -698,11 +698,12 @@ that gets ERROR changes nothing.
        core in reset
      - ERROR without wait states
    * - the core enters reset while such an access waits
-     - ERROR (a counter read ends by the 8th rising edge of fab_clk after
-       core_rst_n falls)
+     - ERROR (by the 8th rising edge of fab_clk after core_rst_n falls for a
+       counter read, by the 9th for a setting write, and by the 11th for a
+       setting write that waits behind the core's configuration load)
 
-The bound of a counter read counts the edge that ends the second ERROR cycle,
-and adds up as follows:
+Each bound counts the edge that ends the second ERROR cycle. The bound of a
+counter read adds up as follows:
 
 - 1 edge, because the core drops its side of the handshake within four
   core_clk cycles (3.8 ns) of core_rst_n falling, which is less than one
@@ -714,6 +715,37 @@ and adds up as follows:
 
 A counter read that the core had already answered when its reset took effect
 may end with OKAY and the snapshot instead, within the same bound.
+
+A setting write (CTRL to EGR_CREDITS) that waits on the core's answer takes
+one edge more, because the fab domain ends the wait at one edge and reports
+the ERROR to the slave at the next:
+
+- 1 edge, as for the counter read,
+- 2 or 3 edges of the two-flop synchronizer into fab_clk,
+- 1 edge at which the fab domain ends the wait,
+- 1 edge at which it reports the ERROR to the slave,
+- 1 edge at which the slave raises ahb_hresp,
+- 2 edges of the ERROR response.
+
+A setting write that you offer while the core loads its configuration after a
+reset waits until the load ends (see Requests that meet). When the core
+enters reset during the load, the fab domain ends the wait of the load, not of
+the write. It refuses the write only after it has closed the load's
+handshake, which takes two edges more:
+
+- 1 edge, as for the counter read,
+- 2 or 3 edges of the two-flop synchronizer into fab_clk,
+- 1 edge at which the fab domain ends the wait of the load,
+- 1 edge at which it ends the load without a result,
+- 1 edge at which it sees the core's acknowledge low,
+- 1 edge at which it refuses the waiting write, because it sees the core in
+  reset, and reports the ERROR to the slave,
+- 1 edge at which the slave raises ahb_hresp,
+- 2 edges of the ERROR response.
+
+A setting write that the core had already taken when its reset took effect
+may end with OKAY instead, within the same bound, and the core then loads the
+written value after the reset.
 
 Resets
 ======
