@@ -30,7 +30,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
 # Build the testbench with the options of the sign-off bench
-# $(1) build folder, $(2) extra options
+# $(1) build folder, $(2) extra options, $(3) RTL files if not the design's
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 define build_bench
@@ -40,7 +40,7 @@ define build_bench
 	    -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN --x-initial unique --x-assign unique $(2) \
 	    -j 4 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
 	    --Mdir $(1)/obj --top-module voq_slice_tb -o bench -Isim -Itb -Irtl \
-	    $(CELL_MODELS) $(RTL_FILES) $(BENCH_FILES) > $(1)/build.log 2>&1 || \
+	    $(CELL_MODELS) $(if $(3),$(3),$(RTL_FILES)) $(BENCH_FILES) > $(1)/build.log 2>&1 || \
 	    { tail -n 30 $(1)/build.log; echo "bench: FAIL, the testbench did not build"; exit 1; }
 endef
 
@@ -81,7 +81,8 @@ early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --early $(EARLY_INPUT) --out build/flow/early
 
 # Run the flow of continuous integration, every step even after a failure
-CI_STEPS := bench place ci-equivalence ci-early check-floorplan
+CI_REGRESS_SEEDS := 8
+CI_STEPS := bench ci-regress place ci-equivalence ci-early check-floorplan
 ci:
 	@failed=""; \
 	for step in $(CI_STEPS); do \
@@ -98,6 +99,10 @@ ci-equivalence:
 ci-early:
 	@echo "ci: early sign-off on the placed DEF $(PLACED_DEF)"
 	@$(MAKE) --no-print-directory early EARLY_INPUT=$(PLACED_DEF)
+
+ci-regress:
+	@echo "ci: seed regression over seeds 1 to $(CI_REGRESS_SEEDS)"
+	@$(MAKE) --no-print-directory regress REGRESS_SEEDS=$(CI_REGRESS_SEEDS)
 
 # Rebuild the layout, run the whole sign-off and the project's own checks, every step even after a failure, then the
 # same for the release 1.1 ECO on it
@@ -142,6 +147,9 @@ include bench_reset.mk
 
 # Testbench self-test of the window fill bound
 include bench_window.mk
+
+# Seed regression of the testbench
+include regress.mk
 
 # Power and area baseline
 include baseline.mk
@@ -283,5 +291,5 @@ rules-report-bad:
 	done; \
 	if [ -n "$$failed" ]; then echo "rules-report-bad: FAIL in$$failed"; exit 1; fi
 
-.PHONY: synth bench bench16 bench-bad-stimulus early ci ci-equivalence ci-early signoff views
+.PHONY: synth bench bench16 bench-bad-stimulus early ci ci-equivalence ci-early ci-regress signoff views
 .PHONY: extraction-compare scan-shift scan-shift-bad reset-sim reset-sim-bad rules-report rules-report-placed rules-report-bad
