@@ -142,7 +142,7 @@ include picture.mk
 # Endpoints under the timing exceptions
 include exceptions.mk
 
-# Testbench self-test of the core reset bound
+# Testbench self-tests of the core reset bounds and the setting write wait states
 include bench_reset.mk
 
 # Testbench self-test of the window fill bound

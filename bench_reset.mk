@@ -1,4 +1,4 @@
-# Core reset bound of the testbench
+# Core reset bounds and setting write wait states of the testbench
 
 # See the bound of a counter read at a core reset fail when the bench expects one edge less than the read takes
 # The read of test=core_reset ends 6 fab_clk edges after core_rst_n falls, so a bound of 5 must end in BENCH FAIL.
@@ -40,3 +40,22 @@ bench-bad-write-bound:
 	echo "bench-bad-write-bound: FAIL, last line: $$last (see $$log)"; exit 1
 
 .PHONY: bench-bad-write-bound
+
+# See the wait states of pipelined setting writes fail when the bench expects one fewer than the crossing takes
+# test=registers pipelines four setting writes, each of which takes 8 wait states in simulation, so an expectation of 7
+# must end in BENCH FAIL on all four.
+BAD_WRITE_WAITS := 7
+bench-bad-write-waits:
+	$(call build_bench,$(BAD_STIMULUS_DIR),)
+	@log=$(BAD_STIMULUS_DIR)/run.test=registers,seed=12,write_waits=$(BAD_WRITE_WAITS).log; \
+	echo "bench-bad-write-waits: running +test=registers expecting $(BAD_WRITE_WAITS) wait states, which must end in BENCH FAIL on all four writes"; \
+	$(BAD_STIMULUS_DIR)/obj/bench +verilator+seed+1 +test=registers +seed=12 +period_ns=0.943 \
+	    +setting_write_waits=$(BAD_WRITE_WAITS) > $$log 2>&1; \
+	last=$$(grep -v '^- ' $$log | tail -n 1); \
+	grep '(setting write wait states)' $$log | sed 's/^/  /'; \
+	if echo "$$last" | grep -q '^BENCH FAIL' && [ $$(grep -c '(setting write wait states)' $$log) -eq 4 ]; then \
+	    echo "bench-bad-write-waits: PASS, the bench failed on all four writes"; exit 0; \
+	fi; \
+	echo "bench-bad-write-waits: FAIL, last line: $$last (see $$log)"; exit 1
+
+.PHONY: bench-bad-write-waits

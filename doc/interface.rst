@@ -671,6 +671,27 @@ While the core is out of reset and stays out of reset, an access that needs
 the core ends within 16 fab_clk cycles of wait states. ahb_hwdata is taken in
 the first cycle of the data phase.
 
+A setting write to a core that is out of reset and has loaded its
+configuration takes 8 wait states when each synchronizer takes two edges and
+core_clk's period is less than a quarter of fab_clk's, as in the bench:
+
+- 1 cycle in which the slave passes the write on,
+- 1 in which the register file raises it to the configuration crossing,
+- 1 in which the crossing raises its request; the core answers within four
+  core_clk cycles, before the next fab_clk edge,
+- 2 of the two-flop synchronizer that brings the core's acknowledge into
+  fab_clk,
+- 1 in which the crossing takes the acknowledge and lowers its request,
+- 1 in which it reports the write done,
+- 1 in which the slave raises ahb_hreadyout.
+
+A write that directly follows another takes no longer. The crossing sees the
+core's acknowledge fall at the edge at which the slave raises
+ahb_hreadyout for the earlier write, is ready for the next request one edge
+later, and the next write reaches it three edges after that. A third edge of
+the core's request synchronizer or of the acknowledge synchronizer adds one
+wait state each, so a setting write takes at most 10.
+
 Errors
 ------
 
