@@ -349,3 +349,108 @@ unchanged.
        endpoints, with sums equal to sign-off's 11,468 and 47,982. ``make
        exceptions-bad`` fails on an unclassified command, a -rise_from bound
        and an exception whose pins match nothing.
+
+Release 1.1 review
+==================
+
+Sign-off runs each bench test on one seed. The bench of release 1.1 was run
+on seeds 1 to 16 of every test at 0.943 ns and at 0.833 ns, the period of the
+faster grade planned next, and 16 of 384 runs failed in three tests. Each
+of the three was traced in the waveform to its cause, and all three causes
+lie in the bench, not in the RTL, which stays at commit 651bc77. The release
+1.1 files were checked again at the same time (RV-13, RV-14), and the mutant
+runs on the corrected bench found RV-15. runs/regress_1.rst gives the traces
+and the pass tables before and after.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV-10
+     - test=window_full failed on 15 of 32 seeds at each period with "port
+       N window holds only K cells at the edge test", K from 32 to 59
+       against the bench's 60 (seed 3 at 0.943 ns: port 3 holds 52). The
+       window's ready rule behaves as Flow control states. The stimulus let
+       the port's receiver take a cell on 4% of cycles whatever the window
+       held, while credit gaps slowed the reads that refill it, so some
+       rounds never filled the window in their 1,200 cycles (seed 3, port 3:
+       53 cells at most) and filled ones could be below 60 at the check
+       (seed 6, port 0: 63 at most, 59 at the check). Those seeds did not
+       test the port at the edge of its window.
+     - low
+     - The bench fault is fixed; the bar of 60 stays. Each round first fills
+       the window with the receiver stopped and every command credit
+       granted, and fails with its own message if 60 cells take more than
+       1,000 cycles. Then the receiver takes a cell only while the window
+       holds 62 or more and no credit of the port is held or on its way, so
+       the slice frees one slot at a time from the edge while the credit
+       gaps hold the refilling requests. A round that frees no slot fails.
+     - ``make regress``: 32 of 32 at both periods, fills of 0 to 342
+       cycles, 12 to 41 slots freed at the edge per round.
+       ``make bench-bad-window-fill`` fails on a bound of 20 cycles.
+   * - RV-11
+     - test=core_reset seed 14 (and 18) at 0.943 ns: "read to tracked bank
+       30 at 5115 inside the refresh window sampled at 5086". core_rst_n
+       rose at 4799.3 ns, and the bench's controller model drove a refresh
+       window that the slice sampled at the second core_clk edge after it,
+       while the reset synchronizer still held the core in reset. The slice
+       ignores a window there, and the bench counted it.
+     - low
+     - The controller model drives a refresh window from the slice's first
+       cycle after the reset, the fourth core_clk edge after core_rst_n
+       rises. voq_slice ports and registers, Resets, now says that credit
+       pulses, returns and refresh windows are ignored up to the edge at
+       which the core's reset ends.
+     - ``make regress``: test=core_reset 32 of 32 at both periods.
+   * - RV-12
+     - test=overlap_reset seed 10 (and 25) at 0.943 ns and seed 2 at
+       0.833 ns: "read of qid 62 seq 1754 to a free bank taken at 4309 was
+       not sent within 6 cycles". A core reset during the register file's
+       reload lost both copies of the configuration, so the core ran on the
+       reset values (T_RFC 200 cycles) until it loaded again. The bench kept
+       the written T_RFC of 90 cycles for the refresh window sampled at cycle
+       4119, judged bank 18 free 90 cycles later, and gave the read a
+       deadline that the slice, which keeps the bank busy for 200 cycles,
+       rightly missed.
+     - low
+     - The bench allows the reset values of T_RC and T_RFC, as well as the
+       written ones, until the core has loaded its configuration after a core
+       reset. voq_slice ports and registers, Core reset alone, now says that
+       the core runs on the reset values until the load ends, so a refresh
+       window keeps its banks busy for 200 cycles.
+     - ``make regress``: test=overlap_reset 32 of 32 at both periods.
+   * - RV-13
+     - eco/vt.tcl, eco/unbuffer.tcl and eco/hold.tcl opened with paragraphs
+       that summarize their steps, where a source file of the project opens
+       with a title alone.
+     - low
+     - The scripts open with their titles, and the reasons for the order of
+       the threshold swaps are in the specification, Recovery ECO.
+       ``make recovery`` rebuilt the ECO's DEF byte for byte.
+     - runs/regress_1.rst, the DEF's sha256 before and after.
+   * - RV-14
+     - The README's Status section gave release 1.1 and then said that the
+       design was released as 1.0.1.
+     - low
+     - Status leads with the newest release and its database, and then says
+       which configuration signs off which database.
+     - README, Status.
+   * - RV-15
+     - With the corrected bench, mutant 25 of the mutant check's draw 2,
+       ``u_cfg_sync.settle_long`` stuck at 1, survived. A setting write that
+       directly follows another then takes 10 wait states instead of 8, and
+       nothing bounded that closer than 16. The earlier bench had caught it
+       only through the refresh check that RV-11 corrects.
+     - low
+     - voq_slice ports and registers, Timing, gives the wait states of a
+       setting write edge by edge: 8 with two-edge synchronizers, at most 10.
+       test=registers pipelines four setting writes and expects 8 for each,
+       since the simulation's synchronizers take two edges.
+     - test=registers; the mutant copy fails with 10 wait states at both
+       periods (runs/regress_1.rst). ``make bench-bad-write-waits`` fails on
+       an expectation of 7.
