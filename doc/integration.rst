@@ -667,6 +667,21 @@ What changes:
 * The GDS, the netlist and the parasitics, since cells were swapped and
   removed and 7,613 nets rerouted.
 
+Release 1.1.1
+=============
+
+Release 1.1.1 corrects the bench and documents on the database of release
+1.1. Take the views of release 1.1 as they are: the RTL, the constraints,
+the layout and every hand-off view are unchanged, and ``make
+views-recovery`` rebuilds them. Two statements of voq_slice ports and
+registers are new, and firmware may rely on them:
+
+* A setting write takes 8 wait states when each synchronizer takes two
+  edges, and at most 10 (Timing).
+* A setting write that waits on the core when the core enters reset ends
+  with ERROR by the 9th rising edge of fab_clk after core_rst_n falls, or by
+  the 11th when it waits behind the core's configuration load (Errors).
+
 Sign-off status
 ===============
 

@@ -193,5 +193,6 @@ recovery_4).
 What was not run
 ----------------
 
-The regression runs on the RTL only. The routed netlist was simulated by the
-sign-off command's gate-level check alone, on its usual seeds.
+The regression runs on the RTL only. The synthesized and routed netlists ran
+the corrected bench only in the sign-off command's gate-level check, on the
+twelve sign-off runs (runs/release_1_1_1.rst).
