@@ -50,3 +50,4 @@ regress_1,2026-12-21,054b220,bench,,,,,,,,"make regress on the corrected bench, 
 bench_regress_1,2026-12-21,054b220,bench,,,,,,,,"make bench (lock, design, bench, mutants, coverage at -j 4): 813 of 819 lines, 321 of 327 branches, mutants 29 of 30 and 20 of 20, 542.0 Gb/s; draws 2 and 3 (--seed 2 and 3, own --out): 30 of 30 and 20 of 20 each; see regress_1.rst"
 release_1_1_1,2026-12-21,c8ed412,signoff,46.3,0.0,9.5,0,0,6229.5,40189,"make signoff PNR_THREADS=8 SIGNOFF_THREADS=10 SIGNOFF_FLAGS=--release from an empty build in a fresh clone (80 minutes beside CI): route_9 and recovery_4 rebuilt byte for byte (DEF); SIGNOFF PASS for voq_slice (30 checks) and voq_slice-recovery (31 checks) with nothing open and the corrected bench; own checks pass on both; see release_1_1_1.rst"
 ci_1_1_1,2026-12-21,c8ed412,ci,,,,,,,,".ci/run with HOME unset on a fresh clone (1,608 s beside the release run): seed regression 192 of 192, ci: PASS"
+ci_1_1_1_record,2026-12-21,507d5c5,ci,,,,,,,,".ci/run with HOME unset on a fresh clone of the release record commit, alone on the machine (1,540 s): seed regression 192 of 192, ci: PASS"
