@@ -4,9 +4,9 @@ SYNTHESIS := gatesyn
 EQUIVALENCE := eqcheck
 
 # Inputs shared with layout
-SYNTH_DIR := build/synth
+SYNTH_DIR ?= build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/voq_slice.v
-FUNC_SDC := constraints/voq_slice_func.sdc
+FUNC_SDC ?= constraints/voq_slice_func.sdc
 SHIFT_SDC := constraints/voq_slice_shift.sdc
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
@@ -36,7 +36,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.stamp
 
 # Equivalence settings
 NETLIST ?= $(SYNTH_NETLIST)
-EQCHECK_DIR ?= build/eqcheck/$(basename $(notdir $(NETLIST)))
+EQCHECK_DIR ?= $(GRADE_DIR)/eqcheck/$(basename $(notdir $(NETLIST)))
 EQCHECK_HINTS ?= $(SYNTH_DIR)/hints
 EQCHECK_THREADS ?= 4
 EQUIVALENCE_VERSION := $(shell $(EQUIVALENCE) --version 2>/dev/null | head -n 1)
