@@ -7,7 +7,7 @@ EQUIVALENCE := eqcheck
 SYNTH_DIR ?= build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/voq_slice.v
 FUNC_SDC ?= constraints/voq_slice_func.sdc
-SHIFT_SDC := constraints/voq_slice_shift.sdc
+SHIFT_SDC ?= constraints/voq_slice_shift.sdc
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 # Synthesis settings
