@@ -27,7 +27,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Size the core at 56% utilization and 1.6 to 1
+# Size the core at 56% utilization and 1.6 to 1, for the report below
 # Taps are estimated from the tap pitch, one tap every 2 x 25 um of a row plus two end caps and two cuts per row.
 # Repair at placement adds about 7% to the cell area (port, tie and slew buffers, measured on the first placements),
 # so the placed design, which signoff counts, lands at 56%.
@@ -47,12 +47,20 @@ for {set round 0} {$round < 5} {incr round} {
     set taps [expr {$core_height / $row_height * ($core_width / (2 * $tap_distance) + 4)}]
     set core_area [expr {($placed_area + $macro_area + $taps * $tap_area) / $utilization}]
 }
-set rows [expr {round(sqrt($core_area / $aspect) / $row_height)}]
+set sized_rows [expr {round(sqrt($core_area / $aspect) / $row_height)}]
+set sized_sites [expr {round($core_area / ($sized_rows * $row_height) / $site_width)}]
+
+# Keep the outline fixed at the RTL freeze
+# The sizing above gave 536 rows of 4,294 sites for the release's netlist, and the outline has been fixed there since,
+# so that every build and speed grade of the slice takes the same place in the chip. The sizing is still reported, to
+# show how far a netlist's own size lies from it.
+set rows 536
+set sites 4294
 set core_height [expr {$rows * $row_height}]
-set sites [expr {round($core_area / $core_height / $site_width)}]
 set core_width [expr {$sites * $site_width}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, taps about %.0f, core %.3f x %.3f um (%d rows)" \
-    $cell_area $macro_area $taps $core_width $core_height $rows]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, taps about %.0f, sized at %d rows of %d sites" \
+    $cell_area $macro_area $taps $sized_rows $sized_sites]
+puts [format "floorplan: core %.3f x %.3f um (%d rows of %d sites), fixed at the RTL freeze" $core_width $core_height $rows $sites]
 
 # Make the die with margins in the same ratio
 set margin_x 2.160
