@@ -3,19 +3,22 @@
 # Tracked banks, 16 or 32
 NUM_BANKS ?= 32
 
-SIGNOFF_CONFIG := signoff/voq_slice.toml
+SIGNOFF_CONFIG ?= signoff/voq_slice.toml
 
 # Cores for one sign-off run, and options of the whole run (such as --record or --release)
 SIGNOFF_THREADS ?= 4
 SIGNOFF_FLAGS ?=
+
+# Speed grade (GRADE=1200 for the 1.2 GHz grade), ahead of the tool includes that take its folders
+include grade.mk
 
 include tools/tools.mk
 include tools/pnr.mk
 include model/model.mk
 
 # Layout results, unless the layout include names others
-PLACED_DEF ?= build/pnr/place.def
-PLACED_NETLIST ?= build/pnr/place.v
+PLACED_DEF ?= $(PNR_DIR)/place.def
+PLACED_NETLIST ?= $(PNR_DIR)/place.v
 FINAL_DEF ?= build/pnr/final.def
 FINAL_GDS ?= build/pnr/final.gds
 
@@ -26,8 +29,8 @@ synth: $(SYNTH_NETLIST)
 
 # Check the lock, the design description, the testbench, its mutants and coverage (from the RTL freeze on)
 bench:
-	@echo "bench: sign-off lock, design, bench, mutants and coverage into build/signoff/bench"
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/bench
+	@echo "bench: sign-off lock, design, bench, mutants and coverage into $(GRADE_DIR)/signoff/bench"
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants,coverage --out $(GRADE_DIR)/signoff/bench
 
 # Build the testbench with the options of the sign-off bench
 # $(1) build folder, $(2) extra options, $(3) RTL files if not the design's
@@ -77,12 +80,12 @@ bench-bad-stimulus:
 # Check the constraints of both modes on a netlist or placed DEF (EARLY_INPUT=..., default the synthesized netlist)
 EARLY_INPUT ?= $(SYNTH_NETLIST)
 early: $(EARLY_INPUT)
-	@echo "early: sign-off early mode on $(EARLY_INPUT) into build/flow/early"
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --early $(EARLY_INPUT) --out build/flow/early
+	@echo "early: sign-off early mode on $(EARLY_INPUT) into $(GRADE_DIR)/flow/early"
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --early $(EARLY_INPUT) --out $(GRADE_DIR)/flow/early
 
 # Run the flow of continuous integration, every step even after a failure
 CI_REGRESS_SEEDS := 8
-CI_STEPS := bench ci-regress place ci-equivalence ci-early check-floorplan
+CI_STEPS := bench ci-regress place ci-equivalence ci-early check-floorplan ci-grade
 ci:
 	@failed=""; \
 	for step in $(CI_STEPS); do \
@@ -104,23 +107,51 @@ ci-regress:
 	@echo "ci: seed regression over seeds 1 to $(CI_REGRESS_SEEDS)"
 	@$(MAKE) --no-print-directory regress REGRESS_SEEDS=$(CI_REGRESS_SEEDS)
 
-# Rebuild the layout, run the whole sign-off and the project's own checks, every step even after a failure, then the
-# same for the release 1.1 ECO on it
-signoff:
-	@echo "signoff: rebuilding the layout to GDS, and the hand-off views that sign-off compares with the committed ones"
+# The 1.2 GHz grade: the locked bench at 0.833 ns, its flow through placement, early sign-off and equivalence of its
+# placed netlist, every step even after a failure
+CI_GRADE_STEPS := grade-bench place ci-equivalence ci-early
+ci-grade:
+	@failed=""; \
+	for step in $(CI_GRADE_STEPS); do \
+	    echo "ci: make GRADE=1200 $$step"; \
+	    $(MAKE) --no-print-directory GRADE=1200 $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ci: FAIL in the grade's$$failed"; exit 1; fi
+
+# Check the lock, the design description and the bench of a grade (its RTL is the slice's, so mutants and coverage are
+# judged once, by make bench)
+grade-bench:
+	@echo "grade-bench: sign-off lock, design and bench of $(SIGNOFF_CONFIG) into $(GRADE_DIR)/signoff/grade-bench"
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench --out $(GRADE_DIR)/signoff/grade-bench
+
+# Rebuild the layout of the grade (GRADE=..., default the 1.06 GHz slice) to GDS and its views, then run its whole
+# sign-off and the project's own checks, every step even after a failure
+signoff-layout:
+	@echo "signoff-layout: rebuilding $(PNR_DIR) to GDS, and the hand-off views that sign-off compares with the committed ones"
 	@$(MAKE) --no-print-directory final
 	@$(MAKE) --no-print-directory views
 	@failed=""; \
-	echo "signoff: whole sign-off run into build/signoff/voq_slice"; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) -D pnr=$(PNR_DIR) $(SIGNOFF_FLAGS) --out build/signoff/voq_slice || failed="$$failed sign-off"; \
-	echo "signoff: SLVT share of $(FINAL_DEF)"; \
+	echo "signoff-layout: whole sign-off run of $(SIGNOFF_CONFIG) into $(SIGNOFF_DIR)"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) -D pnr=$(PNR_DIR) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || failed="$$failed sign-off"; \
+	echo "signoff-layout: SLVT share of $(FINAL_DEF)"; \
 	python3 scripts/slvt_share.py $(FINAL_DEF) || failed="$$failed slvt-share"; \
 	for check in rules-report check-floorplan; do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST) || failed="$$failed scan-shift"; \
 	$(MAKE) --no-print-directory reset-sim RESET_DESIGNS="rtl=$(subst $(space),$(comma),$(strip $(RTL_FILES))) final=$(FINAL_NETLIST)" || failed="$$failed reset-sim"; \
+	if [ -n "$$failed" ]; then echo "signoff-layout: FAIL in$$failed"; exit 1; fi; \
+	echo "signoff-layout: PASS"
+
+# Sign off every database of the release: the 1.06 GHz slice (route_9), the release 1.1 ECO on it (recovery_4) and the
+# 1.2 GHz grade, each with the project's own checks, every step even after a failure
+signoff:
+	@+failed=""; \
+	echo "signoff: the 1.06 GHz slice"; \
+	$(MAKE) --no-print-directory signoff-layout GRADE= || failed="$$failed voq_slice"; \
 	$(recovery_signoff_steps) \
+	echo "signoff: the 1.2 GHz grade"; \
+	$(MAKE) --no-print-directory signoff-layout GRADE=1200 || failed="$$failed voq_slice-1200"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "signoff: PASS"
 
@@ -165,8 +196,8 @@ include recovery_signoff.mk
 
 # Compare the slews of the final layout under the flow's estimates and extraction with sign-off's extraction at SS
 # Sign-off's parasitics must come from the same layout (COMPARE_SPEF=..., default the last whole run's).
-COMPARE_DIR := build/checks/extraction
-COMPARE_SPEF ?= build/signoff/voq_slice/parasitics/SS.spef
+COMPARE_DIR := $(CHECKS_DIR)/extraction
+COMPARE_SPEF ?= $(SIGNOFF_DIR)/parasitics/SS.spef
 COMPARE_SOURCES := placement global_routing extraction
 extraction-compare:
 	@mkdir -p $(COMPARE_DIR)
@@ -186,7 +217,6 @@ extraction-compare:
 # Models and build folder of the project's own checks
 CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MACRO_MODELS := sim/fakeram7_64x256.sv sim/fakeregfile_128x64.sv
-CHECKS_DIR := build/checks
 comma := ,
 empty :=
 space := $(empty) $(empty)
@@ -291,5 +321,5 @@ rules-report-bad:
 	done; \
 	if [ -n "$$failed" ]; then echo "rules-report-bad: FAIL in$$failed"; exit 1; fi
 
-.PHONY: synth bench bench16 bench-bad-stimulus early ci ci-equivalence ci-early ci-regress signoff views
+.PHONY: synth bench bench16 bench-bad-stimulus early ci ci-equivalence ci-early ci-regress ci-grade grade-bench signoff signoff-layout views
 .PHONY: extraction-compare scan-shift scan-shift-bad reset-sim reset-sim-bad rules-report rules-report-placed rules-report-bad

@@ -4,7 +4,7 @@
 BASELINE_RUN ?= route_9
 BASELINE_SIGNOFF_RUN ?= signoff_5
 BASELINE_DEF ?= $(FINAL_DEF)
-BASELINE_SIGNOFF_DIR ?= build/signoff/voq_slice
+BASELINE_SIGNOFF_DIR ?= $(SIGNOFF_DIR)
 BASELINE_DIR ?= build/baseline
 # Timing sessions as name, corner and tasks, one thread each and four in all
 BASELINE_SESSIONS := slow:SS:power,swaps slow_paths:SS:paths fast:FF:holds,swaps typical:TT:power,swaps

@@ -3,8 +3,8 @@
 # Name the layout run that the documents cite, and the whole sign-off that judged the same DEF
 EXCEPTIONS_RUN ?= route_9
 EXCEPTIONS_DEF ?= $(FINAL_DEF)
-EXCEPTIONS_SIGNOFF_DIR ?= build/signoff/voq_slice
-EXCEPTIONS_DIR := build/exceptions
+EXCEPTIONS_SIGNOFF_DIR ?= $(SIGNOFF_DIR)
+EXCEPTIONS_DIR ?= build/exceptions
 EXCEPTIONS_MODES := func:$(FUNC_SDC) shift:$(SHIFT_SDC)
 EXCEPTIONS_SESSION = FLOW_HOME=$(FLOW_HOME) EXCEPTIONS_DEF=$(EXCEPTIONS_DEF) \
     $(LAYOUT_VIEWER) -no_init -no_splash -threads 2 -exit scripts/exception_reach.tcl

@@ -2,7 +2,7 @@
 
 HOLD_MARGIN_DB ?= $(FINAL_ODB)
 # Sign-off's FF parasitics of HOLD_MARGIN_DB's layout
-HOLD_MARGIN_SPEF ?= build/signoff/voq_slice/parasitics/FF.spef
+HOLD_MARGIN_SPEF ?= $(SIGNOFF_DIR)/parasitics/FF.spef
 HOLD_MARGIN_DIR ?= build/hold_margin
 HOLD_MARGIN_RULES := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 # One session per source, two threads each

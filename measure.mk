@@ -4,7 +4,7 @@
 MEASURE_RUN ?= route_7
 MEASURE_SIGNOFF_RUN ?= signoff_2
 MEASURE_DIR := build/measure
-MEASURE_SIGNOFF_DIR ?= build/signoff/voq_slice
+MEASURE_SIGNOFF_DIR ?= $(SIGNOFF_DIR)
 MEASURE_DEF ?= $(FINAL_DEF)
 MEASURE_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 MEASURE_LEFS = $(addprefix --lef $(MEASURE_LEF_DIR)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \

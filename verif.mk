@@ -1,7 +1,7 @@
 # Verification and run-record targets
 
 # Sign-off run whose timing reports give the worst paths
-WORST_PATHS_RUN ?= build/signoff/voq_slice
+WORST_PATHS_RUN ?= $(SIGNOFF_DIR)
 WORST_PATHS_DIR := build/verif/worst_paths
 
 # Print the five worst setup paths at SS and hold paths at FF of each mode as rst tables

@@ -1,7 +1,7 @@
 # Hand-off views
 
 VIEWS_DIR ?= build/views
-VIEWS_COMMITTED := views
+VIEWS_COMMITTED ?= views
 TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
 # Sessions of the views, never more than 4 threads at a time
@@ -57,7 +57,7 @@ views-corners:
 # Resolve the port delays of both modes against the routed tree, from both corners at once
 views-sdc:
 	$(call views_parallel,hand-off constraints,func shift,HANDOFF_DEF=$(FINAL_DEF) HANDOFF_SPEF_DIR=$(VIEWS_DIR) \
-	    HANDOFF_SOURCE_SDC=constraints/voq_slice_$$case.sdc HANDOFF_SDC=$(VIEWS_DIR)/voq_slice_$$case.sdc \
+	    HANDOFF_SOURCE_SDC=$$(if [ $$case = func ]; then echo $(FUNC_SDC); else echo $(SHIFT_SDC); fi) HANDOFF_SDC=$(VIEWS_DIR)/voq_slice_$$case.sdc \
 	    $(VIEWS_TIMER) flow/handoff_sdc.tcl,$(VIEWS_DIR)/handoff_sdc_$$case.log)
 	@grep -h -E '^handoff sdc:' $(VIEWS_DIR)/handoff_sdc_func.log $(VIEWS_DIR)/handoff_sdc_shift.log
 	@if grep -l -E '^source|at_mean_arrival' $(VIEWS_DIR)/voq_slice_func.sdc $(VIEWS_DIR)/voq_slice_shift.sdc; then \
@@ -67,7 +67,7 @@ views-sdc:
 READBACK_CASES := project:func:slow project:func:fast project:shift:slow project:shift:fast \
     handoff:func:slow handoff:func:fast handoff:shift:slow handoff:shift:fast
 READBACK_RUN = set -- $$(echo $$case | tr : ' '); \
-    if [ $$1 = project ]; then sdc=constraints/voq_slice_$$2.sdc; else sdc=$(VIEWS_DIR)/voq_slice_$$2.sdc; fi; \
+    if [ $$1 = project ]; then sdc=$$(if [ $$2 = func ]; then echo $(FUNC_SDC); else echo $(SHIFT_SDC); fi); else sdc=$(VIEWS_DIR)/voq_slice_$$2.sdc; fi; \
     READBACK_CORNER=$$3 READBACK_DEF=$(FINAL_DEF) READBACK_SPEF=$(VIEWS_DIR)/voq_slice_$$3.spef READBACK_SDC=$$sdc \
     READBACK_OUT=$(VIEWS_DIR)/readback/$$1_$$2_$$3 $(VIEWS_TIMER) scripts/sdc_readback.tcl
 READBACK_COMPARE = python3 scripts/compare_sdc.py \
