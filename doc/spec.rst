@@ -1302,3 +1302,106 @@ extraction while failing at sign-off. The ECO therefore keeps 8 ps of hold
 slack at FF on its own extraction, so that every endpoint it passes meets 0
 at sign-off. The 5 ps of the release's flow would have left the window SRAM
 inputs up to 2.9 ps short.
+
+Speed grade 1.2 GHz
+===================
+
+The 1.2 GHz grade (voq_slice-1200) is the same slice at a core_clk period of
+833 ps at SS (0.63 V, 100 C), with the same 5% OCV, 28 ps setup and 8 ps
+hold uncertainty, function, outline, pins and hand-off as the 1.06 GHz
+slice. It is a second implementation from the same RTL, beside the released
+databases, which do not change.
+
+Clocks and bounds
+-----------------
+
+core_clk is 833 ps in func. fab_clk keeps 4.0 ns, and scan shift keeps the
+100 MHz tester clock on both clock ports. Every bound of one core period, the
+crossings, the resets and the ports that have no budget in a mode, becomes
+833 ps in both modes (constraints/voq_slice_1200_func.sdc and
+constraints/voq_slice_1200_shift.sdc). The grade's limits give 0.833 ns as
+the largest delay of a crossing or an asynchronous input.
+
+Port budgets of the grade
+-------------------------
+
+The blocks on the other side of each core_clk port run in the same grade, so
+each outside share keeps its share of the period: the 1.06 GHz budget times
+833/943, to the picosecond. The inside share is the period less the outside
+share and the 28 ps setup uncertainty, as in Timing budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 17 17 18 18
+
+   * - Port
+     - Outside at 943 ps
+     - Outside at 833 ps
+     - Inside at 943 ps
+     - Inside at 833 ps
+   * - ing\_ in, ing_ready out
+     - 380 ps
+     - 336 ps
+     - 535 ps
+     - 469 ps
+   * - req\_ in, req_ready out
+     - 380 ps
+     - 336 ps
+     - 535 ps
+     - 469 ps
+   * - egrN\_ out, egrN_credit in
+     - 420 ps
+     - 371 ps
+     - 495 ps
+     - 434 ps
+   * - ctl\_ out and in
+     - 470 ps
+     - 415 ps
+     - 445 ps
+     - 390 ps
+   * - ahb\_ in and out (fab_clk)
+     - 2.0 ns
+     - 2.0 ns
+     - 1.97 ns
+     - 1.97 ns
+   * - scan\_ (shift, tester clock)
+     - 3.0 ns
+     - 3.0 ns
+     - 6.97 ns
+     - 6.97 ns
+
+Every port path is a single flop stage next to its pins, so the smallest
+inside share, 390 ps on the controller port, is still several times a flop's
+clock-to-output and a buffered wire across the south band.
+
+Throughput and power of the grade
+---------------------------------
+
+The workload issues one command a cycle, so throughput scales with the
+clock: 540 Gb/s at 943 ps is 611 Gb/s at 833 ps, the grade's goal. The bench
+applies 0.834 ns for 0.833 ns (its time step is 1 ps and the period must be
+even).
+
+Power on the workload at TT scales with the clock too. Release 1.1's
+54.57 mW at 943 ps is 61.8 mW at 833 ps, since every part of it, the SRAMs'
+fixed 3.5 mW each (3.96 mW at 1.2 GHz) as well, follows the clock but the
+standard cells' leakage, which is under 1.4 mW. The faster grade may need
+larger drives and faster thresholds on its longest paths, for which about
+2 mW is allowed: the grade's goal is at most 64 mW.
+
+Implementation of the grade
+---------------------------
+
+- The grade builds from the same flow scripts in build/1200 (``make
+  GRADE=1200 ...``), with its own constraints, design description
+  (design_1200.json, every bench run at ``+period_ns=0.833``) and sign-off
+  configuration (signoff/voq_slice_1200.toml). A stage's settings are the
+  release's unless this section gives others.
+- Synthesis maps for 833 ps with the release's settings: LVT flops and
+  clock gates, LVT and RVT logic. Layout repair may use SLVT, within the
+  25% share.
+- The floorplan is the release's: outline, rows, macro placement, power
+  grid, pins and pin order. The configuration's frozen table holds the
+  grade's ports, pins, pin order and outline to route_9's, which release
+  1.1's recovery_4 keeps.
+- The RTL is the frozen RTL of the release, unpatched.
