@@ -9,6 +9,8 @@ SYNTH_DIR := $(GRADE_DIR)/synth
 PNR_DIR := $(GRADE_DIR)/pnr
 FUNC_SDC := constraints/voq_slice_1200_func.sdc
 SHIFT_SDC := constraints/voq_slice_1200_shift.sdc
+# RVT flops, LVT and RVT logic (specification, Speed grade 1.2 GHz)
+SYNTH_FLAVOURS := R L
 SIGNOFF_CONFIG := signoff/voq_slice_1200.toml
 SIGNOFF_DIR := $(GRADE_DIR)/signoff/voq_slice-1200
 VIEWS_DIR := $(GRADE_DIR)/views

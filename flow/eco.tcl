@@ -111,6 +111,66 @@ proc marker_nets {report} {
     return [dict values $nets]
 }
 
+# Find the signal nets on the pins and cells within a distance of any marker of a router report
+# A marker at a macro pin can stay through rounds that route only its own net, when the nets on the pins beside it
+# hold the only ways in. Their wires are then removed too.
+proc marker_neighbour_nets {report distance} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set reach [expr {round($distance * $dbu)}]
+    set boxes {}
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+        if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+            lappend boxes [list [expr {round($x0 * $dbu) - $reach}] [expr {round($y0 * $dbu) - $reach}] \
+                [expr {round($x1 * $dbu) + $reach}] [expr {round($y1 * $dbu) + $reach}]]
+        }
+    }
+    close $file
+    set nets [dict create]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[regexp {^(TAPCELL|FILLER)} [$master getName]]} {
+            continue
+        }
+        set near_inst 0
+        set inst_box [$inst getBBox]
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            if {[$inst_box xMax] >= $x0 && [$inst_box xMin] <= $x1 && [$inst_box yMax] >= $y0 && [$inst_box yMin] <= $y1} {
+                set near_inst 1
+                break
+            }
+        }
+        if {!$near_inst} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            if {[$master isBlock]} {
+                # A macro counts only by the pins near the marker
+                set pin_box [$iterm getBBox]
+                set near_pin 0
+                foreach box $boxes {
+                    lassign $box x0 y0 x1 y1
+                    if {[$pin_box xMax] >= $x0 && [$pin_box xMin] <= $x1 && [$pin_box yMax] >= $y0 && [$pin_box yMin] <= $y1} {
+                        set near_pin 1
+                        break
+                    }
+                }
+                if {!$near_pin} {
+                    continue
+                }
+            }
+            dict set nets [$net getName] $net
+        }
+    }
+    return [dict values $nets]
+}
+
 # Set the repair margin for slew
 # The flow's extraction read slews within 12% of sign-off's on every pin at half its limit or more (route_7), so a
 # pin repaired to 88% of its limit stays within it at sign-off.
@@ -187,12 +247,23 @@ if {$worst >= 0 && ![llength $ports] && ![llength $near] && ![sta::max_capacitan
 
     # Route the nets of any markers left from scratch, up to three times
     # An incremental route can leave markers on nets that it did not touch, and detailed routing may have left some
-    # before. Their wires are removed and routed anew.
+    # before. Their wires are removed and routed anew, from the second round with the nets beside them.
     for {set round 1} {$markers > 0 && $round <= 3} {incr round} {
         drt::check_drc -output_file $reports_dir/eco_markers_$round.rpt
         set nets [marker_nets $reports_dir/eco_markers_$round.rpt]
         if {![llength $nets]} {
             error "eco: $markers markers left, but none names a signal net (see $reports_dir/eco_markers_$round.rpt)"
+        }
+        # From the second round on, the nets on the pins and cells within 1 um of a marker are routed anew as well
+        if {$round > 1} {
+            set named [dict create]
+            foreach net $nets {
+                dict set named [$net getName] $net
+            }
+            foreach net [marker_neighbour_nets $reports_dir/eco_markers_$round.rpt 1.0] {
+                dict set named [$net getName] $net
+            }
+            set nets [dict values $named]
         }
         puts "eco: round $round, routing [llength $nets] nets of the markers anew: [lrange [lmap net $nets {$net getName}] 0 9]"
         global_route -start_incremental
