@@ -4,7 +4,7 @@
 # The picture shows the macros, the cells by top-level unit, the pins by port prefix and the reserved M6 bands. A
 # second copy at the README's width shows what a reader sees there.
 PICTURE_DEF ?= $(FINAL_DEF)
-PICTURE_DIR := build/picture
+PICTURE_DIR := $(GRADE_DIR)/picture
 PICTURE_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 PICTURE_LEFS = $(addprefix --lef $(PICTURE_LEF_DIR)/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
     asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x256.lef fakeregfile_128x64.lef)
