@@ -1397,9 +1397,14 @@ Implementation of the grade
   (design_1200.json, every bench run at ``+period_ns=0.833``) and sign-off
   configuration (signoff/voq_slice_1200.toml). A stage's settings are the
   release's unless this section gives others.
-- Synthesis maps for 833 ps with the release's settings: LVT flops and
-  clock gates, LVT and RVT logic. Layout repair may use SLVT, within the
-  25% share.
+- Synthesis maps for 833 ps with RVT flops and LVT and RVT logic
+  (``SYNTH_FLAVOURS = R L``). The release maps LVT flops, and release 1.1
+  took them to RVT by an ECO after routing, which freed hold buffers
+  (Recovery ECO). The grade starts with RVT flops instead, so hold repair
+  never pads for the faster flops. Layout repair may take a flop back to
+  LVT where its path needs it, and may use SLVT logic within the 25% share.
+- The hold margins of repair are the release's (10 ps at the clock tree and
+  global route, 5 ps in the ECO, on the flow's estimates and extraction).
 - The floorplan is the release's: outline, rows, macro placement, power
   grid, pins and pin order. The configuration's frozen table holds the
   grade's ports, pins, pin order and outline to route_9's, which release
