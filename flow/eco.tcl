@@ -111,6 +111,55 @@ proc marker_nets {report} {
     return [dict values $nets]
 }
 
+# Find the hold cells that drive a long net with a slew over a share of its limit
+# A hold cell has the weakest output of the library. On the 1.2 GHz grade's first RVT-flop database the flow's
+# extraction read the slew at the end of an 87 um net behind an HB1xp67 port buffer 38% below sign-off's (244 against
+# 338 ps), where pins at half their limit or more read at most 10% low at the 99th percentile (make extraction-compare).
+# Such a cell on a net of min_length um or more is held to (100 - margin)% of the 320 ps limit; over it, the cell
+# becomes a buffer and hold repair pads at its loads instead.
+proc weak_long_drivers {min_length margin} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set found {}
+    foreach inst [$block getInsts] {
+        if {![string match HB* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            set box [[$iterm getInst] getBBox]
+            lappend xs [$box xMin]
+            lappend ys [$box yMin]
+        }
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            lappend xs [$box xMin]
+            lappend ys [$box yMin]
+        }
+        set length [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+        if {$length < $min_length} {
+            continue
+        }
+        set slew [get_property [get_pins [$inst getName]/Y] slew_max]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                set load_slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+                set slew [expr {max($slew, $load_slew)}]
+            }
+        }
+        if {$slew > (1.0 - $margin / 100.0) * 320.0} {
+            lappend found [$inst getName]
+        }
+    }
+    return $found
+}
+
 # Find the signal nets on the pins and cells within a distance of any marker of a router report
 # A marker at a macro pin can stay through rounds that route only its own net, when the nets on the pins beside it
 # hold the only ways in. Their wires are then removed too.
@@ -178,14 +227,17 @@ set slew_margin 12
 report_slack "before repair"
 set ports [bare_ports]
 set near [slew_pins_near_limit $slew_margin]
+set weak [weak_long_drivers 40 30]
 puts "eco: [llength $ports] ports meet logic directly: [lrange $ports 0 9]"
+puts "eco: [llength $weak] hold cells drive 40 um or more at over 70% of their slew limit: [lrange $weak 0 9]"
 puts "eco: [llength $near] pins within ${slew_margin}% of their slew limit ([lrange $near 0 4]),\
     [sta::max_capacitance_violation_count] over their capacitance limit"
 drt::check_drc -output_file $reports_dir/eco_start_drc.rpt
 set markers [count_markers $reports_dir/eco_start_drc.rpt]
 puts "eco: $markers markers on the routed database"
 set worst [expr {min([worst_slack -max], [worst_slack -min])}]
-if {$worst >= 0 && ![llength $ports] && ![llength $near] && ![sta::max_capacitance_violation_count] && !$markers} {
+if {$worst >= 0 && ![llength $ports] && ![llength $near] && ![llength $weak] && ![sta::max_capacitance_violation_count] &&
+        !$markers} {
     puts "eco: no violations, the database is written unchanged"
 } else {
     # Note the cells as they stand
@@ -203,13 +255,41 @@ if {$worst >= 0 && ![llength $ports] && ![llength $near] && ![sta::max_capacitan
         insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects [get_ports $name]] \
             -buffer_name eco_port_buffer -net_name eco_port_net
     }
+    # Make the weak drivers of long nets buffers, and keep them so through repair
+    # Hold repair may size another driver of a long net down to a hold cell, so its result is searched again, up to
+    # three times.
+    set buffered {}
+    foreach name $weak {
+        replace_cell $name BUFx2_ASAP7_75t_R
+        lappend buffered $name
+    }
+    if {[llength $buffered]} {
+        set_dont_touch $buffered
+    }
     unset_case_analysis [get_ports scan_en]
     repair_design -slew_margin $slew_margin
     repair_timing -setup -setup_margin 0
     unset_dont_use $hold_cells
     repair_timing -hold -hold_margin 5 -setup_margin 0
+    for {set round 1} {[llength $buffered] && $round <= 3} {incr round} {
+        set weak [weak_long_drivers 40 30]
+        if {![llength $weak]} {
+            break
+        }
+        puts "eco: hold repair round $round made [llength $weak] more weak drivers of long nets: [lrange $weak 0 9]"
+        foreach name $weak {
+            replace_cell $name BUFx2_ASAP7_75t_R
+            lappend buffered $name
+        }
+        set_dont_touch $weak
+        repair_timing -hold -hold_margin 5 -setup_margin 0
+    }
     set_dont_use $hold_cells
     set_case_analysis 0 [get_ports scan_en]
+    if {[llength $buffered]} {
+        puts "eco: [llength $buffered] weak drivers of long nets made BUFx2_ASAP7_75t_R"
+        unset_dont_touch $buffered
+    }
 
     # Legalize only the new and resized cells
     set locked {}
@@ -312,6 +392,11 @@ report_slack "after repair"
 set near [slew_pins_near_limit $slew_margin]
 puts "eco: after repair, [llength $near] pins within ${slew_margin}% of their slew limit ([lrange $near 0 4]),\
     [sta::max_slew_violation_count] over it, [sta::max_capacitance_violation_count] over their capacitance limit"
+set weak [weak_long_drivers 40 30]
+puts "eco: after repair, [llength $weak] hold cells drive 40 um or more at over 70% of their slew limit: [lrange $weak 0 9]"
+if {[llength $weak]} {
+    error "eco: [llength $weak] hold cells still drive long nets near their slew limit"
+}
 report_clock_arrivals $reports_dir/eco_clocks.rpt
 set timing $reports_dir/eco_timing.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $timing
