@@ -630,6 +630,24 @@ flow's extraction read the three pins at 70% of their limit or more at least
 4% above sign-off 4. Its largest error among pins at half their limit or
 more was 19.7%, on a hold cell input at 68% of its limit (runs/route_9.rst).
 
+Hold cells on long nets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The largest errors of the flow's extraction lie behind hold cells that drive
+long nets, where the weakest output of the library meets the most wire. On
+the 1.2 GHz grade's first database with RVT flops, an HB1xp67 port buffer
+drove 87 um of M7 from a return data pin to its port register; the flow read
+244 ps at its load and sign-off 338 ps, over the 320 ps limit (38% low; the
+net's capacitance 28% low). Over the grade's pins at half their limit or
+more the error was 10.2% at the 99th percentile (runs/grade_1.rst). The ECO
+therefore holds a hold cell that drives a net of 40 um or more (half
+perimeter of its pins) to 70% of the limit, 224 ps, which stays within
+320 ps at the largest error seen. Over it, the cell becomes a BUFx2 that
+hold repair may not touch, so that the hold delay moves to the loads, and
+the search runs again on what hold repair sized (three times at most). The
+stage fails if any such cell is left. route_9's worst was 208 ps, so the
+rule changes nothing there.
+
 Floorplan
 =========
 
