@@ -9,8 +9,9 @@ BASELINE_DIR ?= build/baseline
 # Timing sessions as name, corner and tasks, one thread each and four in all
 BASELINE_SESSIONS := slow:SS:power,swaps slow_paths:SS:paths fast:FF:holds,swaps typical:TT:power,swaps
 BASELINE_NAMES := $(foreach session,$(BASELINE_SESSIONS),$(firstword $(subst :, ,$(session))))
+BASELINE_LIMITS ?= signoff/voq_slice.limits.toml
 BASELINE_REPORT = python3 scripts/power_baseline.py --run $(BASELINE_RUN) --signoff-run $(BASELINE_SIGNOFF_RUN) \
-    --def $(BASELINE_DEF) --signoff-dir $(BASELINE_SIGNOFF_DIR) --work $(BASELINE_DIR)
+    --def $(BASELINE_DEF) --signoff-dir $(BASELINE_SIGNOFF_DIR) --work $(BASELINE_DIR) --limits $(BASELINE_LIMITS)
 
 # Break sign-off's power and the cell area down by class, and time the repair buffers on sign-off's parasitics
 # Each session times one corner: SS for leakage, the setup repair buffers and the what-if steps, FF for the hold buffers,

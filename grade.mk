@@ -18,6 +18,7 @@ VIEWS_COMMITTED := views/1200
 CHECKS_DIR := $(GRADE_DIR)/checks
 EXCEPTIONS_DIR := $(GRADE_DIR)/exceptions
 BASELINE_DIR := $(GRADE_DIR)/baseline
+BASELINE_LIMITS := signoff/voq_slice-1200.limits.toml
 else ifneq ($(GRADE),)
 $(error GRADE is $(GRADE); the grades are empty (1.06 GHz) and 1200)
 else

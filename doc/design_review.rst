@@ -454,3 +454,37 @@ and the pass tables before and after.
      - test=registers; the mutant copy fails with 10 wait states at both
        periods (runs/regress_1.rst). ``make bench-bad-write-waits`` fails on
        an expectation of 7.
+
+Release 1.1.1 review
+====================
+
+The review of release 1.1.1 found two faults in the documents, both fixed in
+release 1.2. The 1.2 GHz grade changes no RTL, so no pipeline change needed
+a design review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV-16
+     - The README's targets table gave route_9's figures, and recovery_4's
+       only where they differed, further down. A chip team reads the table
+       for the database that it integrates.
+     - low
+     - The targets table has a column of measured figures for each database
+       to integrate, recovery_4 at 1.06 GHz and the grade at 1.2 GHz, each
+       figure with its run. route_9's figures are in its release section,
+       Release 1.0.1.
+     - README, Targets and results.
+   * - RV-17
+     - Tags made in a checkout are not kept when the repository is handed
+       on, and the README named releases by their tags.
+     - low
+     - The README and each release record name the release commit; a tag is
+       never the only name of a release.
+     - README, Status and release sections; runs/release_1_2.rst.

@@ -142,6 +142,8 @@ def main():
     parser.add_argument("--instances", help="sign-off's instance power, default its power/instances.tsv")
     parser.add_argument("--out", help="folder of the tables, default the work folder")
     parser.add_argument("--check-signoff", action="store_true")
+    parser.add_argument("--limits", default="signoff/voq_slice.limits.toml",
+                        help="locked limits whose fixed SRAM power sign-off added, default the 1.06 GHz slice's")
     args = parser.parse_args()
     out_dir = args.out or args.work
 
@@ -170,7 +172,7 @@ def main():
     figures = {name: entry["value"] if isinstance(entry, dict) else entry for name, entry in report["figures"].items()}
 
     # Add sign-off's power of each instance and its fixed power per SRAM macro, and hold the sum to sign-off's total
-    with open("signoff/voq_slice.limits.toml", "rb") as handle:
+    with open(args.limits, "rb") as handle:
         macro_mw = tomllib.load(handle)["power"]["macro_mw"]
     signed = read_rows(args.instances or os.path.join(args.signoff_dir, "power", "instances.tsv"))
     macros = {}
