@@ -51,3 +51,10 @@ bench_regress_1,2026-12-21,054b220,bench,,,,,,,,"make bench (lock, design, bench
 release_1_1_1,2026-12-21,c8ed412,signoff,46.3,0.0,9.5,0,0,6229.5,40189,"make signoff PNR_THREADS=8 SIGNOFF_THREADS=10 SIGNOFF_FLAGS=--release from an empty build in a fresh clone (80 minutes beside CI): route_9 and recovery_4 rebuilt byte for byte (DEF); SIGNOFF PASS for voq_slice (30 checks) and voq_slice-recovery (31 checks) with nothing open and the corrected bench; own checks pass on both; see release_1_1_1.rst"
 ci_1_1_1,2026-12-21,c8ed412,ci,,,,,,,,".ci/run with HOME unset on a fresh clone (1,608 s beside the release run): seed regression 192 of 192, ci: PASS"
 ci_1_1_1_record,2026-12-21,507d5c5,ci,,,,,,,,".ci/run with HOME unset on a fresh clone of the release record commit, alone on the machine (1,540 s): seed regression 192 of 192, ci: PASS"
+grade_1,2026-12-21,uncommitted,eco,91.7,0.0,10.6,0,0,6502.1,44510,"1.2 GHz grade, first pass (make GRADE=1200 eco, LVT flops, core sized from the netlist): synthesis 28,995 cells met 833 ps by 1 ps; placed +39.7 ps with ideal clocks; about 5 minutes to the ECO; see grade_1.rst"
+grade_signoff_1,2026-12-21,uncommitted,signoff,93.4,0.0,10.3,0,0,6502.1,44510,"signoff run signoff/voq_slice_1200.toml -j 10 on grade_1 (38 minutes): 26 checks pass, 62.47 mW, 613.2 Gb/s; frozen and goals fail on a die of 236.034 um, sdc on the shift bounds of 943 ps, rebuilt and record on missing views and rows; see grade_1.rst"
+grade_2,2026-12-21,uncommitted,eco,80.8,0.0,10.6,0,0,6359.4,42574,"RVT flops, the outline of the RTL freeze, the ECO's neighbour rounds (13 nets cleared three markers at a retry macro pin in round 3); hold buffers 6,023 to 4,246 at detailed routing; see grade_1.rst"
+grade_signoff_2,2026-12-21,uncommitted,signoff,52.3,0.0,10.1,0,0,6359.4,42574,"signoff run ... --record on grade_2 (31 minutes): 29 checks pass, 61.79 mW; electrical fails on two pins of one net, an HB1xp67 port buffer over 87 um of M7 read 338 ps against 320 (the flow read 244 ps); see grade_1.rst"
+grade_xcompare_2,2026-12-21,uncommitted,check,,,,,,,,"make GRADE=1200 extraction-compare on grade_2 against grade_signoff_2's parasitics: 685 pins at half their limit or more, 99th percentile 10.2% low, max 38.4% low, all large differences behind hold cells on long nets; see grade_1.rst"
+grade_3,2026-12-21,9d386c0,eco,80.9,0.0,10.6,0,0,6366.8,42702,"make GRADE=1200 eco: the ECO made 12 hold cells on long nets near their slew limit BUFx2 and padded hold at their loads; DEF e3559605...3011cab; route_9 rebuilt byte for byte; see grade_1.rst"
+grade_signoff_3,2026-12-21,4b6991d,signoff,81.5,0.0,10.1,0,0,6366.8,42702,"signoff run signoff/voq_slice_1200.toml -j 10 --record on grade_3 (34 minutes): SIGNOFF PASS voq_slice-1200, 30 checks; 61.80 mW, 613.2 Gb/s, IR 1.48%, 42,702 cells; own checks pass; see grade_1.rst"

@@ -16,6 +16,23 @@ voq_slice,setup_slack_ns,0.091844
 voq_slice,synth_cells,29249
 voq_slice,timed_endpoints,47982
 voq_slice,wire_length_um,565175
+voq_slice-1200,bench_read_rate_at_trc_banks,0.457
+voq_slice-1200,bench_read_share_pct,46.9
+voq_slice-1200,bench_throughput_gbps,613.2
+voq_slice-1200,cell_area_um2,6366.78
+voq_slice-1200,core_area_um2,33557.1
+voq_slice-1200,die_area_um2,34820
+voq_slice-1200,die_aspect,1.6022
+voq_slice-1200,excepted_endpoints,11468
+voq_slice-1200,exceptions,22
+voq_slice-1200,hold_slack_ns,0.010089
+voq_slice-1200,max_delays_ns,0.833
+voq_slice-1200,period_ns,0.833
+voq_slice-1200,power_mw,61.797
+voq_slice-1200,setup_slack_ns,0.081525
+voq_slice-1200,synth_cells,29019
+voq_slice-1200,timed_endpoints,47982
+voq_slice-1200,wire_length_um,559583
 voq_slice-recovery,bench_read_rate_at_trc_banks,0.467
 voq_slice-recovery,bench_read_share_pct,47.2
 voq_slice-recovery,bench_throughput_gbps,542
