@@ -1392,6 +1392,149 @@ Every port path is a single flop stage next to its pins, so the smallest
 inside share, 390 ps on the controller port, is still several times a flop's
 clock-to-output and a buffered wire across the south band.
 
+Timing exceptions of the grade
+------------------------------
+
+The grade keeps every exception of the release, each at the grade's period
+where it bounds a path by one core period, and adds none. The table gives
+the timed endpoints that each reaches on run grade_3, from ``make GRADE=1200
+exceptions`` (build/1200/exceptions/exceptions.rpt names every pin), with
+the exception's line in the grade's constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 7 33 40 12
+
+   * - Mode
+     - Line
+     - Exception
+     - Reason
+     - Endpoints
+   * - func
+     - 95
+     - ``set_max_delay 833 -from scan_in[*]``
+     - scan pins have no budget in func, where scan_en holds the chains
+     - 17
+   * - func
+     - 96
+     - ``set_false_path -hold -from scan_in[*]``
+     - as line 95
+     - 17
+   * - func
+     - 97
+     - ``set_max_delay 833 -to scan_out[*]``
+     - as line 95
+     - 17
+   * - func
+     - 98
+     - ``set_false_path -hold -to scan_out[*]``
+     - as line 95
+     - 17
+   * - func
+     - 106
+     - ``set_max_delay 833 -from`` both resets
+     - asynchronous resets into their own two-flop synchronizers
+     - 2
+   * - func
+     - 107
+     - ``set_false_path -hold -from`` both resets
+     - as line 106
+     - 2
+   * - func
+     - 112
+     - ``set_max_delay 833`` core_clk to fab_clk
+     - asynchronous clocks, every crossing ends at a synchronizer or at data held by the handshake
+     - 107
+   * - func
+     - 113
+     - ``set_max_delay 833`` fab_clk to core_clk
+     - as line 112
+     - 73
+   * - func
+     - 114
+     - ``set_false_path -hold`` core_clk to fab_clk
+     - as line 112
+     - 107
+   * - func
+     - 115
+     - ``set_false_path -hold`` fab_clk to core_clk
+     - as line 112
+     - 73
+   * - func
+     - 39
+     - ``set_case_analysis 0 scan_en``
+     - holds scan shift off
+     - not counted
+   * - shift
+     - 69
+     - ``set_max_delay 833 -from`` functional inputs
+     - the tester holds them still while it shifts, no budget in shift
+     - 2,699
+   * - shift
+     - 70
+     - ``set_false_path -hold -from`` functional inputs
+     - as line 69
+     - 0 (2,699 unchecked)
+   * - shift
+     - 71
+     - ``set_max_delay 833 -to`` functional outputs
+     - the tester ignores them while it shifts, no budget in shift
+     - 2,637
+   * - shift
+     - 72
+     - ``set_false_path -hold -to`` functional outputs
+     - as line 71
+     - 0 (2,637 unchecked)
+   * - shift
+     - 80
+     - ``set_max_delay 833 -from`` both resets
+     - as func line 106
+     - 2
+   * - shift
+     - 81
+     - ``set_false_path -hold -from`` both resets
+     - as func line 106
+     - 2
+   * - shift
+     - 85
+     - ``set_max_delay 833`` core_clk to fab_clk
+     - the functional crossings keep their func bound
+     - 107
+   * - shift
+     - 86
+     - ``set_max_delay 833`` fab_clk to core_clk
+     - as line 85
+     - 73
+   * - shift
+     - 87
+     - ``set_false_path -hold`` core_clk to fab_clk
+     - as line 85
+     - 107
+   * - shift
+     - 88
+     - ``set_false_path -hold`` fab_clk to core_clk
+     - as line 85
+     - 73
+   * - shift
+     - 38
+     - ``set_case_analysis 1 scan_en``
+     - holds scan shift on
+     - not counted
+
+Every count equals the release's on route_9 (Timing exceptions): in func
+216 of the 23,991 timed endpoints have a path under some exception, in shift
+5,518, and sign-off's sums (11,468 excepted endpoints of 47,982 timed) agree
+with the table, as ``make GRADE=1200 exceptions`` checks against the grade's
+sign-off run grade_signoff_3. The exceptions that reach paths launched and
+captured by core_clk are the same three pairs as in the release, with the
+same grounds, none of which depends on the period: lines 95 and 96 reach the
+scan input of the first flop of each core_clk chain, which the case analysis
+on scan_en deselects in func; lines 97 and 98 reach scan_out, which is
+undefined in func; lines 106 and 107 reach the first flop of the core reset
+synchronizer from core_rst_n, which is asynchronous at the pin and which
+sign-off's crossings check holds to its two-flop synchronizer. There are no
+multicycle paths.
+
 Throughput and power of the grade
 ---------------------------------
 
