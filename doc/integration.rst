@@ -8,6 +8,8 @@ switch carries sixteen copies, one per channel. The block is flat, on ASAP7,
 and you receive it as the hand-off views built by ``make views``.
 interface.rst specifies every port and register, and spec.rst describes the
 design. This document lists what the chip must provide and what it gets.
+The block comes in two grades with one abstract, for a core_clk of 1.06 GHz
+and of 1.2 GHz; Release 1.2 below says how to choose one and what differs.
 
 The measured figures below come from the routed layout of run route_9 (flow
 commit 0212501) and its whole sign-off run signoff_4. ``make measure``
@@ -681,6 +683,122 @@ registers are new, and firmware may rely on them:
 * A setting write that waits on the core when the core enters reset ends
   with ERROR by the 9th rising edge of fab_clk after core_rst_n falls, or by
   the 11th when it waits behind the core's configuration load (Errors).
+
+Release 1.2
+===========
+
+Release 1.2 adds the 1.2 GHz grade of the block, voq_slice-1200, for a chip
+whose core_clk runs at 1.2 GHz (833 ps at SS). The release's databases and
+views for 1.06 GHz are unchanged. The figures of this section come from run
+grade_3 and its whole sign-off grade_signoff_3 (runs/grade_1.rst).
+
+Choosing a grade
+----------------
+
+Take the grade of your core_clk. The 1.06 GHz views (``views/recovery/``,
+release 1.1's recovery_4) are timed at 943 ps and are not signed off at a
+shorter period. The 1.2 GHz views (``views/1200/``, built by ``make
+GRADE=1200 views`` into ``build/1200/views/``) are timed at 833 ps. Neither
+grade is signed off at another period, and at 1.06 GHz the 1.06 GHz grade
+draws less power. fab_clk (4.0 ns) and the 100 MHz scan shift are the same
+in both grades.
+
+What does not change
+--------------------
+
+* The abstract: ``views/1200/voq_slice.lef`` equals ``views/voq_slice.lef``
+  and ``views/recovery/voq_slice.lef`` byte for byte, so the outline, the
+  pins with their layers and places, the pin order, the routing keep-outs
+  on M6 and M7 and the supply pins on the M9 straps are the same. A chip
+  floorplan made for one grade takes the other.
+* The function, the ports and registers (voq_slice ports and registers),
+  the scan chains and the reset behaviour: the grade is the same RTL, and
+  sign-off proves its netlist against that RTL and runs the bench on it at
+  0.833 ns.
+* The power grid, the bump pattern and the macros' places.
+
+What changes
+------------
+
+* The port budgets, which keep their share of the period. Close your side
+  of each core_clk port within the outside share below, counted from the
+  block's mean clock arrival as in Ports and budgets:
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 40 30 30
+
+     * - Ports
+       - Outside share, 1.06 GHz
+       - Outside share, 1.2 GHz
+     * - ing\_ and ing_ready
+       - 380 ps
+       - 336 ps
+     * - req\_ and req_ready
+       - 380 ps
+       - 336 ps
+     * - egrN\_ and egrN_credit
+       - 420 ps
+       - 371 ps
+     * - ctl\_
+       - 470 ps
+       - 415 ps
+     * - ahb\_ (fab_clk)
+       - 2.0 ns
+       - 2.0 ns
+     * - scan\_ (shift)
+       - 3.0 ns
+       - 3.0 ns
+
+* The hand-off constraints (``build/1200/views/voq_slice_func.sdc`` and
+  ``voq_slice_shift.sdc``): core_clk at 833 ps, the budgets above, and 833 ps
+  for every bound of one core period (crossings, resets, scan pins in func
+  and functional pins in shift).
+* The timing models ``views/1200/voq_slice_slow.lib`` and
+  ``voq_slice_fast.lib``. With your 5% derate their port slacks differ from
+  the routed block's by at most 1.24 ps on the interface ports; the scan
+  ports differ by up to 260 ps, as in the other grade (Hand-off views).
+  Inside the block setup is +81.5 ps at SS and hold +10.1 ps at FF, both
+  modes.
+* The clock arrivals, from which the budgets count. The mean arrival over
+  all registers of each clock:
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 20 20 30 30
+
+     * - Clock
+       - Corner
+       - 1.06 GHz, release 1.1 (ps)
+       - 1.2 GHz (ps)
+     * - core_clk
+       - SS
+       - 243.8
+       - 253.5
+     * - core_clk
+       - FF
+       - 146.0
+       - 155.8
+     * - fab_clk
+       - SS
+       - 141.8
+       - 132.6
+     * - fab_clk
+       - FF
+       - 79.7
+       - 79.1
+
+  The port registers lie within 5.3 ps of the mean for core_clk at SS
+  (sign-off's limit at 833 ps is 41.7 ps) and within 2.3 ps for fab_clk.
+* Power: 61.80 mW on the workload at TT (54.57 mW at 1.06 GHz), of which the
+  SRAMs draw 46.41 mW, 39.6 mW of it the fixed 3.96 mW of each macro that
+  the grade's limits give. That is about 88 mA at 0.7 V. The static drop is
+  9.3 mV (1.33%) on VDD and 10.4 mV (1.48%) on VSS, which leaves the chip
+  11.7 mV on VDD and 10.6 mV on VSS of the 21 mV limit.
+* The GDS, the netlist, the parasitics and the rules report (0 violations),
+  since the grade is placed and routed on its own: RVT flops where the
+  1.06 GHz slice has LVT ones, 42,702 placed cells and 6,366.8 um2 against
+  recovery_4's 40,189 and 6,229.5 um2.
 
 Sign-off status
 ===============
