@@ -214,3 +214,89 @@ met the period by taking 630 more logic cells to SLVT and adding 578 hold
 and 224 slew buffers. The trial trades 101 SLVT clock gates for 630 SLVT
 logic cells and 779 more cells, so it was not taken; grade_3 keeps the
 clock gates that repair sized.
+
+Sign-off of grade_3: grade_signoff_3
+------------------------------------
+
+``signoff run signoff/voq_slice_1200.toml -j 10 --record`` at commit
+4b6991d, with the committed grade views (34 minutes):
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  rebuilt      3 of 3 items passed, 17 s
+   PASS  size         2 of 2 items passed, 63 s
+   PASS  structure    7 of 7 items passed, 82 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  design       14 of 14 items passed, 123 s
+   PASS  placement    4 of 4 items passed, 181 s
+   PASS  crossings    11 of 11 items passed, 186 s
+   PASS  equiv        6 of 6 items passed, 248 s
+   PASS  parasitics   3 of 3 items passed, 271 s
+   PASS  electrical   13 of 13 items passed, 277 s
+   PASS  slack        36 of 36 items passed, 282 s
+   PASS  corners      11 of 11 items passed, 294 s
+   PASS  grid         7 of 7 items passed, 302 s
+   PASS  frozen       4 of 4 items passed, 305 s
+   PASS  bench        16 of 16 items passed, 337 s
+   PASS  coverage     3 of 3 items passed, 445 s
+   PASS  rtl          6 of 6 items passed, 447 s
+   PASS  lvs          7 of 7 items passed, 470 s
+   PASS  routing      6 of 6 items passed, 750 s
+   PASS  macros       11 of 11 items passed, 750 s
+   PASS  power        4 of 4 items passed, 876 s
+   PASS  gatesim      24 of 24 items passed, 1069 s
+   PASS  ir           2 of 2 items passed, 1189 s
+   PASS  drc          3 of 3 items passed, 1267 s
+   PASS  mutants      2 of 2 items passed, 1286 s
+   PASS  exceptions   3 of 3 items passed, 2023 s
+   PASS  clocks       16 of 16 items passed, 2024 s
+   PASS  sdc          23 of 23 items passed, 2035 s
+   PASS  constrained  19 of 19 items passed, 2038 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS voq_slice-1200: 30 passed; not applicable: antenna, levels, faults, record
+
+The record check wrote the run's figures to runs/signoff.csv, which holds
+later runs of the grade to them. Main figures: setup +87.2 ps at SS in func
+and +81.5 ps in shift, hold +10.1 ps at FF in both, 61.80 mW on the workload
+(46.41 mW in the SRAMs), IR drop 1.48% (10.4 mV, VSS), 42,702 placed cells,
+6,366.8 um2, 58.2% utilization, 613.2 Gb/s, coverage 99.3% and 98.2%,
+mutants 29 of 30 and 20 of 20, no router markers, no judged DRC marker in
+the default draw. The worst setup paths at SS in func are the classes that
+set the clock at 943 ps, the retry pool's free-map search and the issue
+decision, now at 833 ps with 87 ps to spare (``make GRADE=1200
+worst-paths``):
+
+.. list-table:: Setup at SS, func mode, grade_signoff_3
+   :header-rows: 1
+   :widths: 28 28 10 34
+
+   * - Startpoint
+     - Endpoint
+     - Slack (ps)
+     - What limits it
+   * - ``u_retry.g_pool[0].free_map[1][1]$_SDFF_PP1_``
+     - ``u_retry.g_pool[0].spare_half[1][5]$_SDFFE_PP0P_``
+     - +87.2
+     - 16 cell stages, 697 ps of data path, capture clock -38 ps against
+       launch
+   * - ``u_bank_state.issued_banks[1]$_SDFF_PP0_``
+     - ``u_retry.refill_bypass_q$_SDFF_PP0_``
+     - +93.0
+     - 18 cell stages, 666 ps of data path, capture clock -39 ps against
+       launch
+   * - ``u_ctl_port.rtn_data[395]$_DFF_P_``
+     - ``u_window_0.u_data_hi.u_macro``
+     - +94.1
+     - to SRAM pin wd_in[139], 8 cell stages, 645 ps of data path, 2 hold
+       buffers
+
+The project's own checks passed on grade_3: the SLVT share (0.6%), the rules
+report (0 padding, 0 stripe and 0 clock-layer violations among 17,364
+padded cells, 102,578 shapes of M6 and M7 and 200 clock nets above the
+leaves), the floorplan check with its broken copy failing, scan shift of all
+17 chains of the routed netlist, and the four-state reset simulation of the
+routed netlist in both reset orders.
