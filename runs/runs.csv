@@ -58,3 +58,5 @@ grade_signoff_2,2026-12-21,uncommitted,signoff,52.3,0.0,10.1,0,0,6359.4,42574,"s
 grade_xcompare_2,2026-12-21,uncommitted,check,,,,,,,,"make GRADE=1200 extraction-compare on grade_2 against grade_signoff_2's parasitics: 685 pins at half their limit or more, 99th percentile 10.2% low, max 38.4% low, all large differences behind hold cells on long nets; see grade_1.rst"
 grade_3,2026-12-21,9d386c0,eco,80.9,0.0,10.6,0,0,6366.8,42702,"make GRADE=1200 eco: the ECO made 12 hold cells on long nets near their slew limit BUFx2 and padded hold at their loads; DEF e3559605...3011cab; route_9 rebuilt byte for byte; see grade_1.rst"
 grade_signoff_3,2026-12-21,4b6991d,signoff,81.5,0.0,10.1,0,0,6366.8,42702,"signoff run signoff/voq_slice_1200.toml -j 10 --record on grade_3 (34 minutes): SIGNOFF PASS voq_slice-1200, 30 checks; 61.80 mW, 613.2 Gb/s, IR 1.48%, 42,702 cells; own checks pass; see grade_1.rst"
+grade_power_baseline,2026-12-21,07619aa,baseline,,,,,,6366.8,42702,"make GRADE=1200 power-baseline on grade_signoff_3 (58 minutes): 61.80 mW by class, 0.21 mW over release 1.1 scaled to 833 ps; 1,152 of 4,903 hold buffers needed at 0 ps, 2,076 at 5 ps; see grade_power_baseline.rst"
+grade_exceptions,2026-12-21,f668c2a,check,,,,,,,,"make GRADE=1200 exceptions on grade_3 against grade_signoff_3: func 216 and shift 5,518 of 23,991 endpoints, sign-off's 11,468 of 47,982, equal to route_9's; see doc/spec.rst, Timing exceptions of the grade"
