@@ -61,3 +61,5 @@ grade_signoff_3,2026-12-21,4b6991d,signoff,81.5,0.0,10.1,0,0,6366.8,42702,"signo
 grade_power_baseline,2026-12-21,07619aa,baseline,,,,,,6366.8,42702,"make GRADE=1200 power-baseline on grade_signoff_3 (58 minutes): 61.80 mW by class, 0.21 mW over release 1.1 scaled to 833 ps; 1,152 of 4,903 hold buffers needed at 0 ps, 2,076 at 5 ps; see grade_power_baseline.rst"
 grade_exceptions,2026-12-21,f668c2a,check,,,,,,,,"make GRADE=1200 exceptions on grade_3 against grade_signoff_3: func 216 and shift 5,518 of 23,991 endpoints, sign-off's 11,468 of 47,982, equal to route_9's; see doc/spec.rst, Timing exceptions of the grade"
 ci_1_2,2026-12-21,ffef448,ci,,,,,,,,".ci/run with HOME unset on a fresh clone (2,361 s beside the release run): the slice's steps and the 1.2 GHz grade's locked bench, placement, equivalence and early sign-off, ci: PASS"
+release_1_2,2026-12-21,e719fe5,signoff,81.5,0.0,10.1,0,0,6366.8,42702,"make signoff PNR_THREADS=8 SIGNOFF_THREADS=10 SIGNOFF_FLAGS=--release from an empty build in a fresh clone (142 minutes beside CI): route_9 and recovery_4 rebuilt byte for byte, grade_3 rebuilt byte for byte (e3559605...3011cab); SIGNOFF PASS voq_slice (30), voq_slice-recovery (31) and voq_slice-1200 (31) with nothing open; own checks pass on all three; see release_1_2.rst"
+grade_drc_draws,2026-12-21,e719fe5,drc,,,,,0,,,"signoff run signoff/voq_slice_1200.toml --only drc --seed 2, 3, 4 on grade_3: no judged marker; with the default draw 177 of 360 windows judged; see release_1_2.rst"
