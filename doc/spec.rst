@@ -897,10 +897,10 @@ steady window and fails if reads are under 45% of the commands. It also gives
 the activity for the power analysis.
 
 Sign-off runs each bench test on one seed. ``make regress`` runs every test
-on seeds 1 to 32 at the release's 0.943 ns and at 0.833 ns, the period of the
-faster grade planned next, eight runs at once. It prints the passes per test
-and period and the first error of each run that did not pass, and fails on a
-failure or on a run with no verdict: a time-out (300 s), a crash, or a log
+on seeds 1 to 32 at the release's 0.943 ns and at 0.833 ns, the period of
+the 1.2 GHz grade (Speed grade 1.2 GHz), eight runs at once. It prints the
+passes per test and period and the first error of each run that did not
+pass, and fails on a failure or on a run with no verdict: a time-out (300 s), a crash, or a log
 whose last line is not BENCH PASS. CI runs seeds 1 to 8 at both periods.
 ``make regress-bad`` sees it fail on a copy of the RTL with one egress data
 bit inverted, and report no verdict for runs cut short.
