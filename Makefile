@@ -194,6 +194,9 @@ include holdmargin.mk
 # Sign-off and views of the release 1.1 ECO
 include recovery_signoff.mk
 
+# Functional ECO 1 on both grades
+include eco1.mk
+
 # Compare the slews of the final layout under the flow's estimates and extraction with sign-off's extraction at SS
 # Sign-off's parasitics must come from the same layout (COMPARE_SPEF=..., default the last whole run's).
 COMPARE_DIR := $(CHECKS_DIR)/extraction

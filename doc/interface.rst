@@ -10,6 +10,13 @@ port in the order of its requests. This document gives what you see at the
 pins and in the registers, so that you can drive the block and check it
 without reading the RTL. The design itself is described in spec.rst.
 
+Two kinds of database are delivered. The released databases (route_9,
+recovery_4 and the 1.2 GHz grade's grade_3) have a fixed read wait limit of
+320 cycles. The databases of functional ECO 1 (voq_slice-eco1 and
+voq_slice-1200-eco1) make that limit a setting, READ_WAIT_LIMIT at offset
+0x48. Everything else is the same in both, and the places where they differ
+say so.
+
 Clocks and parameters
 =====================
 
@@ -474,12 +481,21 @@ commands after its edge 3.
 
 A read-starvation guard keeps reads moving when writes alone would keep every
 timer busy (for example at T_RC = 63 with one write per cycle). A counter
-counts the cycles in which some deferred read exists and no read is sent.
-When it reaches READ_WAIT_LIMIT = 320, ing_ready is held low until a read is
-sent, and the counter then clears. Writes already taken are still sent. While
-the controller grants a credit in every cycle and sends no refresh window, a
-read is sent at least once in every 320 + T_RC + 16 cycles in which a
-deferred read exists.
+counts the cycles in which some deferred read exists and no read is sent, and
+stops once it reaches the read wait limit. While the count is at or above the
+limit, ing_ready is held low. The counter clears when a read is sent, and
+ing_ready may then rise again. Writes already taken are still sent. The limit
+is 320 cycles in the released databases and READ_WAIT_LIMIT in the ECO 1
+databases (320 after reset).
+
+While the controller grants a credit in every cycle and sends no refresh
+window, a read is sent at least once in every READ_WAIT_LIMIT + T_RC + 16
+cycles in which a deferred read exists. The 16 cycles cover the writes that
+were taken before ing_ready fell and the turns that they take with the reads.
+When the core takes a new limit that is below the running count, the guard
+closes at once, so a read is then sent within T_RC + 16 cycles. When it takes
+a higher limit while the guard is closed, the guard opens and the counter
+counts on towards the new limit.
 
 Returns
 =======
@@ -634,21 +650,62 @@ core_clk, wrap at 2^32, and clear at a core reset.
      - RO
      - 0
      - credit pulses above CTL_CREDITS or EGR_CREDITS
+   * - 0x48
+     - READ_WAIT_LIMIT
+     - RW
+     - 320
+     - bits 8:0, cycles that a deferred read may wait before ing_ready is
+       held low, 1 to 511 (ECO 1 databases only, see Read wait limit)
 
 STATUS follows the core through synchronizers and lags it by at most 4 fab_clk
 cycles. The core is idle when no write waits to be sent and no read waits to
 be sent, is outstanding at the controller, or waits in a window.
 
 The core holds the live configuration, and the register file holds a view of
-it. A write to CTRL through EGR_CREDITS completes only after the core has
-taken the value, so the view and the core's copy agree after every completed
-write, and a read that follows returns the new value.
+it. A write to CTRL through EGR_CREDITS, or to READ_WAIT_LIMIT, completes only
+after the core has taken the value, so the view and the core's copy agree
+after every completed write, and a read that follows returns the new value.
+In this document the settings are CTRL to EGR_CREDITS and, in the ECO 1
+databases, READ_WAIT_LIMIT.
 
 Clearing ENABLE stops new transfers at ing\_ and req\_. Work already taken is
 still sent and released, and STATUS bit 0 rises once all of it has left. A
 write of HASH_SEED0 or HASH_SEED1 is taken only while ENABLE is 0 and the core
 is idle, because new seeds would move every stored cell. To change the seeds,
 clear ENABLE, wait for STATUS bit 0, write the seeds and set ENABLE again.
+
+Read wait limit
+---------------
+
+READ_WAIT_LIMIT exists only in the ECO 1 databases. In the released
+databases offset 0x48 is unmapped, and the limit is fixed at 320 cycles.
+
+READ_WAIT_LIMIT sets the read-starvation guard of Issue order. A low limit
+sends deferred reads sooner under write-heavy traffic and takes write
+bandwidth for it. A high limit does the opposite. At the reset value, 320,
+the block behaves as the released databases do.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Value written
+     - Outcome
+   * - 0
+     - ERROR, and the limit keeps its value, because a limit of 0 would hold
+       ing_ready low whenever no deferred read exists
+   * - 1 to 511
+     - OKAY once the core has taken it. ing_ready is held low while the count
+       is at or above the value
+   * - bits 31:9
+     - ignored, and read as 0
+
+The limit is a setting like T_RC. It is held in the register file's view and
+in the core's copy, reloaded after either reset as Resets describes, written
+with wait states until the core has taken it, refused with ERROR while
+STATUS bit 1 shows the core in reset, and ended by a core reset with the
+bounds of a setting write in Errors. The core uses a new limit from the first
+core_clk cycle after it has taken it, which is before the write completes.
 
 Timing
 ------
@@ -659,9 +716,9 @@ Timing
 
    * - Access
      - Data phase
-   * - read of CTRL to EGR_CREDITS, or STATUS
+   * - read of a setting, or STATUS
      - no wait state, served from the register file's view
-   * - write of CTRL to EGR_CREDITS
+   * - write of a setting
      - wait states until the core has answered, then OKAY or ERROR
    * - read of a counter
      - wait states until the core has answered, then OKAY with a snapshot taken
@@ -707,12 +764,15 @@ that gets ERROR changes nothing.
      - Response
    * - ahb_hsize other than 2
      - ERROR
-   * - offset above 0x44, or ahb_haddr[1:0] not 0
+   * - offset above 0x44 (above 0x48 in the ECO 1 databases), or
+       ahb_haddr[1:0] not 0
      - ERROR
    * - write to STATUS or a counter
      - ERROR
    * - write of T_RC below 4
      - ERROR (refused by the core)
+   * - write of READ_WAIT_LIMIT as 0 (ECO 1 databases)
+     - ERROR (refused by the register file)
    * - write of a seed while ENABLE is 1 or the core is not idle
      - ERROR (refused by the core)
    * - write of a setting, or read of a counter, while STATUS bit 1 shows the
@@ -737,7 +797,7 @@ counter read adds up as follows:
 A counter read that the core had already answered when its reset took effect
 may end with OKAY and the snapshot instead, within the same bound.
 
-A setting write (CTRL to EGR_CREDITS) that waits on the core's answer takes
+A setting write that waits on the core's answer takes
 one edge more, because the fab domain ends the wait at one edge and reports
 the ERROR to the slave at the next:
 
@@ -801,8 +861,11 @@ register file, and STATUS bit 2 rises. Only then can ing_ready and req_ready
 rise (with ENABLE at 1). A transfer offered in the first cycle after the reset
 is therefore taken at the first edge with ready high. When the fab
 domain is out of reset, the readies rise no later than 32 fab_clk cycles
-after core_rst_n rises. Reads of CTRL to EGR_CREDITS and STATUS keep working
+after core_rst_n rises. Reads of the settings and STATUS keep working
 during the core reset, and STATUS then reads 3 (idle and in reset).
+In the ECO 1 databases the read wait counter clears, and the guard uses the
+reset value 320 until the load ends and then the register file's
+READ_WAIT_LIMIT.
 
 Until the load ends, the core runs on the reset values of the settings. A
 refresh window sampled before then keeps its banks busy for 200 cycles (the
@@ -874,6 +937,14 @@ Requests that meet
    * - a write of T_RC or T_RFC while timers run
      - running timers keep counting, and the new value applies to every timer
        set after the core has taken it
+   * - a write of READ_WAIT_LIMIT while the read wait counter runs (ECO 1)
+     - the count is kept. A value above the count lets it count on to the
+       new value. A value at or below the count holds ing_ready low from the
+       next cycle until a read is sent
+   * - a write of READ_WAIT_LIMIT while the guard holds ing_ready low (ECO 1)
+     - a value above the count lets ing_ready rise again and the counter
+       count on. A value at or below it keeps ing_ready low until a read is
+       sent
    * - a counter read while the counter counts
      - the value is the snapshot that the core took at the request
    * - a return for a tag that is not outstanding

@@ -1571,3 +1571,88 @@ Implementation of the grade
   grade's ports, pins, pin order and outline to route_9's, which release
   1.1's recovery_4 keeps.
 - The RTL is the frozen RTL of the release, unpatched.
+
+Functional ECO 1: read wait limit as a setting
+==============================================
+
+Functional ECO 1 makes the read-starvation guard's limit a setting,
+READ_WAIT_LIMIT at offset 0x48 (doc/interface.rst, Read wait limit), so that
+a product can trade read latency against write bandwidth under write-heavy
+traffic. The RTL of the release stays frozen. The change is a patch
+(eco/eco1/rtl.patch) that make applies to a copy in build/eco1/src, and it
+is put into both routed databases that ship, recovery_4 at 1.06 GHz and
+grade_3 at 1.2 GHz, by a scripted ECO that keeps every cell that the change
+does not need.
+
+Logic of the change
+-------------------
+
+- The configuration gains a 9-bit field, read_wait_limit, with the reset
+  value 320. It leads the configuration word, so the fields of the release
+  keep their bit positions and their registers keep their names. Like every
+  field it is held in the register file's view, the core's copy and the
+  reply to a fetch, each behind the clock gate of its word, and the
+  crossing's valid flags decide the reload after either reset.
+- The slave maps offset 0x48 as a setting. Reads are served from the view
+  without wait states, writes go through the crossing, and offsets above
+  0x48 get ERROR.
+- STATUS takes no write, so its index (1) carries READ_WAIT_LIMIT through
+  the crossing's three-bit write index. The register file maps offset 0x48
+  to that index, which keeps a write of 0x48 clear of HASH_SEED0 (index 2),
+  whose low index bits it shares, and of the seed rule that index 2 has.
+- The register file refuses 0 with ERROR, as it refuses T_RC below 4.
+- The guard's counter counts while it is below the core's limit, and the
+  guard holds ing_ready low while the count is at or above it. With the
+  release's compare (hold at equality), a count above a lowered limit would
+  stop there and leave the guard open until some read was sent, which takes
+  away the bound. At a fixed limit the count never passes the limit, so at
+  the reset value the compare at or above acts exactly as the release's
+  compare at equality.
+
+Values
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - READ_WAIT_LIMIT
+     - Guard
+   * - 0
+     - refused, because the guard would hold ing_ready low with no deferred
+       read to send
+   * - 1
+     - holds ing_ready after one cycle of waiting, so ingress waits for
+       nearly every deferred read
+   * - 320 (reset)
+     - as released, longer than a refresh window and a row cycle together
+       (255 + 63 cycles), so a refresh window alone never trips it
+   * - 511 (largest)
+     - the longest wait, for the most write bandwidth
+
+Below 319 a refresh window and a row cycle together can trip the guard. That
+costs write cycles during the window and is the trade that such a limit
+asks for.
+
+Starvation bound
+----------------
+
+Issue order gives the bound as READ_WAIT_LIMIT + T_RC + 16 cycles. Its
+derivation is the release's with the limit in place of 320. The counter
+reaches the limit after that many cycles without a read. ing_ready falls at
+the next edge. At most the four queued writes and the one at the port stage
+are then sent, each taking turns with the read side, and no new write
+restarts a timer, so the oldest deferred read's bank becomes eligible within
+T_RC cycles of its last command. A limit lowered below the running count
+closes the guard in the first cycle after the core takes it, so the bound
+from then on is T_RC + 16 cycles. The patched testbench measures the bound
+under write-heavy traffic at T_RC = 63 for a low and a high limit.
+
+Timing of the compare
+---------------------
+
+The release compared the counter with a constant. The patch compares two
+9-bit registers, the counter and the core's copy of the limit, and the
+result feeds only the ingress unit's ing_ready flop. The copy changes only
+when the crossing loads it, so the path is an ordinary register-to-register
+path of one core_clk period, without an exception, at 943 ps and at 833 ps.
