@@ -83,17 +83,33 @@ early: $(EARLY_INPUT)
 	@echo "early: sign-off early mode on $(EARLY_INPUT) into $(GRADE_DIR)/flow/early"
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --early $(EARLY_INPUT) --out $(GRADE_DIR)/flow/early
 
-# Run the flow of continuous integration, every step even after a failure
+# Run the flow of continuous integration as chains side by side, every step even after a failure
+# Each chain pins its threads so that the chains together take about 15 cores. Its output goes to build/ci/CHAIN.log.
 CI_REGRESS_SEEDS := 8
-CI_STEPS := bench ci-regress place ci-equivalence ci-early check-floorplan ci-grade
+CI_DIR := build/ci
+CI_FIRST_STEPS := eco1-src
+CI_CHAINS := bench regress flow grade-bench grade-flow eco1-bench eco1-equivalence
+CI_GRADE_CHAINS := grade-bench grade-flow
+
+# Settings and steps of each chain
+CI_SETTINGS_bench := SIGNOFF_THREADS=3
+CI_STEPS_bench := bench
+CI_SETTINGS_regress := REGRESS_JOBS=3
+CI_STEPS_regress := ci-regress
+CI_SETTINGS_flow := SYNTH_THREADS=2 PNR_THREADS=2 EQCHECK_THREADS=2 SIGNOFF_THREADS=2
+CI_STEPS_flow := place ci-equivalence ci-early check-floorplan
+CI_SETTINGS_grade-bench := GRADE=1200 SIGNOFF_THREADS=1
+CI_STEPS_grade-bench := grade-bench
+CI_SETTINGS_grade-flow := GRADE=1200 SYNTH_THREADS=2 PNR_THREADS=2 EQCHECK_THREADS=2 SIGNOFF_THREADS=2
+CI_STEPS_grade-flow := place ci-equivalence ci-early
+CI_SETTINGS_eco1-bench := SIGNOFF_THREADS=3
+CI_STEPS_eco1-bench := eco1-bench
+CI_SETTINGS_eco1-equivalence := SYNTH_THREADS=1 EQCHECK_THREADS=1
+CI_STEPS_eco1-equivalence := eco1-equivalence
+
+ci_chain_arguments = $(foreach chain,$(1),"$(chain)|$(CI_SETTINGS_$(chain))|$(CI_STEPS_$(chain))")
 ci:
-	@failed=""; \
-	for step in $(CI_STEPS); do \
-	    echo "ci: make $$step"; \
-	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "ci: FAIL in$$failed"; exit 1; fi; \
-	echo "ci: PASS"
+	@MAKE="$(MAKE)" scripts/ci_chains.sh $(CI_DIR) "$(CI_FIRST_STEPS)" $(call ci_chain_arguments,$(CI_CHAINS))
 
 ci-equivalence:
 	@echo "ci: equivalence of the placed netlist $(PLACED_NETLIST)"
@@ -107,16 +123,10 @@ ci-regress:
 	@echo "ci: seed regression over seeds 1 to $(CI_REGRESS_SEEDS)"
 	@$(MAKE) --no-print-directory regress REGRESS_SEEDS=$(CI_REGRESS_SEEDS)
 
-# The 1.2 GHz grade: the locked bench at 0.833 ns, its flow through placement, early sign-off and equivalence of its
-# placed netlist, every step even after a failure
-CI_GRADE_STEPS := grade-bench place ci-equivalence ci-early
+# Run the chains of the 1.2 GHz grade alone: the locked bench at 0.833 ns, and its flow through placement, equivalence
+# of its placed netlist and early sign-off
 ci-grade:
-	@failed=""; \
-	for step in $(CI_GRADE_STEPS); do \
-	    echo "ci: make GRADE=1200 $$step"; \
-	    $(MAKE) --no-print-directory GRADE=1200 $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "ci: FAIL in the grade's$$failed"; exit 1; fi
+	@MAKE="$(MAKE)" scripts/ci_chains.sh $(CI_DIR) "" $(call ci_chain_arguments,$(CI_GRADE_CHAINS))
 
 # Check the lock, the design description and the bench of a grade (its RTL is the slice's, so mutants and coverage are
 # judged once, by make bench)
