@@ -84,26 +84,29 @@ early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --early $(EARLY_INPUT) --out $(GRADE_DIR)/flow/early
 
 # Run the flow of continuous integration as chains side by side, every step even after a failure
-# Each chain pins its threads so that the chains together take about 15 cores. Its output goes to build/ci/CHAIN.log.
+# Each chain pins its threads so that the chains together take about 15 cores. Steps joined by + run side by side
+# within their chain. Each chain's output goes to build/ci/CHAIN.log.
 CI_REGRESS_SEEDS := 8
 CI_DIR := build/ci
 CI_FIRST_STEPS := eco1-src
-CI_CHAINS := bench regress flow grade-bench grade-flow eco1-bench eco1-equivalence
-CI_GRADE_CHAINS := grade-bench grade-flow
+CI_CHAINS := flow grade-flow bench eco1-bench regress grade-bench eco1-equivalence
+CI_GRADE_CHAINS := grade-flow grade-bench
 
 # Settings and steps of each chain
-CI_SETTINGS_bench := SIGNOFF_THREADS=3
+# Early sign-off times each mode at each corner on one thread, and the shift mode at SS takes about six minutes, so it
+# gets four threads to start that corner at once. The benches are shorter and get two.
+CI_SETTINGS_flow := SYNTH_THREADS=2 PNR_THREADS=2 EQCHECK_THREADS=1 SIGNOFF_THREADS=4
+CI_STEPS_flow := place ci-early+ci-equivalence+check-floorplan
+CI_SETTINGS_grade-flow := GRADE=1200 SYNTH_THREADS=2 PNR_THREADS=2 EQCHECK_THREADS=1 SIGNOFF_THREADS=4
+CI_STEPS_grade-flow := place ci-early+ci-equivalence
+CI_SETTINGS_bench := SIGNOFF_THREADS=2
 CI_STEPS_bench := bench
-CI_SETTINGS_regress := REGRESS_JOBS=3
+CI_SETTINGS_eco1-bench := SIGNOFF_THREADS=2
+CI_STEPS_eco1-bench := eco1-bench
+CI_SETTINGS_regress := REGRESS_JOBS=2
 CI_STEPS_regress := ci-regress
-CI_SETTINGS_flow := SYNTH_THREADS=2 PNR_THREADS=2 EQCHECK_THREADS=2 SIGNOFF_THREADS=2
-CI_STEPS_flow := place ci-equivalence ci-early check-floorplan
 CI_SETTINGS_grade-bench := GRADE=1200 SIGNOFF_THREADS=1
 CI_STEPS_grade-bench := grade-bench
-CI_SETTINGS_grade-flow := GRADE=1200 SYNTH_THREADS=2 PNR_THREADS=2 EQCHECK_THREADS=2 SIGNOFF_THREADS=2
-CI_STEPS_grade-flow := place ci-equivalence ci-early
-CI_SETTINGS_eco1-bench := SIGNOFF_THREADS=3
-CI_STEPS_eco1-bench := eco1-bench
 CI_SETTINGS_eco1-equivalence := SYNTH_THREADS=1 EQCHECK_THREADS=1
 CI_STEPS_eco1-equivalence := eco1-equivalence
 

@@ -21,40 +21,79 @@ for chain in "$@"; do
     fi
 done
 mkdir -p "$log_dir"
-rm -f "$log_dir"/*.log "$log_dir"/*.steps "$log_dir"/*.result "$log_dir"/load.tsv
+rm -f "$log_dir"/*.log "$log_dir"/*.steps "$log_dir"/*.result "$log_dir"/*.status "$log_dir"/*.part "$log_dir"/load.tsv
 
 # Print a line with the seconds since the start
 say() {
     printf 'ci: [%5d s] %s\n' "$(( $(date +%s) - start ))" "$*"
 }
 
+# Run one step into an output file, report its verdict and time, and keep them in STATUS
+run_step() {
+    local name="$1" settings="$2" step="$3" output="$4" status_file="$5"
+    local step_start status verdict elapsed
+    say "$name: make ${settings:+$settings }$step started"
+    step_start=$(date +%s)
+    # shellcheck disable=SC2086
+    $make_command --no-print-directory $settings "$step" < /dev/null >> "$output" 2>&1
+    status=$?
+    elapsed=$(( $(date +%s) - step_start ))
+    verdict=PASS
+    [ $status -eq 0 ] || verdict=FAIL
+    echo "$verdict $elapsed" > "$status_file"
+    say "$name: make ${settings:+$settings }$step $verdict in $elapsed s"
+}
+
 # Run the steps of one chain in order, every step even after a failure
-# Each step's verdict, time and lines of the log go to NAME.steps, the chain's to NAME.result.
+# Steps joined by '+' run side by side, each into a part file that joins the chain's log when all have ended. Each
+# step's verdict, time and lines of the log go to NAME.steps, the chain's to NAME.result.
 run_chain() {
     local name="$1" settings="$2" steps="$3"
     local log="$log_dir/$name.log"
-    local chain_start step step_start first_line status verdict elapsed failed=""
+    local chain_start group step first_line verdict elapsed failed=""
+    local group_steps group_pids
     : > "$log"
     : > "$log_dir/$name.steps"
     chain_start=$(date +%s)
-    for step in $steps; do
-        say "$name: make ${settings:+$settings }$step started"
-        echo "ci: make ${settings:+$settings }$step" >> "$log"
-        first_line=$(( $(wc -l < "$log") + 1 ))
-        step_start=$(date +%s)
-        # shellcheck disable=SC2086
-        $make_command --no-print-directory $settings "$step" < /dev/null >> "$log" 2>&1
-        status=$?
-        elapsed=$(( $(date +%s) - step_start ))
-        if [ $status -eq 0 ]; then
-            verdict=PASS
-        else
-            verdict=FAIL
-            failed="$failed $name:$step"
+    for group in $steps; do
+        IFS='+' read -ra group_steps <<< "$group"
+
+        # Write a lone step straight into the chain's log
+        if [ ${#group_steps[@]} -eq 1 ]; then
+            step="${group_steps[0]}"
+            echo "ci: make ${settings:+$settings }$step" >> "$log"
+            first_line=$(( $(wc -l < "$log") + 1 ))
+            run_step "$name" "$settings" "$step" "$log" "$log_dir/$name.$step.status"
+            read -r verdict elapsed < "$log_dir/$name.$step.status"
+            echo "$step $verdict $elapsed $first_line $(wc -l < "$log")" >> "$log_dir/$name.steps"
+            [ "$verdict" = PASS ] || failed="$failed $name:$step"
+            continue
         fi
-        echo "$step $verdict $elapsed $first_line $(wc -l < "$log")" >> "$log_dir/$name.steps"
-        say "$name: make ${settings:+$settings }$step $verdict in $elapsed s"
+
+        # Run steps side by side, then join their outputs in order
+        group_pids=()
+        for step in "${group_steps[@]}"; do
+            : > "$log_dir/$name.$step.part"
+            run_step "$name" "$settings" "$step" "$log_dir/$name.$step.part" "$log_dir/$name.$step.status" &
+            group_pids+=($!)
+        done
+        wait "${group_pids[@]}"
+        for step in "${group_steps[@]}"; do
+            echo "ci: make ${settings:+$settings }$step (beside the other steps of $group)" >> "$log"
+            first_line=$(( $(wc -l < "$log") + 1 ))
+            cat "$log_dir/$name.$step.part" >> "$log"
+            rm -f "$log_dir/$name.$step.part"
+            if [ -f "$log_dir/$name.$step.status" ]; then
+                read -r verdict elapsed < "$log_dir/$name.$step.status"
+            else
+                verdict=FAIL
+                elapsed=0
+            fi
+            echo "$step $verdict $elapsed $first_line $(wc -l < "$log")" >> "$log_dir/$name.steps"
+            [ "$verdict" = PASS ] || failed="$failed $name:$step"
+        done
     done
+    rm -f "$log_dir/$name".*.status
     elapsed=$(( $(date +%s) - chain_start ))
     if [ -n "$failed" ]; then
         echo "FAIL $elapsed$failed" > "$log_dir/$name.result"
