@@ -93,7 +93,7 @@ CI_CHAINS := flow grade-flow bench eco1-bench regress grade-bench eco1-equivalen
 CI_GRADE_CHAINS := grade-flow grade-bench
 
 # Settings and steps of each chain
-# Early sign-off times each mode at each corner on one thread, and the shift mode at SS takes about six minutes, so it
+# Early sign-off times each mode at each corner on one thread, and the shift mode at SS takes five to six minutes, so it
 # gets four threads to start that corner at once. The benches are shorter and get two.
 CI_SETTINGS_flow := SYNTH_THREADS=2 PNR_THREADS=2 EQCHECK_THREADS=1 SIGNOFF_THREADS=4
 CI_STEPS_flow := place ci-early+ci-equivalence+check-floorplan
