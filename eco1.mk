@@ -46,8 +46,14 @@ eco1-bench: eco1-src
 	signoff run $(ECO1_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants,coverage --out $(ECO1_DIR)/signoff/bench
 
 # Synthesize the patched RTL with the grade's settings
-eco1-synth: eco1-src
+# The recursive call's content stamp decides whether synthesis runs, and the netlist's date moves only when it does.
+# Inside that call the synthesis rule of the tools' include builds the netlist.
+ifneq ($(SYNTH_DIR),$(ECO1_SYNTH_DIR))
+$(ECO1_SYNTH_NETLIST): FORCE eco1-src
 	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO1_SYNTH_DIR) RTL_FILES="$(ECO1_RTL_FILES)"
+endif
+
+eco1-synth: $(ECO1_SYNTH_NETLIST)
 
 # Prove the patched synthesis (NETLIST=..., default) or the ECO's netlist equal to the patched RTL
 eco1-equivalence: eco1-synth
@@ -56,3 +62,78 @@ eco1-equivalence: eco1-synth
 	    EQCHECK_DIR=$(ECO1_DIR)/eqcheck/$(basename $(notdir $(if $(ECO1_NETLIST),$(ECO1_NETLIST),$(ECO1_SYNTH_NETLIST))))
 
 .PHONY: eco1-src eco1-bench eco1-synth eco1-equivalence
+
+# Layout stages of the ECO
+ifeq ($(GRADE),1200)
+ECO1_BASE_NETLIST := $(PNR_DIR)/eco.v
+# Hold margin at FF on the flow's extraction, in ps: the grade's own ECO margin
+ECO1_HOLD_MARGIN := 5
+else
+ECO1_BASE_NETLIST := $(RECOVERY_DIR)/recovery.v
+# Hold margin at FF on the flow's extraction, in ps: release 1.1's ECO margin (runs/recovery_4.rst)
+ECO1_HOLD_MARGIN := $(RECOVERY_HOLD_MARGIN)
+endif
+ECO1_BASE_CHAINS := $(PNR_DIR)/scan_chains.txt
+ECO1_THREADS := 8
+ECO1_PLAN := $(ECO1_DIR)/plan.tsv
+
+# Instances whose RTL the patch changes, and the register and port that read their changed outputs: ingress_hold
+# reaches only the ingress unit's ing_ready flop, and the read data of the register file only ahb_hrdata
+ECO1_SCOPE := u_ahb. u_regs. u_cfg_sync. u_issue. u_ingress.ing_ready port:ahb_hrdata
+
+ECO1_SETTINGS = FLOW_HOME=$(FLOW_HOME) THREADS=$(ECO1_THREADS) HOLD_MARGIN=$(ECO1_HOLD_MARGIN) SCOPE=$(ECO1_SCOPE)
+ECO1_SHARED_SCRIPTS := $(PNR_SHARED_SCRIPTS) tools/eco_hooks.tcl eco/common.tcl
+ECO1_RUN = $(PNR_ENV) PNR_DIR=$(ECO1_DIR) ECO_HOOKS=tools/eco_hooks.tcl ECO1_DIR=$(ECO1_DIR) ECO1_BASE_DB=$(ECO1_BASE_DB) \
+    ECO1_PLAN=$(ECO1_PLAN) ECO1_BASE_CHAINS=$(ECO1_BASE_CHAINS) ECO1_HOLD_MARGIN=$(ECO1_HOLD_MARGIN) \
+    $(LAYOUT) -threads $(ECO1_THREADS) -no_splash -exit
+
+# Stamp each stage on its script, the shared scripts, the constraints and the settings
+$(ECO1_DIR)/plan.stamp: FORCE
+	@mkdir -p $(ECO1_DIR)
+	@scripts/stamp.sh update $@ "$(ECO1_SETTINGS)" eco/eco1/graft_plan.py
+$(ECO1_DIR)/graft.stamp: FORCE
+	@mkdir -p $(ECO1_DIR)
+	@scripts/stamp.sh update $@ "$(ECO1_SETTINGS)" eco/eco1/graft.tcl $(ECO1_SHARED_SCRIPTS) $(FUNC_SDC)
+$(ECO1_DIR)/route.stamp: FORCE
+	@mkdir -p $(ECO1_DIR)
+	@scripts/stamp.sh update $@ "$(ECO1_SETTINGS)" eco/eco1/route.tcl $(ECO1_SHARED_SCRIPTS) $(FUNC_SDC)
+
+# Compare the routed base with the patched synthesis and plan the graft
+$(ECO1_PLAN): $(ECO1_BASE_NETLIST) $(ECO1_SYNTH_NETLIST) $(ECO1_DIR)/plan.stamp
+	@echo "eco1: planning the graft of $(ECO1_SYNTH_NETLIST) into $(ECO1_BASE_NETLIST), log $(ECO1_DIR)/plan.log"
+	@python3 eco/eco1/graft_plan.py --routed $(ECO1_BASE_NETLIST) --patched $(ECO1_SYNTH_NETLIST) \
+	    --libs $(FLOW_HOME)/platforms/asap7/lib/NLDM --scope $(ECO1_SCOPE) --plan $@ > $(ECO1_DIR)/plan.log 2>&1 || \
+	    { rm -f $@; tail -n 20 $(ECO1_DIR)/plan.log; echo "eco1: planning FAILED"; exit 1; }
+	@grep -v -E 'graft_plan: (changed|outside)' $(ECO1_DIR)/plan.log
+
+# Run an ECO stage into its own database, and show its summary lines
+# $(1) stage name, $(2) results removed on a failure
+define run_eco1_stage
+	@echo "eco1: $(1) with $(ECO1_THREADS) threads, log $(ECO1_DIR)/$(1).log"
+	@$(ECO1_RUN) eco/eco1/$(1).tcl > $(ECO1_DIR)/$(1).log 2>&1 || \
+	    { rm -f $(2); tail -n 30 $(ECO1_DIR)/$(1).log; echo "eco1: $(1) FAILED"; exit 1; }
+	@if grep -E $(UNMATCHED) $(ECO1_DIR)/$(1).log; then \
+	    rm -f $(2); echo "eco1: $(1) FAILED, constraints name objects that do not exist"; exit 1; fi
+	@grep -E '^($(1)|graft|repair):' $(ECO1_DIR)/$(1).log | grep -v -E '^route: (moved|resized) ' | head -n 60
+endef
+
+# Graft the patched logic into the base, stitch its registers into the chains and place its cells
+$(ECO1_DIR)/graft.odb: $(ECO1_BASE_DB) $(ECO1_PLAN) $(ECO1_DIR)/graft.stamp
+	$(call run_eco1_stage,graft,$@ $(ECO1_DIR)/scan_chains.txt)
+
+# Route the graft, repair its paths, route again and fill
+$(ECO1_DIR)/eco1.odb: $(ECO1_DIR)/graft.odb $(ECO1_DIR)/route.stamp
+	$(call run_eco1_stage,route,$@ $(ECO1_DIR)/eco1.def $(ECO1_DIR)/eco1.v)
+$(ECO1_DIR)/eco1.def $(ECO1_DIR)/eco1.v: $(ECO1_DIR)/eco1.odb
+
+# Stream the ECO's layout
+$(ECO1_DIR)/eco1.gds: $(ECO1_DIR)/eco1.def $(ECO1_DIR)/eco1.odb flow/stream.py
+	@echo "eco1: streaming $< to $@, log $(ECO1_DIR)/eco1_gds.log"
+	@FLOW_HOME=$(FLOW_HOME) STREAM_DEF=$< STREAM_GDS=$@ klayout -zz -r flow/stream.py > $(ECO1_DIR)/eco1_gds.log 2>&1 || \
+	    { rm -f $@; tail -n 20 $(ECO1_DIR)/eco1_gds.log; echo "eco1: streaming $< FAILED"; exit 1; }
+	@grep -E '^stream:' $(ECO1_DIR)/eco1_gds.log
+
+eco1-plan: $(ECO1_PLAN)
+eco1: $(ECO1_DIR)/eco1.def $(ECO1_DIR)/eco1.gds
+
+.PHONY: eco1-plan eco1

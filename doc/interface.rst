@@ -691,7 +691,7 @@ the block behaves as the released databases do.
 
    * - Value written
      - Outcome
-   * - 0
+   * - bits 8:0 all 0 (0, 0x200 and so on)
      - ERROR, and the limit keeps its value, because a limit of 0 would hold
        ing_ready low whenever no deferred read exists
    * - 1 to 511
@@ -770,8 +770,8 @@ that gets ERROR changes nothing.
    * - write to STATUS or a counter
      - ERROR
    * - write of T_RC below 4
-     - ERROR (refused by the core)
-   * - write of READ_WAIT_LIMIT as 0 (ECO 1 databases)
+     - ERROR (refused by the register file)
+   * - write of READ_WAIT_LIMIT whose bits 8:0 are 0 (ECO 1 databases)
      - ERROR (refused by the register file)
    * - write of a seed while ENABLE is 1 or the core is not idle
      - ERROR (refused by the core)

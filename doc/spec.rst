@@ -218,6 +218,8 @@ zero.
 6. A read-starvation guard counts the cycles in which some deferred read exists
    and no read issues. At READ_WAIT_LIMIT = 320 it holds ing_ready low until a
    read issues, and the counter then clears. Writes already taken still drain.
+   In the databases of functional ECO 1 the limit is the READ_WAIT_LIMIT
+   setting (Functional ECO 1: read wait limit as a setting).
 
 Rule 6 is needed because writes ignore the timers but restart them. At T_RC =
 63 with one write per cycle of consecutive cells, every bank is written again
@@ -1600,7 +1602,8 @@ Logic of the change
   the crossing's three-bit write index. The register file maps offset 0x48
   to that index, which keeps a write of 0x48 clear of HASH_SEED0 (index 2),
   whose low index bits it shares, and of the seed rule that index 2 has.
-- The register file refuses 0 with ERROR, as it refuses T_RC below 4.
+- The register file refuses a value whose bits 8:0 are 0 with ERROR, as it
+  refuses T_RC below 4.
 - The guard's counter counts while it is below the core's limit, and the
   guard holds ing_ready low while the count is at or above it. With the
   release's compare (hold at equality), a count above a lowered limit would
@@ -1618,7 +1621,7 @@ Values
 
    * - READ_WAIT_LIMIT
      - Guard
-   * - 0
+   * - 0 (bits 8:0 of the write all 0)
      - refused, because the guard would hold ing_ready low with no deferred
        read to send
    * - 1
@@ -1637,8 +1640,8 @@ asks for.
 Starvation bound
 ----------------
 
-Issue order gives the bound as READ_WAIT_LIMIT + T_RC + 16 cycles. Its
-derivation is the release's with the limit in place of 320. The counter
+The interface's Issue order gives the bound as READ_WAIT_LIMIT + T_RC + 16
+cycles, and this is its derivation, which holds for any limit. The counter
 reaches the limit after that many cycles without a read. ing_ready falls at
 the next edge. At most the four queued writes and the one at the port stage
 are then sent, each taking turns with the read side, and no new write
@@ -1652,7 +1655,8 @@ Timing of the compare
 ---------------------
 
 The release compared the counter with a constant. The patch compares two
-9-bit registers, the counter and the core's copy of the limit, and the
-result feeds only the ingress unit's ing_ready flop. The copy changes only
+9-bit registers, the counter and the core's copy of the limit. The result
+feeds the ingress unit's ing_ready flop and the enable of the counter's
+clock gate, about four levels of logic. The copy changes only
 when the crossing loads it, so the path is an ordinary register-to-register
 path of one core_clk period, without an exception, at 943 ps and at 833 ps.
