@@ -55,13 +55,17 @@ endif
 
 eco1-synth: $(ECO1_SYNTH_NETLIST)
 
-# Prove the patched synthesis (NETLIST=..., default) or the ECO's netlist equal to the patched RTL
+# Prove the patched synthesis (default) or the ECO's netlist (ECO1_NETLIST=...) equal to the patched RTL
+# The call takes the patched RTL's files, so it must not reach the rules that build the bases from rtl/: ECO1_SUBMAKE
+# leaves the layout rules of this file out of it.
 eco1-equivalence: eco1-synth
-	@$(MAKE) --no-print-directory equivalence NETLIST=$(if $(ECO1_NETLIST),$(ECO1_NETLIST),$(ECO1_SYNTH_NETLIST)) \
+	@$(MAKE) --no-print-directory equivalence ECO1_SUBMAKE=1 NETLIST=$(if $(ECO1_NETLIST),$(ECO1_NETLIST),$(ECO1_SYNTH_NETLIST)) \
 	    RTL_FILES="$(ECO1_RTL_FILES)" EQCHECK_HINTS=$(ECO1_SYNTH_DIR)/hints \
 	    EQCHECK_DIR=$(ECO1_DIR)/eqcheck/$(basename $(notdir $(if $(ECO1_NETLIST),$(ECO1_NETLIST),$(ECO1_SYNTH_NETLIST))))
 
 .PHONY: eco1-src eco1-bench eco1-synth eco1-equivalence
+
+ifndef ECO1_SUBMAKE
 
 # Layout stages of the ECO
 ifeq ($(GRADE),1200)
@@ -137,3 +141,54 @@ eco1-plan: $(ECO1_PLAN)
 eco1: $(ECO1_DIR)/eco1.def $(ECO1_DIR)/eco1.gds
 
 .PHONY: eco1-plan eco1
+
+# Point the views at the ECO database, with the ECO's configuration
+ECO1_VIEWS_SETTINGS = FINAL_ODB=$(ECO1_DIR)/eco1.odb FINAL_DEF=$(ECO1_DIR)/eco1.def FINAL_GDS=$(ECO1_DIR)/eco1.gds \
+    FINAL_NETLIST=$(ECO1_DIR)/eco1.v VIEWS_DIR=$(ECO1_DIR)/views SIGNOFF_CONFIG=$(ECO1_SIGNOFF_CONFIG)
+
+# Build the hand-off views of the ECO database into the ECO's folder
+views-eco1: eco1
+	@$(MAKE) --no-print-directory views $(ECO1_VIEWS_SETTINGS)
+
+# Copy the ECO's built abstract and models into the committed folder, after a review of their difference
+views-eco1-update:
+	@$(MAKE) --no-print-directory views-update $(ECO1_VIEWS_SETTINGS) VIEWS_COMMITTED=$(ECO1_VIEWS_COMMITTED)
+
+# Shell steps of the ECO's sign-off on one grade, each run even after a failure, adding the failed ones to $failed
+# Without the ECO database the later steps can't run, so they are counted as failed rather than run.
+define eco1_signoff_steps
+echo "signoff: make GRADE=$(GRADE) eco1, ECO 1 on $(ECO1_BASE_DEF) into $(ECO1_DIR)"; \
+if ! $(MAKE) --no-print-directory GRADE=$(GRADE) eco1; then \
+    echo "signoff: FAIL, no ECO 1 database, so its views, sign-off run and own checks can't run"; \
+    failed="$$failed eco1 views-eco1 eco1-sign-off eco1-slvt-share eco1-rules-report eco1-check-floorplan"; \
+    failed="$$failed eco1-scan-shift eco1-reset-sim"; \
+else \
+    echo "signoff: make GRADE=$(GRADE) views-eco1"; \
+    $(MAKE) --no-print-directory GRADE=$(GRADE) views-eco1 || failed="$$failed views-eco1"; \
+    echo "signoff: whole sign-off run of $(ECO1_SIGNOFF_CONFIG) into $(ECO1_SIGNOFF_DIR)"; \
+    signoff run $(ECO1_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) -D eco1=$(ECO1_DIR) $(SIGNOFF_FLAGS) \
+        --out $(ECO1_SIGNOFF_DIR) || failed="$$failed eco1-sign-off"; \
+    echo "signoff: SLVT share of $(ECO1_DIR)/eco1.def"; \
+    python3 scripts/slvt_share.py $(ECO1_DIR)/eco1.def || failed="$$failed eco1-slvt-share"; \
+    $(MAKE) --no-print-directory GRADE=$(GRADE) rules-report RULES_DEF=$(ECO1_DIR)/eco1.def CHECKS_DIR=$(ECO1_CHECKS_DIR) || \
+        failed="$$failed eco1-rules-report"; \
+    $(MAKE) --no-print-directory GRADE=$(GRADE) check-floorplan CHECK_DEF=$(ECO1_DIR)/eco1.def CHECK_STAGE=routed \
+        CHECK_LOG_DIR=$(ECO1_CHECKS_DIR) || failed="$$failed eco1-check-floorplan"; \
+    $(MAKE) --no-print-directory GRADE=$(GRADE) scan-shift SCAN_NETLIST=$(ECO1_DIR)/eco1.v \
+        SCAN_CHAINS=$(ECO1_DIR)/scan_chains.txt CHECKS_DIR=$(ECO1_CHECKS_DIR) || failed="$$failed eco1-scan-shift"; \
+    $(MAKE) --no-print-directory GRADE=$(GRADE) reset-sim RTL_FILES="$(ECO1_RTL_FILES)" \
+        RESET_DESIGNS="rtl=$(subst $(space),$(comma),$(strip $(ECO1_RTL_FILES))) final=$(ECO1_DIR)/eco1.v" \
+        CHECKS_DIR=$(ECO1_CHECKS_DIR) || failed="$$failed eco1-reset-sim"; \
+fi;
+endef
+
+# Build ECO 1 on the grade's base, run its sign-off and the project's own checks on it
+signoff-eco1:
+	@+failed=""; \
+	$(eco1_signoff_steps) \
+	if [ -n "$$failed" ]; then echo "signoff-eco1: FAIL in$$failed"; exit 1; fi; \
+	echo "signoff-eco1: PASS"
+
+.PHONY: views-eco1 views-eco1-update signoff-eco1
+
+endif

@@ -11,9 +11,13 @@ registers that only the patch has, and the cells of the routed netlist that the 
 import argparse
 import glob
 import gzip
+import itertools
+import os
 import random
 import re
+import subprocess
 import sys
+import tempfile
 
 # Random vectors: half uniform, half in blocks where each source leans to 0 or to 1
 WIDTH = 1 << 16
@@ -291,6 +295,76 @@ class Netlist:
         return values
 
 
+# Write the cone of an end point as BLIF, its sources as inputs named by key
+def write_cone(netlist, net, path, names, declared=()):
+    lines = []
+    inputs = {}
+    seen = set()
+    stack = [net]
+    while stack:
+        current = stack.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        name, pin = netlist.driver.get(current, (None, None))
+        if name is None:
+            sys.exit(f'graft_plan: net {current} of {netlist.path} has no driver')
+        if name == 'port':
+            inputs[current] = f'port:{current}'
+            continue
+        master, pins = netlist.instances[name]
+        kind = netlist.kind(master)
+        if kind == 'flop':
+            inputs[current] = f'reg:{register_name(name)}'
+        elif kind == 'macro':
+            inputs[current] = f'macro:{name}/{pin}'
+        elif kind == 'gate':
+            inputs[current] = f'gate:{name}'
+        elif kind == 'tie':
+            lines.append(f'.names n_{names.setdefault(current, len(names))}' + ('\n1' if pin == 'H' else ''))
+        else:
+            code, pin_names = netlist.functions[master][pin]
+            input_nets = [pins[input_pin] for input_pin in pin_names]
+            rows = []
+            for values in itertools.product((0, 1), repeat=len(pin_names)):
+                if eval(code, {}, dict(zip(pin_names, values))) & 1:
+                    rows.append(''.join(str(value) for value in values) + ' 1')
+            header = ' '.join(f'n_{names.setdefault(input_net, len(names))}' for input_net in input_nets)
+            lines.append(f'.names {header} n_{names.setdefault(current, len(names))}'.replace('  ', ' '))
+            lines.extend(rows)
+            stack.extend(input_nets)
+    for current, key in inputs.items():
+        lines.append(f'.names {sanitize(key)} n_{names.setdefault(current, len(names))}\n1 1')
+    body = [f'.model cone', '.inputs ' + ' '.join(sorted(sanitize(key) for key in set(inputs.values()) | set(declared))),
+            '.outputs end',
+            *lines, f'.names n_{names.setdefault(net, len(names))} end\n1 1', '.end']
+    with open(path, 'w') as file:
+        file.write('\n'.join(body) + '\n')
+    return set(inputs.values())
+
+
+def sanitize(key):
+    return re.sub(r'[^A-Za-z0-9_]', lambda match: f'_{ord(match.group(0)):02x}', key)
+
+
+# Prove an end point equal in both netlists with the combinational equivalence check of ABC
+def prove_equal(routed, routed_net, patched, patched_net, folder):
+    routed_path = os.path.join(folder, 'routed.blif')
+    patched_path = os.path.join(folder, 'patched.blif')
+    routed_inputs = write_cone(routed, routed_net, routed_path, {})
+    patched_inputs = write_cone(patched, patched_net, patched_path, {})
+    if routed_inputs != patched_inputs:
+        write_cone(routed, routed_net, routed_path, {}, patched_inputs)
+        write_cone(patched, patched_net, patched_path, {}, routed_inputs)
+    result = subprocess.run(['yosys-abc', '-c', f'cec -C 100000 {routed_path} {patched_path}'],
+                            capture_output=True, text=True, timeout=300)
+    if 'Networks are equivalent' in result.stdout:
+        return True
+    if 'NOT EQUIVALENT' in result.stdout or 'are NOT' in result.stdout:
+        return False
+    sys.exit(f'graft_plan: the equivalence check of a cone gave no answer:\n{result.stdout}\n{result.stderr}')
+
+
 # Random values of each source, the same for both netlists
 class Sources:
     def __init__(self, seed):
@@ -384,6 +458,26 @@ def main():
             continue
         if patched_values.get(patched_points[key], 0) != routed_values.get(routed_points[key], 0):
             (changed if in_scope(key) else outside).append(key)
+    # Prove the end points in the scope that simulation found equal, since a difference may need rarer values
+    # The check must first refuse an end point that simulation found changed, or it proves nothing.
+    proved = 0
+    with tempfile.TemporaryDirectory() as folder:
+        if changed:
+            if prove_equal(routed, routed_points[changed[0]], patched, patched_points[changed[0]], folder):
+                sys.exit(f'graft_plan: the equivalence check called {changed[0]} unchanged, which simulation shows changed')
+            log(f'the equivalence check refuses {changed[0]}, which simulation shows changed')
+        for key in sorted(patched_points):
+            if key in changed or key in outside or not in_scope(key):
+                continue
+            if key.startswith('reg:') and key[4:] in added_registers:
+                continue
+            if prove_equal(routed, routed_points[key], patched, patched_points[key], folder):
+                proved += 1
+            else:
+                changed.append(key)
+                log(f'changed where simulation found no difference: {key}')
+    changed.sort()
+    log(f'{proved} end points in the scope proved unchanged')
     log(f'{len(changed)} end points changed, {len(added_registers)} registers added, '
         f'{len(outside)} end points outside the scope differ and keep their routed logic')
     for key in outside:
@@ -433,6 +527,7 @@ def main():
             by_value[value] = (key, net)
 
     # Copy the changed cones from the patched synthesis
+    # A routed net is reused only where the equivalence check proves it equal to the patched net.
     cells = []
     flops = []
     made = {}
@@ -456,11 +551,13 @@ def main():
             record[2] = clock_of(pins['CLK'])
             record[3] = graft(pins['D'])
             return reference
-        if value in by_value:
+        if value in by_value and prove_equal(routed, by_value[value][1], patched, net, proof_folder):
             reference = f'db:{by_value[value][1]}'
             reused.add(by_value[value][1])
             made[net] = reference
             return reference
+        if value in by_value:
+            refused_reuse.append(net)
         if kind in ('port', 'flop', 'macro', 'gate'):
             sys.exit(f'graft_plan: {kind} output {net} ({name}) has no net of equal value in the routed netlist')
         master, pins = patched.instances[name]
@@ -496,8 +593,12 @@ def main():
         return gates[name][4]
 
     ends = []
-    for key in changed:
-        ends.append((key, graft(patched_points[key])))
+    refused_reuse = []
+    with tempfile.TemporaryDirectory() as proof_folder:
+        for key in changed:
+            ends.append((key, graft(patched_points[key])))
+    if refused_reuse:
+        log(f'{len(refused_reuse)} routed nets of equal simulated values were not proved equal, so their logic is copied')
 
     # Find the routed cells that the new end point nets leave without loads
     loads = {net: len(items) for net, items in routed.loads.items()}
@@ -558,6 +659,9 @@ def main():
         file.write(f'# graft plan: {arguments.routed} to {arguments.patched}, written by eco/eco1/graft_plan.py\n')
         for key in changed:
             file.write(f'changed\t{key}\n')
+        for name in sorted(gate_names):
+            routed_name = gate_names[name] or (gates[name][0] if name in gates else '')
+            file.write(f'pair\t{name}\t{routed_name}\n')
         for name, master, enable, scan_enable, reference, clock in gates.values():
             file.write(f'gate\t{name}\t{master}\t{enable}\t{scan_enable}\t{reference}\t{clock}\n')
         for name, master, clock, data, reference in flops:
