@@ -156,8 +156,9 @@ signoff-layout:
 	if [ -n "$$failed" ]; then echo "signoff-layout: FAIL in$$failed"; exit 1; fi; \
 	echo "signoff-layout: PASS"
 
-# Sign off every database of the release: the 1.06 GHz slice (route_9), the release 1.1 ECO on it (recovery_4) and the
-# 1.2 GHz grade, each with the project's own checks, every step even after a failure
+# Sign off every database of the release: the 1.06 GHz slice (route_9), the release 1.1 ECO on it (recovery_4), the
+# 1.2 GHz grade and functional ECO 1 on recovery_4 and on the grade, each with the project's own checks, every step even
+# after a failure
 signoff:
 	@+failed=""; \
 	echo "signoff: the 1.06 GHz slice"; \
@@ -165,6 +166,10 @@ signoff:
 	$(recovery_signoff_steps) \
 	echo "signoff: the 1.2 GHz grade"; \
 	$(MAKE) --no-print-directory signoff-layout GRADE=1200 || failed="$$failed voq_slice-1200"; \
+	echo "signoff: functional ECO 1 on recovery_4"; \
+	$(MAKE) --no-print-directory signoff-eco1 GRADE= || failed="$$failed voq_slice-eco1"; \
+	echo "signoff: functional ECO 1 on grade_3"; \
+	$(MAKE) --no-print-directory signoff-eco1 GRADE=1200 || failed="$$failed voq_slice-1200-eco1"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "signoff: PASS"
 
@@ -209,6 +214,7 @@ include recovery_signoff.mk
 
 # Functional ECO 1 on both grades
 include eco1.mk
+include eco1_bench.mk
 
 # Compare the slews of the final layout under the flow's estimates and extraction with sign-off's extraction at SS
 # Sign-off's parasitics must come from the same layout (COMPARE_SPEF=..., default the last whole run's).

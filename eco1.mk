@@ -137,10 +137,14 @@ $(ECO1_DIR)/eco1.gds: $(ECO1_DIR)/eco1.def $(ECO1_DIR)/eco1.odb flow/stream.py
 	    { rm -f $@; tail -n 20 $(ECO1_DIR)/eco1_gds.log; echo "eco1: streaming $< FAILED"; exit 1; }
 	@grep -E '^stream:' $(ECO1_DIR)/eco1_gds.log
 
+# Print the except list of the [frozen] table of the ECO's configuration from its plan
+eco1-except: $(ECO1_PLAN)
+	@python3 eco/eco1/frozen_except.py $(ECO1_PLAN)
+
 eco1-plan: $(ECO1_PLAN)
 eco1: $(ECO1_DIR)/eco1.def $(ECO1_DIR)/eco1.gds
 
-.PHONY: eco1-plan eco1
+.PHONY: eco1-plan eco1-except eco1
 
 # Point the views at the ECO database, with the ECO's configuration
 ECO1_VIEWS_SETTINGS = FINAL_ODB=$(ECO1_DIR)/eco1.odb FINAL_DEF=$(ECO1_DIR)/eco1.def FINAL_GDS=$(ECO1_DIR)/eco1.gds \

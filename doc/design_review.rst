@@ -488,3 +488,137 @@ a design review.
      - The README and each release record name the release commit; a tag is
        never the only name of a release.
      - README, Status and release sections; runs/release_1_2.rst.
+
+Release 1.2 review
+==================
+
+The review of release 1.2 found two faults in the repository's layout for
+its users, both fixed in release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV-18
+     - The README was 723 lines, most of them release sections, so a chip
+       team had to read history to find the targets and the status.
+     - low
+     - The README keeps the design, the picture, the targets with a column
+       for each database to integrate, the status, what is open, how to
+       build and test, the views and the tools. The release sections moved
+       to doc/release_notes.rst.
+     - README; doc/release_notes.rst.
+   * - RV-19
+     - CI took 2,361 s beside the release run and about 1,540 s alone,
+       against an aim of 20 minutes, because make ci ran its steps one
+       after another on a 15-core machine.
+     - low
+     - make ci runs seven independent chains side by side with pinned
+       thread counts (scripts/ci_chains.sh), prints each step's and chain's
+       time, and keeps every check.
+     - CI runs recorded in runs/release_1_3.rst.
+
+Functional ECO 1 review
+=======================
+
+Functional ECO 1 changes the issue stage's guard and the configuration
+crossing, so it was reviewed as an architecture change, against the
+specification's section Functional ECO 1 and the RTL patch, by working
+concrete cases through both. Four faults were found and fixed. The cases
+that held are listed too, with what covers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - ID
+     - Case
+     - Severity
+     - Fix or finding
+     - Covered by
+   * - E1-1
+     - The ECO's bench was still the locked bench, whose registers test
+       expects ERROR at 0x48. On the patched RTL the write is taken and the
+       run fails.
+     - medium
+     - The patched bench (eco/eco1/tb.patch) probes unmapped offsets from
+       0x4C and tests 0x48 as a setting.
+     - make eco1-bench, test registers.
+   * - E1-2
+     - The Errors table said that the core refuses T_RC below 4, and the new
+       row said that the register file refuses a limit of 0. Both are
+       refused by the register file.
+     - low
+     - Both rows say the register file.
+     - Patched registers test.
+   * - E1-3
+     - A write of 0x200 sets bits 8:0 to 0 and is refused, but the table
+       named only 0.
+     - low
+     - The tables say that a value whose bits 8:0 are 0 is refused.
+     - Patched registers test (write of 0x200).
+   * - E1-4
+     - The specification pointed to a derivation of the bound that it did
+       not hold, and its issue rule still named 320 alone.
+     - low
+     - The ECO's section gives the derivation, and the issue rule names the
+       setting of the ECO databases.
+     - Patched bench, bound at limits 1, 40 and 511.
+   * - E1-5
+     - A limit lowered below the running count (326 counted at 511, then 50
+       written, T_RC = 63, 833 ps).
+     - sound
+     - The guard closed in the first cycle after the core took 50, and a
+       read followed 30 cycles later, within T_RC + 16. The release's
+       compare at equality would have left the guard open.
+     - Patched bench, write below the running count.
+   * - E1-6
+     - Limits of 0, 1 and 511.
+     - sound
+     - 0 never reaches the core's copy. At 1 the guard never holds on a
+       leftover count, because the retry count reaches 0 at the edge at
+       which the read clears the counter. At 511 the counter stops without
+       wrapping.
+     - Patched bench, registers and bound phases.
+   * - E1-7
+     - A write during a core reset, during the configuration load, and one
+       ended by a core reset.
+     - sound
+     - ERROR without wait states in reset. Behind the load the write waits
+       and is taken. A write ended by a core reset restores the view from
+       the backup, and the core reloads it.
+     - Patched bench, core_reset.
+   * - E1-8
+     - Each reset alone and overlapping, and a fab reset during a write of
+       0x48.
+     - sound
+     - The copy returns to 320 and reloads from the view after a core reset.
+       The view reloads from the core's copy after a fab reset, and holds the
+       old or the new value as documented.
+     - Patched bench, core_reset, fab_reset, overlap_reset.
+   * - E1-9
+     - Offset 0x48 shares index bits 2:0 with HASH_SEED0.
+     - sound
+     - The write index of 0x48 is STATUS's, which takes no write, so seeds,
+       the seed rule and the other settings are untouched. 0x4C, 0x50,
+       misaligned and wrong-size accesses get ERROR.
+     - Patched bench, registers.
+   * - E1-10
+     - The reset value against the release.
+     - sound
+     - At a fixed limit the count never passes it, so the compare at or
+       above acts as the release's compare at equality. The workload and
+       latency figures repeat.
+     - Patched bench, workload and latency.
+   * - E1-11
+     - The crossing and the timing of the compare at 833 ps.
+     - sound
+     - The new bits move inside the view, copy and reply registers behind
+       their clock gates and handshake. The compare is about four levels
+       between registers.
+     - Sign-off crossings and slack on both ECO databases.

@@ -1660,3 +1660,46 @@ feeds the ingress unit's ing_ready flop and the enable of the counter's
 clock gate, about four levels of logic. The copy changes only
 when the crossing loads it, so the path is an ordinary register-to-register
 path of one core_clk period, without an exception, at 943 ps and at 833 ps.
+
+Implementation of the ECO
+-------------------------
+
+The ECO is one scripted stage on each routed database (``make eco1`` on
+recovery_4 in build/eco1, ``make GRADE=1200 eco1`` on grade_3 in
+build/1200/eco1), from the same scripts in eco/eco1/. The base's RTL, flow
+scripts and constraints are not touched, so make still rebuilds route_9,
+recovery_4 and grade_3 byte for byte.
+
+1. Synthesis of the patched copy, with the grade's own settings.
+2. The plan (eco/eco1/graft_plan.py) simulates the base's netlist and the
+   patched synthesis on the same random values of their registers, ports
+   and macro outputs, and compares every end point: register inputs, clock
+   gate enables, macro inputs and outputs. The end points of the units that
+   the patch changes, and the two that read their changed outputs
+   (u_ingress.ing_ready and ahb_hrdata), are in the scope. An end point in
+   the scope that simulation finds unchanged is proved unchanged by ABC's
+   combinational equivalence check, because a difference may need values
+   that simulation does not draw. Outside the scope an end point may differ
+   where each synthesis uses states that never occur. Those keep their
+   routed logic, and the equivalence check of the result judges them.
+3. The plan copies the fan-in cone of each changed end point from the
+   patched synthesis, down to nets that a net of the base is proved to
+   equal, and lists the base's cells that the change leaves without loads.
+4. The graft (eco/eco1/graft.tcl) adds the new cells under the prefix
+   eco1\_, and the new registers under their RTL names as scan flops of
+   their neighbours' master. Each new register takes the clock net of the
+   register bit beside it, or of a new clock gate placed beside that bit
+   where synthesis gates the new field on its own, as it gates every field
+   of the view. Each new register is stitched into its neighbour's chain
+   just ahead of it, and the chain list is written anew. The graft then
+   moves the changed end points to the new logic, removes the dead cells,
+   and places each new cell at the mean of the cells that it connects, with
+   every standing cell locked during legalization.
+5. The route stage (eco/eco1/route.tcl) routes the graft's nets
+   incrementally, repairs slew, capacitance, setup and hold with every
+   standing cell and net held, so that only the changed paths change,
+   routes the repair, fills and checks the rules and the antennas.
+
+The equivalence check proves each ECO netlist equal to the patched RTL, and
+sign-off's frozen table holds every other cell of the base to its master,
+place, logic and clock.

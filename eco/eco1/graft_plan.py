@@ -673,7 +673,8 @@ def main():
             if kind == 'reg':
                 file.write(f'end\t{routed.registers[name]}\tD\t{reference}\n')
             elif kind == 'gate':
-                file.write(f'end\t{name}\tENA\t{reference}\n')
+                sinks = sorted(routed.registers[sink] for sink in routed_sinks[name] if sink in routed.registers)
+                file.write(f'end\t{name}\tENA\t{reference}\t{" ".join(sinks)}\n')
             elif kind == 'macro':
                 instance, pin = name.split('/')
                 file.write(f'end\t{instance}\t{pin}\t{reference}\n')
