@@ -188,6 +188,21 @@ sources.VSS = [["M9", 29.760, 37.500], ["M9", 40.000, 37.500], ["M9", 29.760, 87
 figure = "power_mw"
 max = 64
 
+# Layout change of the ECO: no standing cell moves or changes its master
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# Cells added: the patched synthesis's cones of the changed end points (223 to 235 cells), the 27 registers, the two
+# clock gates of the view's new field and a few repair buffers
+[[goal]]
+figure = "cells_added"
+max = 300
+
 # Hand-off abstract and timing models of the ECO database, rebuilt by make GRADE=1200 views-eco1 (make GRADE=1200 views-eco1-update
 # renews the committed copies)
 [[rebuilt]]
