@@ -62,11 +62,12 @@ $(PNR_DIR)/place.png: $(PNR_DIR)/place.def
 	@echo "pnr: picture $@"
 
 # Hold the placed design to the floorplan and scan targets, then see the check fail on a copy broken in memory
-# (CHECK_DEF=... CHECK_STAGE=routed CHECK_LOG_DIR=... for a routed database)
+# (CHECK_DEF=... CHECK_STAGE=routed CHECK_LOG_DIR=... for a routed database, CHECK_CHAINS=... for an ECO's chains)
 CHECK_DEF ?= $(PNR_DIR)/place.def
 CHECK_STAGE ?= placed
 CHECK_LOG_DIR ?= $(PNR_DIR)
-CHECK_RUN = FLOW_HOME=$(FLOW_HOME) CHECK_DEF=$(CHECK_DEF) CHECK_STAGE=$(CHECK_STAGE) CHECK_CHAINS=$(PNR_DIR)/scan_chains.txt \
+CHECK_CHAINS ?= $(PNR_DIR)/scan_chains.txt
+CHECK_RUN = FLOW_HOME=$(FLOW_HOME) CHECK_DEF=$(CHECK_DEF) CHECK_STAGE=$(CHECK_STAGE) CHECK_CHAINS=$(CHECK_CHAINS) \
     $(LAYOUT_VIEWER) -no_init -exit scripts/check_floorplan.tcl
 check-floorplan: $(CHECK_DEF)
 	@mkdir -p $(CHECK_LOG_DIR)
