@@ -159,19 +159,51 @@ signoff-layout:
 # Sign off every database of the release: the 1.06 GHz slice (route_9), the release 1.1 ECO on it (recovery_4), the
 # 1.2 GHz grade and functional ECO 1 on recovery_4 and on the grade, each with the project's own checks, every step even
 # after a failure
+# The two grades share nothing but the patched sources, so they run side by side, each with its own sign-off threads
+# and the layout's pinned thread count, which keeps every database byte for byte.
+SIGNOFF_GRADE_THREADS ?= 7
+SIGNOFF_LOGS := build/signoff-logs
 signoff:
+	@+mkdir -p $(SIGNOFF_LOGS); \
+	$(MAKE) --no-print-directory eco1-src || exit 1; \
+	start=$$(date +%s); \
+	echo "signoff: the 1.06 GHz databases, log $(SIGNOFF_LOGS)/slice.log"; \
+	$(MAKE) --no-print-directory signoff-slice SIGNOFF_THREADS=$(SIGNOFF_GRADE_THREADS) > $(SIGNOFF_LOGS)/slice.log 2>&1 & slice=$$!; \
+	echo "signoff: the 1.2 GHz databases, log $(SIGNOFF_LOGS)/grade.log"; \
+	$(MAKE) --no-print-directory signoff-grade SIGNOFF_THREADS=$(SIGNOFF_GRADE_THREADS) > $(SIGNOFF_LOGS)/grade.log 2>&1 & grade=$$!; \
+	failed=""; \
+	wait $$slice || failed="$$failed 1.06-GHz"; \
+	wait $$grade || failed="$$failed 1.2-GHz"; \
+	for log in slice grade; do \
+	    echo "signoff: summary of $(SIGNOFF_LOGS)/$$log.log"; \
+	    grep -E '^(signoff|signoff-layout|signoff-eco1|SIGNOFF|slvt_share|scan-shift|reset-sim|rules-report|check-floorplan):' \
+	        $(SIGNOFF_LOGS)/$$log.log | grep -v -E '^(scan-shift|reset-sim): (chain|run) ' || true; \
+	    grep -E '^SIGNOFF ' $(SIGNOFF_LOGS)/$$log.log || true; \
+	done; \
+	echo "signoff: both grades in $$(( $$(date +%s) - start )) s"; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
+	echo "signoff: PASS"
+
+# The 1.06 GHz databases: route_9, recovery_4 and ECO 1 on recovery_4
+signoff-slice:
 	@+failed=""; \
 	echo "signoff: the 1.06 GHz slice"; \
 	$(MAKE) --no-print-directory signoff-layout GRADE= || failed="$$failed voq_slice"; \
 	$(recovery_signoff_steps) \
-	echo "signoff: the 1.2 GHz grade"; \
-	$(MAKE) --no-print-directory signoff-layout GRADE=1200 || failed="$$failed voq_slice-1200"; \
 	echo "signoff: functional ECO 1 on recovery_4"; \
 	$(MAKE) --no-print-directory signoff-eco1 GRADE= || failed="$$failed voq_slice-eco1"; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
+	echo "signoff: PASS of the 1.06 GHz databases"
+
+# The 1.2 GHz databases: grade_3 and ECO 1 on it
+signoff-grade:
+	@+failed=""; \
+	echo "signoff: the 1.2 GHz grade"; \
+	$(MAKE) --no-print-directory signoff-layout GRADE=1200 || failed="$$failed voq_slice-1200"; \
 	echo "signoff: functional ECO 1 on grade_3"; \
 	$(MAKE) --no-print-directory signoff-eco1 GRADE=1200 || failed="$$failed voq_slice-1200-eco1"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
-	echo "signoff: PASS"
+	echo "signoff: PASS of the 1.2 GHz databases"
 
 # Hand-off views
 include views.mk
@@ -343,5 +375,5 @@ rules-report-bad:
 	done; \
 	if [ -n "$$failed" ]; then echo "rules-report-bad: FAIL in$$failed"; exit 1; fi
 
-.PHONY: synth bench bench16 bench-bad-stimulus early ci ci-equivalence ci-early ci-regress ci-grade grade-bench signoff signoff-layout views
+.PHONY: synth bench bench16 bench-bad-stimulus early ci ci-equivalence ci-early ci-regress ci-grade grade-bench signoff signoff-slice signoff-grade signoff-layout views
 .PHONY: extraction-compare scan-shift scan-shift-bad reset-sim reset-sim-bad rules-report rules-report-placed rules-report-bad

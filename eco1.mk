@@ -177,7 +177,7 @@ else \
     $(MAKE) --no-print-directory GRADE=$(GRADE) rules-report RULES_DEF=$(ECO1_DIR)/eco1.def CHECKS_DIR=$(ECO1_CHECKS_DIR) || \
         failed="$$failed eco1-rules-report"; \
     $(MAKE) --no-print-directory GRADE=$(GRADE) check-floorplan CHECK_DEF=$(ECO1_DIR)/eco1.def CHECK_STAGE=routed \
-        CHECK_LOG_DIR=$(ECO1_CHECKS_DIR) || failed="$$failed eco1-check-floorplan"; \
+        CHECK_CHAINS=$(ECO1_DIR)/scan_chains.txt CHECK_LOG_DIR=$(ECO1_CHECKS_DIR) || failed="$$failed eco1-check-floorplan"; \
     $(MAKE) --no-print-directory GRADE=$(GRADE) scan-shift SCAN_NETLIST=$(ECO1_DIR)/eco1.v \
         SCAN_CHAINS=$(ECO1_DIR)/scan_chains.txt CHECKS_DIR=$(ECO1_CHECKS_DIR) || failed="$$failed eco1-scan-shift"; \
     $(MAKE) --no-print-directory GRADE=$(GRADE) reset-sim RTL_FILES="$(ECO1_RTL_FILES)" \

@@ -800,6 +800,75 @@ What changes
   1.06 GHz slice has LVT ones, 42,702 placed cells and 6,366.8 um2 against
   recovery_4's 40,189 and 6,229.5 um2.
 
+Release 1.3: functional ECO 1
+=============================
+
+Release 1.3 puts functional ECO 1 into both databases that ship. It adds the
+READ_WAIT_LIMIT setting at offset 0x48 (voq_slice ports and registers, Read
+wait limit), with which your product sets how long a deferred read may wait
+before ingress is held. Integrate the ECO 1 database of your grade:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 25 30
+
+   * - Grade
+     - Database
+     - Views
+     - Sign-off configuration
+   * - 1.06 GHz
+     - ECO 1 on recovery_4 (``make eco1``, build/eco1)
+     - ``views/eco1/``, and ``make views-eco1`` for the rest
+     - signoff/voq_slice_eco1.toml
+   * - 1.2 GHz
+     - ECO 1 on grade_3 (``make GRADE=1200 eco1``, build/1200/eco1)
+     - ``views/1200_eco1/``, and ``make GRADE=1200 views-eco1`` for the rest
+     - signoff/voq_slice_1200_eco1.toml
+
+Programming the limit
+---------------------
+
+After reset the limit is 320 and the block behaves as the released
+databases do. To change it, write READ_WAIT_LIMIT while the core is out of
+reset, as you write T_RC. The write completes once the core has taken the
+value, and the guard uses it from then on. A value whose bits 8:0 are 0 gets
+ERROR and changes nothing. You can write it at any time, also under traffic
+(Requests that meet gives the outcome of a write while the counter runs).
+The limit is kept through a fab reset, and the core reloads the register
+file's value after a core reset, as it does every setting.
+
+Choose the limit from the longest time that your egress side can wait for a
+deferred read and the write bandwidth that you need. A read is sent at least
+once in every READ_WAIT_LIMIT + T_RC + 16 cycles in which a deferred read
+exists, while the controller grants a credit in every cycle and sends no
+refresh window. Below 319 a refresh window and a row cycle together can hold
+ingress, which costs write cycles during refresh.
+
+What does not change
+--------------------
+
+* The abstract: ``views/eco1/voq_slice.lef`` and
+  ``views/1200_eco1/voq_slice.lef`` equal ``views/voq_slice.lef`` byte for
+  byte, so a chip floorplan made for the released databases takes the ECO
+  databases unchanged.
+* The ports, the clocks, the port budgets and every register but 0x48.
+* Every cell of the base but those that the ECO adds, rewires or removes.
+  Sign-off's frozen table holds the rest to the base's master, place, logic
+  and clock (specification, Implementation of the ECO).
+
+What changes
+------------
+
+* Offset 0x48 is READ_WAIT_LIMIT, and offsets from 0x4C up get ERROR.
+* The timing models, ``views/eco1/voq_slice_slow.lib`` and
+  ``voq_slice_fast.lib`` (and those of ``views/1200_eco1/``), are rebuilt
+  from the ECO databases.
+* Scan: the 27 new registers are in the chains of their neighbours. The
+  core_clk chain that holds the configuration copy grows by 18 flops (chain
+  11 to 600 at 1.06 GHz, chain 10 to 599 at 1.2 GHz), and the fab_clk chain
+  16 grows to 211. The chain order is build/eco1/scan_chains.txt (and
+  build/1200/eco1/scan_chains.txt), which your pattern generation must use.
+
 Sign-off status
 ===============
 

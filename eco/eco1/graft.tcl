@@ -133,6 +133,7 @@ foreach line $plan {
 }
 
 # Add the new clock gates beside the registers that they clock, on the clock net of that register's neighbour
+# Like every clock gate of the layout, a new one opens on the scan enable, which its neighbour's scan input shares.
 set gate_anchors [dict create]
 foreach line $plan {
     set fields [split $line \t]
@@ -154,7 +155,10 @@ foreach line $plan {
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
     lappend new_insts $inst
     attach [find_iterm $inst ENA] [plan_net $enable]
-    attach [find_iterm $inst SE] [plan_net $scan_enable]
+    if {$scan_enable ne "scan"} {
+        error "graft: clock gate $name takes $scan_enable as its test enable, not the scan enable"
+    }
+    attach [find_iterm $inst SE] [[find_iterm $anchor SE] getNet]
     attach [find_iterm $inst GCLK] [plan_net $output]
     attach [find_iterm $inst CLK] [[find_iterm $anchor CLK] getNet]
     dict set anchors $name [$anchor getName]
@@ -360,7 +364,7 @@ set chain_out [open $results_dir/scan_chains.txt w]
 puts $chain_out "# chain clock scan_in scan_out flops; each flop passes QN to the next SI, so the chain inverts per flop"
 foreach chain $chains {
     lassign $chain head flops
-    puts $chain_out [lreplace $head end end [llength $flops]]
+    puts $chain_out [regsub {\d+$} $head [llength $flops]]
     foreach flop $flops {
         puts $chain_out "  $flop"
     }

@@ -588,7 +588,8 @@ def main():
             counter[0] += 1
             gates[name] = [f'{arguments.prefix}gate_{counter[0]}', master, None, None, reference, None]
             gates[name][2] = graft(pins['ENA'])
-            gates[name][3] = graft(pins['SE'])
+            # Every clock gate of the layout opens on the scan enable in shift, which the graft connects
+            gates[name][3] = 'scan'
             gates[name][5] = clock_of(pins['CLK'])
         return gates[name][4]
 
