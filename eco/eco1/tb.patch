@@ -185,7 +185,7 @@ diff -ruN a/tb/voq_slice_tb.sv b/tb/voq_slice_tb.sv
        last_read_edge = edge_now;
        if (record_reads) begin
          read_banks.push_back(bank_index);
-@@ -1030,58 +1071,139 @@
+@@ -1030,58 +1071,140 @@
  
        judge_latency(edge_now);
  
@@ -264,14 +264,15 @@ diff -ruN a/tb/voq_slice_tb.sv b/tb/voq_slice_tb.sv
  
 +        // Check ing_ready below the limit
 +        // The slice clears its count at the read's issue decision, up to two edges before the bench sees the read, and
-+        // ing_ready is a flop, so the check keeps four edges from the limit and three from the read.
++        // ing_ready is a flop, so the check keeps four edges from the limit and three from the read. Two writes or fewer
++        // leave room in the write queue, and they drain once ing_ready falls.
 +        if (ing_ready === 1'b1) begin
 +          open_reported = 0;
 +        end
 +        if (edge_now - last_read_edge >= 3 && model.guard_most + 4 < wait_limit_low() && edge_now >= limit_change_edge + 4
-+            && model.writes.size() <= 2 && cfg_enable && core_high_age > ready_rise_cycles) begin
++            && cfg_enable && core_high_age > ready_rise_cycles) begin
 +          open_checks++;
-+          if (ing_ready !== 1'b1 && !open_reported) begin
++          if (ing_ready !== 1'b1 && model.writes.size() <= 2 && !open_reported) begin
 +            open_reported = 1;
 +            fail($sformatf("ing_ready low with %0d writes waiting at a count of at most %0d, below the read wait limit %0d",
 +                           model.writes.size(), model.guard_most, wait_limit_low()));
@@ -340,7 +341,7 @@ diff -ruN a/tb/voq_slice_tb.sv b/tb/voq_slice_tb.sv
        if (ing_valid && !ing_ready && model.writes.size() <= 2 && cfg_enable && core_high_age > ready_rise_cycles) begin
          guard_cycles++;
        end
-@@ -1314,9 +1436,15 @@
+@@ -1314,9 +1437,15 @@
        if (fab_low_age >= 3) begin
          fab_seen_reset = 1;
        end
@@ -356,7 +357,7 @@ diff -ruN a/tb/voq_slice_tb.sv b/tb/voq_slice_tb.sv
      end
      if (fab_low_age > 0) begin
        ahb_phase = 0;
-@@ -1484,6 +1612,14 @@
+@@ -1484,6 +1613,14 @@
        HASH_SEED1: set_seeds(model.seed0, data[18:0]);
        T_RC: cfg_t_rc = int'(data[5:0]);
        T_RFC: cfg_t_rfc = int'(data[7:0]);
@@ -371,7 +372,7 @@ diff -ruN a/tb/voq_slice_tb.sv b/tb/voq_slice_tb.sv
        default: ;
      endcase
    endtask
-@@ -1499,6 +1635,10 @@
+@@ -1499,6 +1636,10 @@
        cfg_enable = cfg_enable && data[0];
        enable_edge = 32'h3FFF_FFFF;
      end
@@ -382,7 +383,7 @@ diff -ruN a/tb/voq_slice_tb.sv b/tb/voq_slice_tb.sv
      burst_addr[0] = address;
      burst_write[0] = 1;
      burst_size[0] = 3'd2;
-@@ -1519,6 +1659,9 @@
+@@ -1519,6 +1660,9 @@
      if (address == T_RC || address == T_RFC) begin
        timing_settle = cycle;
      end
@@ -392,7 +393,7 @@ diff -ruN a/tb/voq_slice_tb.sv b/tb/voq_slice_tb.sv
    endtask
  
    task automatic reg_read(bit [7:0] address, output logic [31:0] data, input bit expect_error, input bit immediate = 0,
-@@ -1731,6 +1874,7 @@
+@@ -1731,6 +1875,7 @@
    task automatic test_workload();
      real gbps;
      real share;
@@ -400,7 +401,7 @@ diff -ruN a/tb/voq_slice_tb.sv b/tb/voq_slice_tb.sv
      start_up();
  
      // Keep T_RC at NUM_BANKS / 2 or below, where the throughput target applies
-@@ -1756,6 +1900,11 @@
+@@ -1756,6 +1901,11 @@
      if (share < 45.0) begin
        fail($sformatf("reads are %0.1f%% of the commands, under 45%%", share));
      end
@@ -412,7 +413,7 @@ diff -ruN a/tb/voq_slice_tb.sv b/tb/voq_slice_tb.sv
    endtask
  
    // Latency of isolated reads, same-edge pairs and unexpected return tags
-@@ -2501,7 +2650,6 @@
+@@ -2501,7 +2651,6 @@
      wait_cycles(100);
      auto_reads = 1;
      gap_check = 1;
@@ -420,7 +421,7 @@ diff -ruN a/tb/voq_slice_tb.sv b/tb/voq_slice_tb.sv
      writes_while_waiting = 0;
      reads_before = count_reads;
      wait_cycles(2500);
-@@ -2532,6 +2680,196 @@
+@@ -2532,6 +2681,196 @@
      drain(4000);
      check_counters(0, 0);
      check_idle();
@@ -617,7 +618,7 @@ diff -ruN a/tb/voq_slice_tb.sv b/tb/voq_slice_tb.sv
    endtask
  
    // Core reset alone in mid-traffic with a full egress receiver
-@@ -2645,6 +2983,178 @@
+@@ -2645,6 +2984,178 @@
      // Reset the core in mid-traffic while a counter read waits for the core's answer
      progress("reset the core in mid-traffic while a counter read waits for the core's answer");
      check_read_at_reset();
@@ -796,7 +797,7 @@ diff -ruN a/tb/voq_slice_tb.sv b/tb/voq_slice_tb.sv
    endtask
  
    // A counter read that waits on the core when its reset begins must end with ERROR within COUNTER_ABORT_EDGES
-@@ -2787,9 +3297,9 @@
+@@ -2787,9 +3298,9 @@
    // Offer a CTL_CREDITS write and lower core_rst_n a given delay after a given number of fab_clk edges, then count the
    // fab_clk edges from the fall to the edge that ends the response
    task automatic write_with_fall(logic [31:0] data, bit immediate, int fall_edges, real fall_delay, output int edges,
@@ -808,7 +809,7 @@ diff -ruN a/tb/voq_slice_tb.sv b/tb/voq_slice_tb.sv
      burst_write[0] = 1;
      burst_size[0] = 3'd2;
      burst_wdata[0] = data;
-@@ -3054,10 +3564,79 @@
+@@ -3054,10 +3565,79 @@
      drain(3000);
      check_counters(0, 0);
      check_idle();
@@ -889,7 +890,7 @@ diff -ruN a/tb/voq_slice_tb.sv b/tb/voq_slice_tb.sv
      logic [31:0] value;
      wait_for_load("after overlapping resets", 0);
      reg_read(HASH_SEED0, value, 0);
-@@ -3066,12 +3645,16 @@
+@@ -3066,12 +3646,16 @@
        reg_check(CTRL, 1);
        reg_check(T_RC, t_rc);
        reg_check(T_RFC, t_rfc);
@@ -906,7 +907,7 @@ diff -ruN a/tb/voq_slice_tb.sv b/tb/voq_slice_tb.sv
        set_seeds(19'h0, 19'h7FFFF);
        cfg_t_rc = 16;
        cfg_t_rfc = 200;
-@@ -3104,9 +3687,12 @@
+@@ -3104,9 +3688,12 @@
      end
      reg_check(CTRL, 0);
      reg_check(T_RC, 16);
@@ -919,7 +920,7 @@ diff -ruN a/tb/voq_slice_tb.sv b/tb/voq_slice_tb.sv
      wait_fab(20);
      #0.3;
      core_rst_n = 1'b1;
-@@ -3114,6 +3700,7 @@
+@@ -3114,6 +3701,7 @@
      wait_for_load("after overlapping resets", 0);
      settle_load();
      configure(10, 100, 19'h31337, 19'h7FFFF);
@@ -927,7 +928,7 @@ diff -ruN a/tb/voq_slice_tb.sv b/tb/voq_slice_tb.sv
      enable();
      auto_writes = 1;
      ref_period = 71;
-@@ -3146,6 +3733,7 @@
+@@ -3146,6 +3734,7 @@
      reg_check(CTRL, 0);
      reg_check(HASH_SEED0, 0);
      reg_check(T_RC, 16);
@@ -935,7 +936,7 @@ diff -ruN a/tb/voq_slice_tb.sv b/tb/voq_slice_tb.sv
      cfg_enable = 0;
      enable_edge = cycle;
      cfg_t_rc = 16;
-@@ -3155,6 +3743,7 @@
+@@ -3155,6 +3744,7 @@
      expect_live = 1;
      wait_cycles(100);
      configure(12, 90, 19'h0BEEF, 19'h7FFFF);
@@ -943,7 +944,7 @@ diff -ruN a/tb/voq_slice_tb.sv b/tb/voq_slice_tb.sv
      enable();
      wait_cycles(600);
  
-@@ -3174,7 +3763,7 @@
+@@ -3174,7 +3764,7 @@
      #0.5;
      fab_rst_n = 1'b1;
      wait_fab(2);
@@ -952,7 +953,7 @@ diff -ruN a/tb/voq_slice_tb.sv b/tb/voq_slice_tb.sv
      auto_writes = 1;
      wait_cycles(100);
      auto_reads = 1;
-@@ -3190,6 +3779,7 @@
+@@ -3190,6 +3780,7 @@
        drain(3000);
        reg_write(CTRL, 0, 0);
        configure(12, 90, 19'h0BEEF, 19'h7FFFF);
@@ -960,7 +961,7 @@ diff -ruN a/tb/voq_slice_tb.sv b/tb/voq_slice_tb.sv
        enable();
        expect_live = 0;
      end
-@@ -3206,7 +3796,7 @@
+@@ -3206,7 +3797,7 @@
      #0.3;
      core_rst_n = 1'b1;
      wait_fab(2);
@@ -969,7 +970,7 @@ diff -ruN a/tb/voq_slice_tb.sv b/tb/voq_slice_tb.sv
      auto_writes = 1;
      wait_cycles(100);
      auto_reads = 1;
-@@ -3216,6 +3806,14 @@
+@@ -3216,6 +3807,14 @@
      // Offers stood from the first cycle after the reset, so the stall counts may differ by the synchronizer's cycles
      check_counters(0, 3);
      check_idle();
@@ -984,7 +985,7 @@ diff -ruN a/tb/voq_slice_tb.sv b/tb/voq_slice_tb.sv
    endtask
  
    // Registers, errors and counters
-@@ -3273,6 +3871,10 @@
+@@ -3273,6 +3872,10 @@
      for (bit [7:0] address = WRITES; address <= EXCESS_CREDITS; address += 4) begin
        reg_check(address, 0);
      end
@@ -995,7 +996,7 @@ diff -ruN a/tb/voq_slice_tb.sv b/tb/voq_slice_tb.sv
  
      // Write every setting and read it back
      progress("write every setting and read it back");
-@@ -3287,6 +3889,63 @@
+@@ -3287,6 +3890,63 @@
      reg_write(CTRL, 32'hFFFF_FFFE, 0);
      reg_check(CTRL, 0);
  
@@ -1059,7 +1060,7 @@ diff -ruN a/tb/voq_slice_tb.sv b/tb/voq_slice_tb.sv
      // Refuse T_RC below 4 and seeds while enabled
      progress("refuse T_RC below 4 and seeds while enabled");
      reg_write(T_RC, 3, 1);
-@@ -3299,6 +3958,9 @@
+@@ -3299,6 +3959,9 @@
      reg_write(HASH_SEED1, 32'h12345, 1);
      reg_write(HASH_SEED0, 32'h12345, 1);
      reg_check(HASH_SEED1, 32'h25A5A);
@@ -1069,7 +1070,7 @@ diff -ruN a/tb/voq_slice_tb.sv b/tb/voq_slice_tb.sv
      reg_write(CTRL, 0, 0);
  
      // Refuse writes to read-only registers, unmapped offsets and narrow sizes
-@@ -3310,7 +3972,7 @@
+@@ -3310,7 +3973,7 @@
      end
      for (int index = 0; index < 6; index++) begin
        bit [7:0] address;
@@ -1078,7 +1079,7 @@ diff -ruN a/tb/voq_slice_tb.sv b/tb/voq_slice_tb.sv
        reg_write(address, 32'h1, 1);
        reg_read(address, value, 1);
      end
-@@ -3360,8 +4022,53 @@
+@@ -3360,8 +4023,53 @@
      end
      cfg_t_rc = 33;
      cfg_t_rfc = 77;
@@ -1132,7 +1133,7 @@ diff -ruN a/tb/voq_slice_tb.sv b/tb/voq_slice_tb.sv
      // Run traffic with stalls and count them
      progress("run traffic with stalls and count them");
      configure(16, 200, 19'h0F00D, 19'h7FFFF);
-@@ -3616,8 +4323,23 @@
+@@ -3616,8 +4324,23 @@
      last_unsent_edge = 0;
      last_read_edge = 0;
      gap_check = 0;
@@ -1157,11 +1158,11 @@ diff -ruN a/tb/voq_slice_tb.sv b/tb/voq_slice_tb.sv
      most_writes_while_waiting = 0;
      guard_ready_before = 0;
      guard_checks = 0;
-@@ -3738,6 +4460,8 @@
+@@ -3738,6 +4461,8 @@
      $display("checked %0d reads that met only writes to other banks against one lost turn", contested_checked);
      $display("checked the readies against their margins in %0d cycles, ctl_wdata between write commands in %0d", ready_checks,
               wdata_checks);
-+    $display("checked ing_ready under the read-starvation guard in %0d cycles, and above it in %0d", guard_checks,
++    $display("checked ing_ready under the read-starvation guard in %0d cycles, and below its limit in %0d", guard_checks,
 +             open_checks);
      if (compared_writes == 0 || compared_cells == 0) begin
        fail("the test checked no traffic");
