@@ -495,7 +495,9 @@ were taken before ing_ready fell and the turns that they take with the reads.
 When the core takes a new limit that is below the running count, the guard
 closes at once, so a read is then sent within T_RC + 16 cycles. When it takes
 a higher limit while the guard is closed, the guard opens and the counter
-counts on towards the new limit.
+counts on towards the new limit from the count at which it stopped. The
+read that is waiting then may wait the new bound plus the cycles for which
+the guard was closed, and the bound holds again from the next read on.
 
 Returns
 =======

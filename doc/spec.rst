@@ -1648,7 +1648,11 @@ are then sent, each taking turns with the read side, and no new write
 restarts a timer, so the oldest deferred read's bank becomes eligible within
 T_RC cycles of its last command. A limit lowered below the running count
 closes the guard in the first cycle after the core takes it, so the bound
-from then on is T_RC + 16 cycles. The patched testbench measures the bound
+from then on is T_RC + 16 cycles. A limit raised while the guard is closed
+lets the count go on from the old limit, so the read that waits then may
+also wait the cycles for which the guard was closed (503 cycles measured at
+a raise from 100 to 400, against 479 for the new limit alone, in the
+patched bench's trc63 run of eco1_signoff_1). The patched testbench measures the bound
 under write-heavy traffic at T_RC = 63 for a low and a high limit.
 
 Timing of the compare
