@@ -1652,7 +1652,7 @@ from then on is T_RC + 16 cycles. A limit raised while the guard is closed
 lets the count go on from the old limit, so the read that waits then may
 also wait the cycles for which the guard was closed (503 cycles measured at
 a raise from 100 to 400, against 479 for the new limit alone, in the
-patched bench's trc63 run of eco1_signoff_1). The patched testbench measures the bound
+patched bench's trc63 run, eco1_bench). The patched testbench measures the bound
 under write-heavy traffic at T_RC = 63 for a low and a high limit.
 
 Timing of the compare

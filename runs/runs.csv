@@ -63,3 +63,4 @@ grade_exceptions,2026-12-21,f668c2a,check,,,,,,,,"make GRADE=1200 exceptions on 
 ci_1_2,2026-12-21,ffef448,ci,,,,,,,,".ci/run with HOME unset on a fresh clone (2,361 s beside the release run): the slice's steps and the 1.2 GHz grade's locked bench, placement, equivalence and early sign-off, ci: PASS"
 release_1_2,2026-12-21,e719fe5,signoff,81.5,0.0,10.1,0,0,6366.8,42702,"make signoff PNR_THREADS=8 SIGNOFF_THREADS=10 SIGNOFF_FLAGS=--release from an empty build in a fresh clone (142 minutes beside CI): route_9 and recovery_4 rebuilt byte for byte, grade_3 rebuilt byte for byte (e3559605...3011cab); SIGNOFF PASS voq_slice (30), voq_slice-recovery (31) and voq_slice-1200 (31) with nothing open; own checks pass on all three; see release_1_2.rst"
 grade_drc_draws,2026-12-21,e719fe5,drc,,,,,0,,,"signoff run signoff/voq_slice_1200.toml --only drc --seed 2, 3, 4 on grade_3: no judged marker; with the default draw 177 of 360 windows judged; see release_1_2.rst"
+eco1_bench,2026-12-22,9394e59,bench,,,,,,,,"signoff run signoff/voq_slice_eco1.toml --only lock,design,bench,mutants,coverage on the patched copy (build/eco1/signoff/tb_3): bench 12 runs pass; coverage 99.27% lines, 98.18% branches; mutants 29/30 and 20/20, draws 2 and 3 30/30 and 20/20; workload 542.0 Gb/s and 47.2% reads as released; longest read wait at T_RC 63: 41, 80 and 552 cycles at limits 1, 40 and 511; 503 cycles after a raise from 100 to 400 under the guard; make eco1-bench-bad fails the patched bench on the released RTL"
