@@ -33,6 +33,26 @@ voq_slice-1200,setup_slack_ns,0.081525
 voq_slice-1200,synth_cells,29019
 voq_slice-1200,timed_endpoints,47982
 voq_slice-1200,wire_length_um,559583
+voq_slice-1200-eco1,bench_read_rate_at_trc_banks,0.457
+voq_slice-1200-eco1,bench_read_share_pct,46.9
+voq_slice-1200-eco1,bench_read_wait_longest_at_limit_1,37
+voq_slice-1200-eco1,bench_read_wait_longest_at_limit_40,81
+voq_slice-1200-eco1,bench_read_wait_longest_at_limit_511,552
+voq_slice-1200-eco1,bench_throughput_gbps,613.2
+voq_slice-1200-eco1,cell_area_um2,6382.6
+voq_slice-1200-eco1,core_area_um2,33557.1
+voq_slice-1200-eco1,die_area_um2,34820
+voq_slice-1200-eco1,die_aspect,1.6022
+voq_slice-1200-eco1,excepted_endpoints,11540
+voq_slice-1200-eco1,exceptions,22
+voq_slice-1200-eco1,hold_slack_ns,0.006928
+voq_slice-1200-eco1,max_delays_ns,0.833
+voq_slice-1200-eco1,period_ns,0.833
+voq_slice-1200-eco1,power_mw,61.706
+voq_slice-1200-eco1,setup_slack_ns,0.009533
+voq_slice-1200-eco1,synth_cells,29090
+voq_slice-1200-eco1,timed_endpoints,48094
+voq_slice-1200-eco1,wire_length_um,563119
 voq_slice-eco1,bench_read_rate_at_trc_banks,0.467
 voq_slice-eco1,bench_read_share_pct,47.2
 voq_slice-eco1,bench_read_wait_longest_at_limit_1,41
