@@ -1707,3 +1707,47 @@ recovery_4 and grade_3 byte for byte.
 The equivalence check proves each ECO netlist equal to the patched RTL, and
 sign-off's frozen table holds every other cell of the base to its master,
 place, logic and clock.
+
+Timing exceptions of the ECO
+----------------------------
+
+The ECO adds no timing exception. Each database keeps its base's
+constraints, and the new register bits fall under the crossing bounds that
+already cover their words. ``make exceptions`` on each ECO database
+(eco1_signoff_1 and eco1_grade_signoff_1 in runs/eco1_1.rst) gives the same
+counts for both grades. Only the crossing lines change against route_9
+(Timing exceptions), each by the nine bits of the new field:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Exceptions
+     - route_9
+     - ECO 1, 1.06 GHz
+     - ECO 1, 1.2 GHz
+   * - core_clk to fab_clk (reply into the view), both modes
+     - 107
+     - 116
+     - 116
+   * - fab_clk to core_clk (view into the copy), both modes
+     - 73
+     - 82
+     - 82
+   * - every other line
+     - as in Timing exceptions
+     - the same
+     - the same
+   * - union in func, of all timed endpoints
+     - 216 of 23,991
+     - 234 of 24,047
+     - 234 of 24,047
+   * - union in shift
+     - 5,518 of 23,991
+     - 5,536 of 24,047
+     - 5,536 of 24,047
+
+Sign-off's sums agree on both databases: 11,540 excepted endpoints of
+48,094 timed over both modes. The endpoints of paths inside core_clk
+under an exception are 16 for each scan line and 1 for each reset line, as
+on route_9.
