@@ -143,6 +143,89 @@ search and the issue decision, now with 87 ps to spare at 833 ps.
 If you integrate the grade, integration.rst, Release 1.2, tells you what
 differs from the 1.06 GHz slice.
 
+Targets of the release 1.2 databases
+------------------------------------
+
+Until release 1.3 you integrated recovery_4 at 1.06 GHz and grade_3 at
+1.2 GHz. recovery_4's figures come from its whole sign-off
+recovery_signoff_1 at commit d014f38, repeated by the release runs of 1.1,
+1.1.1 and 1.2. grade_3's come from grade_signoff_3 at commit 4b6991d,
+repeated by the release run of 1.2 at commit e719fe5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Bar (1.06 GHz / 1.2 GHz)
+     - recovery_4, 1.06 GHz
+     - grade_3, 1.2 GHz
+   * - core_clk at SS with OCV
+     - 943 / 833 ps, 28 ps setup and 8 ps hold uncertainty
+     - setup +46.3 ps (SS), hold +9.5 ps (FF), both modes;
+       recovery_signoff_1
+     - setup +81.5 ps (SS), hold +10.1 ps (FF), both modes;
+       grade_signoff_3
+   * - Port budgets and port skew
+     - ing and req 380 / 336 ps, egr 420 / 371 ps, ctl 470 / 415 ps, AHB
+       2.0 ns
+     - met; core_clk port registers within 11.4 ps of the mean;
+       recovery_signoff_1
+     - met; core_clk port registers within 5.3 ps of the mean;
+       grade_signoff_3
+   * - Slew, capacitance, fanout
+     - Liberty's and the constraints' limits
+     - met, worst slew 253 ps against 320 ps at SS; recovery_signoff_1
+     - met, 0 pins over; grade_signoff_3
+   * - Throughput on the workload
+     - at least 540 / 611 Gb/s
+     - 542.0 Gb/s; recovery_signoff_1
+     - 613.2 Gb/s (bench at 0.834 ns); grade_signoff_3
+   * - Read latency, free bank; conflict check
+     - at most 5 cycles; one cycle
+     - 4 cycles; one cycle; bench assertions
+     - the same RTL and bench assertions at 0.833 ns; grade_signoff_3
+   * - SLVT share
+     - at most 25% of cells
+     - 0.7%; recovery_signoff_1
+     - 0.6%; grade_3
+   * - Static IR drop
+     - 3% per rail, 3.5 / 3.96 mW per SRAM
+     - 1.34% (9.4 mV); recovery_signoff_1
+     - 1.48% (10.4 mV); grade_signoff_3
+   * - Power on the workload, TT
+     - at most 54.67 mW / 64 mW (goals)
+     - 54.57 mW, 41.17 mW of it in the SRAMs; recovery_signoff_1
+     - 61.80 mW, 46.41 mW of it in the SRAMs; grade_signoff_3
+   * - Outline and pins
+     - 236.196 x 147.420 um (1.6:1), route_9's pins and pin order
+     - route_9's (frozen); recovery_signoff_1
+     - route_9's (frozen), abstract equal to the release's byte for byte;
+       grade_signoff_3
+   * - Utilization
+     - 56% at the start
+     - 57.8% routed; recovery_signoff_1
+     - 58.2% routed; grade_signoff_3
+   * - Routing layers
+     - signals M1 to M7, power M8 and M9
+     - met, 0 router markers; recovery_signoff_1
+     - met, 0 router markers; grade_signoff_3
+   * - Manufacturability rules
+     - zero violations
+     - 0; release_1_1_1
+     - 0; grade_3
+   * - DRC and LVS
+     - nothing beyond a stock block
+     - 0 judged markers in fourteen draws (270 of 360 windows), LVS clean;
+       release_1_1
+     - 0 judged markers in four draws (177 of 360 windows), LVS clean;
+       grade_signoff_3, release_1_2
+   * - Size
+     - at most 94,000 cells (1.2 GHz limit); planned at about 47,000
+     - 40,189 placed cells, 6,229.5 um2, and 10 macros;
+       recovery_signoff_1
+     - 42,702 placed cells, 6,366.8 um2, and 10 macros;
+       grade_signoff_3
+
 Release 1.1.1
 =============
 
