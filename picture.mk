@@ -2,7 +2,8 @@
 
 # Draw the floorplan of a placed or routed layout (PICTURE_DEF=..., default the final one)
 # The picture shows the macros, the cells by top-level unit, the pins by port prefix and the reserved M6 bands. A
-# second copy at the README's width shows what a reader sees there.
+# second copy at the README's width shows what a reader sees there. PICTURE_MARK=REGEX draws the cells that it names as
+# black squares, such as an ECO's cells.
 PICTURE_DEF ?= $(FINAL_DEF)
 PICTURE_DIR := $(GRADE_DIR)/picture
 PICTURE_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
@@ -13,6 +14,6 @@ picture:
 	@if [ ! -f $(PICTURE_DEF) ]; then echo "picture: FAIL, $(PICTURE_DEF) is missing"; exit 1; fi
 	@mkdir -p $(PICTURE_DIR)
 	@python3 scripts/floorplan_picture.py --def $(PICTURE_DEF) $(PICTURE_LEFS) --stripes flow/stripes.tcl \
-	    --out $(PICTURE_DIR)/floorplan.png --preview $(PICTURE_DIR)/floorplan_360.png
+	    --out $(PICTURE_DIR)/floorplan.png --preview $(PICTURE_DIR)/floorplan_360.png $(if $(PICTURE_MARK),--mark '$(PICTURE_MARK)')
 
 .PHONY: picture

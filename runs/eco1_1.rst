@@ -11,6 +11,17 @@ base databases as make rebuilds them (route_9 0a809eff...c053ad22,
 recovery_4 7664f63c...d918ef, grade_3 e3559605...3011cab), and each ECO
 stage takes about four minutes.
 
+.. image:: eco1_floorplan.png
+   :width: 480
+
+ECO 1 on recovery_4 by top-level unit, with the ECO's 267 cells as black
+squares (``make picture PICTURE_DEF=build/eco1/eco1.def PICTURE_MARK=...``,
+the pattern naming eco1\_ and the 27 new registers). Most sit in the
+control unit west of window 0, beside the configuration crossing, and a few
+in the issue unit. The rows there are full, so legalization carried the
+farthest cell 29.0 um from its aim without moving a standing cell. grade_3's
+picture is runs/eco1_grade_floorplan.png (254 cells, farthest 20.2 um).
+
 eco1_1: simulation alone misses rare changes
 --------------------------------------------
 

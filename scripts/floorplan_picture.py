@@ -60,6 +60,9 @@ WIDEST_NET = 40
 
 # Sizes in the picture
 MICRON = 1000
+
+# Half the side of a marked cell's square, in um
+MARK_HALF = 0.6
 TEXT_SIZE = 5.2 * MICRON
 LEGEND_TEXT_SIZE = 4.7 * MICRON
 STROKE = 0.12 * MICRON
@@ -290,6 +293,7 @@ def main():
     parser.add_argument("--width", type=int, default=1200)
     parser.add_argument("--preview", help="second picture at the README's width")
     parser.add_argument("--preview-width", type=int, default=360)
+    parser.add_argument("--mark", help="regular expression of cell names to draw as black squares over the units")
     args = parser.parse_args()
     start = time.time()
 
@@ -382,6 +386,20 @@ def main():
     core_layer.insert(db.Box(x0, y0, x1, y1))
     for name, box in cells.items():
         group_layer[unit_group[unit[name]] if name in unit else CLOCK_TREE].insert(box)
+
+    # Mark the cells that the pattern names, each as a square larger than a pixel
+    if args.mark:
+        mark_layer = picture.layer(0x000000, width=0)
+        pattern = re.compile(args.mark)
+        marked = [name for name in cells if pattern.search(name)]
+        if not marked:
+            fail(f"--mark {args.mark} names no cell of {args.def_path}")
+        reach = int(MARK_HALF * MICRON)
+        for name in marked:
+            center = cells[name].center()
+            mark_layer.insert(db.Box(center.x - reach, center.y - reach, center.x + reach, center.y + reach))
+        picture.notes.append(("Marked", f"{len(marked)} cells matching {args.mark}"))
+        progress(f"marked {len(marked)} cells matching {args.mark}")
 
     # Draw the reserved bands of M6 across the die
     # The stripes of M7, 0.192 um every 0.768 um, are finer than a pixel and are left out.
