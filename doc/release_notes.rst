@@ -17,6 +17,10 @@ integration.rst tells you how to integrate each of them.
      - Commit
      - What it delivers
      - Release run
+   * - 1.3
+     - 9139c37
+     - functional ECO 1 (READ_WAIT_LIMIT) on recovery_4 and on grade_3
+     - runs/release_1_3.rst
    * - 1.2
      - e719fe5
      - grade_3, the 1.2 GHz grade; route_9 and recovery_4 unchanged
@@ -37,6 +41,31 @@ integration.rst tells you how to integrate each of them.
      - 17ab5c8
      - route_9, the first release
      - runs/release_1.rst, runs/signoff_4.rst
+
+Release 1.3
+===========
+
+Release 1.3 is commit 9139c37. It puts functional ECO 1 into both databases
+that ship, recovery_4 at 1.06 GHz and grade_3 at 1.2 GHz. The ECO makes the
+read-starvation guard's limit a setting, READ_WAIT_LIMIT at offset 0x48
+(interface.rst, Read wait limit; spec.rst, Functional ECO 1), so that your
+product can trade read latency against write bandwidth under write-heavy
+traffic. At its reset value, 320, the block behaves as the released
+databases do.
+
+The RTL stays frozen. The change is a patch in eco/eco1/ that make applies
+to a copy, and a scripted ECO on each routed database grafts only the logic
+that the patch changes: 267 cells added and 157 removed on recovery_4, 254
+and 182 on grade_3, with no other cell moved or resized. Sign-off's frozen
+table holds every other cell to its base, and the equivalence check proves
+each ECO netlist equal to the patched RTL. The abstracts equal the
+release's, so your floorplan takes the ECO databases unchanged.
+integration.rst (Release 1.3) tells you which database and views to take
+for your grade and how to program the limit.
+
+To repeat the release run, check out commit 9139c37 in a fresh clone, link
+``build/`` to an empty folder and run ``make signoff SIGNOFF_FLAGS=--release``
+(runs/release_1_3.rst).
 
 Release 1.2
 ===========
