@@ -860,6 +860,11 @@ What changes
 ------------
 
 * Offset 0x48 is READ_WAIT_LIMIT, and offsets from 0x4C up get ERROR.
+* The timing inside the block. Setup is +32.2 ps (func) and +183.4 ps
+  (shift) at SS and hold +7.9 ps at FF on ECO 1 of recovery_4, and +80.6 ps,
+  +9.5 ps and +6.9 ps on ECO 1 of grade_3 (eco1_signoff_1 and
+  eco1_grade_signoff_1, runs/eco1_1.rst). Workload power at TT is 54.51 mW
+  and 61.71 mW.
 * The timing models, ``views/eco1/voq_slice_slow.lib`` and
   ``voq_slice_fast.lib`` (and those of ``views/1200_eco1/``), are rebuilt
   from the ECO databases.

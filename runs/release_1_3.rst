@@ -4,7 +4,8 @@ Release 1.3
 Release 1.3 is commit 9139c37. It puts functional ECO 1 (specification,
 Functional ECO 1: read wait limit as a setting) into recovery_4 and grade_3
 (runs/eco1_1.rst). The base databases do not change. Later commits change
-only records and documents.
+only records and documents, the tools README, and the floorplan picture's
+option to mark cells (``PICTURE_MARK``), which no build or check reads.
 
 At that commit, in a fresh clone in /work/rel13 with ``build/`` linked to an
 empty folder and HOME set as usual, one command rebuilt the five databases
