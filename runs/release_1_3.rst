@@ -113,6 +113,6 @@ always the default draw, so the release run judged no window that
 eco1_signoff_1 had not. Two more draws on the grade's ECO (``--only drc
 --seed 2`` and ``--seed 3``, 437 s and 495 s) found no judged marker, and
 ``scripts/drc_windows.py --grid 236.196 147.420 24 15`` counts 147 of the
-360 windows judged over the three draws. No further draw was run on the
-1.06 GHz ECO database, which has 72 judged. The ECO's other open items stand
+360 windows judged over the three draws. The same two draws on the 1.06 GHz
+ECO (330 s and 360 s) found no judged marker either, for 151 of 360. The ECO's other open items stand
 as the README lists them.
