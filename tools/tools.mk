@@ -36,15 +36,15 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.stamp
 
 # Equivalence settings
 NETLIST ?= $(SYNTH_NETLIST)
-EQCHECK_DIR ?= $(GRADE_DIR)/eqcheck/$(basename $(notdir $(NETLIST)))
-EQCHECK_HINTS ?= $(SYNTH_DIR)/hints
-EQCHECK_THREADS ?= 4
+EQUIVALENCE_DIR ?= $(GRADE_DIR)/eqcheck/$(basename $(notdir $(NETLIST)))
+EQUIVALENCE_HINTS ?= $(SYNTH_DIR)/hints
+EQUIVALENCE_THREADS ?= 4
 EQUIVALENCE_VERSION := $(shell $(EQUIVALENCE) --version 2>/dev/null | head -n 1)
 
 # Prove a netlist equal to the RTL (NETLIST=..., default the synthesized one)
 equivalence eqcheck: $(NETLIST)
-	@echo "eqcheck: $(NETLIST) against the RTL at NUM_BANKS=$(NUM_BANKS), in $(EQCHECK_DIR)"
-	@tools/eqcheck/run.sh $(NETLIST) $(EQCHECK_DIR) $(NUM_BANKS) $(EQCHECK_HINTS) $(EQCHECK_THREADS) \
+	@echo "eqcheck: $(NETLIST) against the RTL at NUM_BANKS=$(NUM_BANKS), in $(EQUIVALENCE_DIR)"
+	@tools/eqcheck/run.sh $(NETLIST) $(EQUIVALENCE_DIR) $(NUM_BANKS) $(EQUIVALENCE_HINTS) $(EQUIVALENCE_THREADS) \
 	    "$(SYNTH_VERSION) $(EQUIVALENCE_VERSION)" $(RTL_FILES)
 
 .PHONY: FORCE equivalence eqcheck
