@@ -95,9 +95,9 @@ CI_GRADE_CHAINS := grade-flow grade-bench
 # Settings and steps of each chain
 # Early sign-off times each mode at each corner on one thread, and the shift mode at SS takes five to six minutes, so it
 # gets four threads to start that corner at once. The benches are shorter and get two.
-CI_SETTINGS_flow := SYNTH_THREADS=2 PNR_THREADS=2 EQCHECK_THREADS=1 SIGNOFF_THREADS=4
+CI_SETTINGS_flow := SYNTH_THREADS=2 PNR_THREADS=2 EQUIVALENCE_THREADS=1 SIGNOFF_THREADS=4
 CI_STEPS_flow := place ci-early+ci-equivalence+check-floorplan
-CI_SETTINGS_grade-flow := GRADE=1200 SYNTH_THREADS=2 PNR_THREADS=2 EQCHECK_THREADS=1 SIGNOFF_THREADS=4
+CI_SETTINGS_grade-flow := GRADE=1200 SYNTH_THREADS=2 PNR_THREADS=2 EQUIVALENCE_THREADS=1 SIGNOFF_THREADS=4
 CI_STEPS_grade-flow := place ci-early+ci-equivalence
 CI_SETTINGS_bench := SIGNOFF_THREADS=2
 CI_STEPS_bench := bench
@@ -107,7 +107,7 @@ CI_SETTINGS_regress := REGRESS_JOBS=2
 CI_STEPS_regress := ci-regress
 CI_SETTINGS_grade-bench := GRADE=1200 SIGNOFF_THREADS=1
 CI_STEPS_grade-bench := grade-bench
-CI_SETTINGS_eco1-equivalence := SYNTH_THREADS=1 EQCHECK_THREADS=1
+CI_SETTINGS_eco1-equivalence := SYNTH_THREADS=1 EQUIVALENCE_THREADS=1
 CI_STEPS_eco1-equivalence := eco1-equivalence
 
 ci_chain_arguments = $(foreach chain,$(1),"$(chain)|$(CI_SETTINGS_$(chain))|$(CI_STEPS_$(chain))")

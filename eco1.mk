@@ -60,8 +60,8 @@ eco1-synth: $(ECO1_SYNTH_NETLIST)
 # leaves the layout rules of this file out of it.
 eco1-equivalence: eco1-synth
 	@$(MAKE) --no-print-directory equivalence ECO1_SUBMAKE=1 NETLIST=$(if $(ECO1_NETLIST),$(ECO1_NETLIST),$(ECO1_SYNTH_NETLIST)) \
-	    RTL_FILES="$(ECO1_RTL_FILES)" EQCHECK_HINTS=$(ECO1_SYNTH_DIR)/hints \
-	    EQCHECK_DIR=$(ECO1_DIR)/eqcheck/$(basename $(notdir $(if $(ECO1_NETLIST),$(ECO1_NETLIST),$(ECO1_SYNTH_NETLIST))))
+	    RTL_FILES="$(ECO1_RTL_FILES)" EQUIVALENCE_HINTS=$(ECO1_SYNTH_DIR)/hints \
+	    EQUIVALENCE_DIR=$(ECO1_DIR)/equivalence/$(basename $(notdir $(if $(ECO1_NETLIST),$(ECO1_NETLIST),$(ECO1_SYNTH_NETLIST))))
 
 .PHONY: eco1-src eco1-bench eco1-synth eco1-equivalence
 

@@ -64,8 +64,8 @@ ci_1_2,2026-12-21,ffef448,ci,,,,,,,,".ci/run with HOME unset on a fresh clone (2
 release_1_2,2026-12-21,e719fe5,signoff,81.5,0.0,10.1,0,0,6366.8,42702,"make signoff PNR_THREADS=8 SIGNOFF_THREADS=10 SIGNOFF_FLAGS=--release from an empty build in a fresh clone (142 minutes beside CI): route_9 and recovery_4 rebuilt byte for byte, grade_3 rebuilt byte for byte (e3559605...3011cab); SIGNOFF PASS voq_slice (30), voq_slice-recovery (31) and voq_slice-1200 (31) with nothing open; own checks pass on all three; see release_1_2.rst"
 grade_drc_draws,2026-12-21,e719fe5,drc,,,,,0,,,"signoff run signoff/voq_slice_1200.toml --only drc --seed 2, 3, 4 on grade_3: no judged marker; with the default draw 177 of 360 windows judged; see release_1_2.rst"
 eco1_bench,2026-12-22,9394e59,bench,,,,,,,,"signoff run signoff/voq_slice_eco1.toml --only lock,design,bench,mutants,coverage on the patched copy (build/eco1/signoff/tb_3): bench 12 runs pass; coverage 99.27% lines, 98.18% branches; mutants 29/30 and 20/20, draws 2 and 3 30/30 and 20/20; workload 542.0 Gb/s and 47.2% reads as released; longest read wait at T_RC 63: 41, 80 and 552 cycles at limits 1, 40 and 511; 503 cycles after a raise from 100 to 400 under the guard; make eco1-bench-bad fails the patched bench on the released RTL"
-eco1_1,2026-12-22,f8edfc2,eco,20.8,0.0,8.1,,0,,,"make eco1 on recovery_4 with the plan by simulation of 65,536 values alone: 62 end points, 225 cells grafted, 0 router markers; eqcheck NOT-EQUIVALENT on both grades (ahb_hresp frame 122, ahb_hreadyout frame 564): three changed registers missed; see eco1_1.rst"
-eco1_2,2026-12-22,02cbf79,eco,26.9,0.0,8.4,,0,,,"plan with ABC's proof of every end point in the scope: 65 end points, 423 proved unchanged; eqcheck PASS on both grades; frozen passes with every key once the except list names the registers behind changed clock gates; see eco1_1.rst"
+eco1_1,2026-12-22,f8edfc2,eco,20.8,0.0,8.1,,0,,,"make eco1 on recovery_4 with the plan by simulation of 65,536 values alone: 62 end points, 225 cells grafted, 0 router markers; the equivalence check found both netlists not equivalent (ahb_hresp frame 122, ahb_hreadyout frame 564): three changed registers missed; see eco1_1.rst"
+eco1_2,2026-12-22,02cbf79,eco,26.9,0.0,8.4,,0,,,"plan with ABC's proof of every end point in the scope: 65 end points, 423 proved unchanged; the equivalence check passes on both grades; frozen passes with every key once the except list names the registers behind changed clock gates; see eco1_1.rst"
 eco1_3,2026-12-22,65b764e,eco,24.5,0.0,8.4,,0,6247.5,40299,"the new clock gates on the scan enable after chain 16 failed the scan shift; recovery_4: 267 added, 157 removed, 0 resized or moved; grade_3: 254 added, 182 removed; all 17 chains shift on both; see eco1_1.rst"
 eco1_signoff_1,2026-12-22,65b764e,signoff,32.2,0.0,7.9,0,0,6247.5,40299,"signoff run signoff/voq_slice_eco1.toml -j 12 --record: SIGNOFF PASS voq_slice-eco1, 30 checks; 54.51 mW, 542.0 Gb/s, IR 1.34%; own checks pass; exceptions func 234 and shift 5,536 of 24,047 endpoints; see eco1_1.rst"
 eco1_grade_signoff_1,2026-12-22,65b764e,signoff,9.5,0.0,6.9,0,0,6382.6,42774,"signoff run signoff/voq_slice_1200_eco1.toml -j 12 --record: SIGNOFF PASS voq_slice-1200-eco1, 30 checks; setup +80.6 ps func, +9.5 ps shift; 61.71 mW, 613.2 Gb/s, IR 1.48%; own checks pass; see eco1_1.rst"
