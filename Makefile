@@ -377,3 +377,6 @@ rules-report-bad:
 
 .PHONY: synth bench bench16 bench-bad-stimulus early ci ci-equivalence ci-early ci-regress ci-grade grade-bench signoff signoff-slice signoff-grade signoff-layout views
 .PHONY: extraction-compare scan-shift scan-shift-bad reset-sim reset-sim-bad rules-report rules-report-placed rules-report-bad
+
+# Spare cells and metal-only ECO 2 on both grades
+include eco2.mk
