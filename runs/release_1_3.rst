@@ -7,10 +7,10 @@ Functional ECO 1: read wait limit as a setting) into recovery_4 and grade_3
 only records and documents, the tools README, and the floorplan picture's
 option to mark cells (``PICTURE_MARK``), which no build or check reads.
 
-At that commit, in a fresh clone in /work/rel13 with ``build/`` linked to an
-empty folder and HOME set as usual, one command rebuilt the five databases
-from the RTL and ran the release bars of the five sign-off configurations,
-with nothing open::
+At that commit, in a fresh clone with ``build/`` linked to an empty folder
+and HOME set as usual, one command rebuilt the five databases from the RTL
+and ran the release bars of the five sign-off configurations, with nothing
+open::
 
    make signoff SIGNOFF_FLAGS=--release
 
