@@ -1,0 +1,196 @@
+==========
+Open items
+==========
+
+Every database of voq_slice that a release holds passes its sign-off
+configuration with nothing pending. Some checks still judge only part of a
+database, some margins rest on an estimate, and some choices were left as
+they are because the targets were met without changing them. Each of them is
+described here with its figures and the run that gave them, so that you can
+judge it for your chip. The README lists them one line each, under the same
+names.
+
+Timing and repair
+=================
+
+Hold buffers of recovery_4 beyond a 5 ps margin
+-----------------------------------------------
+
+Hold repair pads scan hops and the port registers behind the 0 ps minimum
+input delay. Release 1.1 took 3,890 of the 5,967 hold buffers out. Of the
+2,077 left, 1,359 are needed for a 5 ps margin at FF on sign-off's parasitics
+by an estimate that keeps the wires as they are, so about 700 more could go
+with a smaller margin (runs/recovery_baseline.rst). The ECO keeps 8 ps on its
+own extraction because that extraction reads up to 7.9 ps more hold slack
+than sign-off (runs/hold_margin.rst).
+
+Clock tree in LVT rather than RVT
+---------------------------------
+
+The clock tree stays in LVT. In RVT it would save about 0.1 mW but spread the
+port registers' clock arrivals up to 21.4 ps from their mean
+(runs/recovery_1.rst).
+
+No cell-by-cell recovery of recovery_4's SLVT cells and setup buffers
+---------------------------------------------------------------------
+
+The 296 SLVT logic cells and the 6,231 setup repair buffers can't change as a
+whole without breaking setup (runs/recovery_baseline.rst). No cell-by-cell
+recovery of them was tried, since the targets were met without it.
+
+Hold cells on long nets under the flow's extraction
+---------------------------------------------------
+
+The flow's own extraction read one hold-cell input 19.7% below sign-off on
+route_9, more than the ECO's 12% slew margin, at 68% of its limit. Since
+release 1.2 the ECO holds a hold cell on a net of 40 um or more to 70% of its
+limit (specification, Repair margins). route_9 had none over it.
+
+Unexplained extraction error behind the grade's long-net rule
+-------------------------------------------------------------
+
+The grade's ECO rule for hold cells on long nets rests on the largest error
+seen, 38% on one net of grade_2, where the flow's extraction read the
+capacitance of 87 um of M7 28% below sign-off. Why the extraction reads such
+nets low was not found, and a larger error there would pass the rule
+(runs/grade_1.rst).
+
+SLVT clock gates of the grade
+-----------------------------
+
+101 of the grade's 138 clock gates are SLVT, as repair sized them. Keeping
+them RVT cost 630 more SLVT logic cells and 779 more cells in a trial, so it
+was not taken (runs/grade_1.rst).
+
+Hold buffers of the grade, with no recovery
+-------------------------------------------
+
+The grade's 4,903 hold buffers have had no recovery like release 1.1's. About
+2,800 of them are not needed for a 5 ps margin at FF by the power baseline's
+estimate (runs/grade_power_baseline.rst).
+
+grade_3's markers cleared only in the ECO's last round
+------------------------------------------------------
+
+The ECO's marker rounds cleared grade_3's three markers at a retry macro pin
+in the third and last round. A layout that needs more rounds fails the stage.
+
+Sign-off's DRC sample
+=====================
+
+Sign-off's drc check judges a sample of the die's 360 windows in each run.
+None of the draws below found a judged marker, and the windows that no draw
+covered were not judged.
+
+DRC windows not judged on route_9 and recovery_4
+------------------------------------------------
+
+Fourteen draws covered 270 of the 360 windows on the release 1.1 database,
+and 90 have not been judged (runs/release_1_1.rst). On route_9 thirteen draws
+covered 264 (runs/release_1_0_1.rst).
+
+DRC windows not judged on grade_3
+---------------------------------
+
+Sign-off's drc judged 177 of the 360 windows of grade_3 in four draws, and
+183 have not been judged (runs/release_1_2.rst).
+
+DRC windows not judged on the ECO 1 databases
+---------------------------------------------
+
+Sign-off's drc judged 151 of the 360 windows of ECO 1 on recovery_4 and 147
+of ECO 1 on grade_3, each in three draws (runs/release_1_3.rst). The rest
+were not judged.
+
+Views and models
+================
+
+Typical-only SRAM views
+-----------------------
+
+The SRAM views are typical only, so every figure through a macro is an
+estimate (integration.rst).
+
+Constraints read back only in OpenROAD
+--------------------------------------
+
+The hand-off constraints were read back only in OpenROAD. Their reference pin
+names hold ``[`` and ``$``, which other timers may need escaped.
+
+Clock gate arcs dropped in shift by the kit's views
+---------------------------------------------------
+
+The kit's sequential views drop the plain clock arc of a clock gate when
+scan_en is held at 1, so a shift-mode timing run with them as shipped leaves
+most flops out (integration.rst). Sign-off and the read-back use copies
+without that condition.
+
+Scan ports not modelled for shift in the timing models
+------------------------------------------------------
+
+The timing models leave the scan ports unmodelled for shift. Their func arcs
+differ from the block by up to 242 ps in release 1.0.1 and 257 ps in release
+1.1.
+
+Units in the floorplan picture not checked against a netlist
+------------------------------------------------------------
+
+The floorplan picture gives unnamed cells the unit of their neighbours, which
+was not checked against a netlist with hierarchy.
+
+Testbench
+=========
+
+Abort bounds that one more edge would still meet
+------------------------------------------------
+
+The bench bounds the counter read that a core reset aborts at 8 fab_clk
+edges and sees 6, so a design change of one more edge would still pass. The
+setting write aborted the same way is measured at the phases that take
+longest in simulation, 8 edges against its bound of 9, and 10 against 11 when
+it waits behind the core's configuration load. A design change of one more
+edge would pass there too, because each bound's last edge is a third
+synchronizer edge that the simulation never takes.
+
+Third synchronizer edges of a setting write not simulated
+---------------------------------------------------------
+
+The check of a setting write's wait states expects the 8 of two-edge
+synchronizers, which the simulation always takes. The third synchronizer
+edges for which the Timing section of interface.rst allows up to 10 are not
+simulated. The check covers pipelined writes to T_RC and T_RFC in
+test=registers. Other writes are held only to the 16 wait states of the
+Timing section.
+
+Functional ECO 1
+================
+
+Scope of ECO 1's plan given by hand
+-----------------------------------
+
+The plan's scope (the units that the patch changes, and the ing_ready flop
+and ahb_hrdata, which read their changed outputs) is given by hand in
+eco1.mk. An end point outside it that the patch changed would keep its old
+logic, and only the equivalence check of the result would find it, as it
+found the three that simulation missed in eco1_1.
+
+Shift mode not timed by ECO 1's repair
+--------------------------------------
+
+ECO 1 on grade_3 keeps 9.5 ps of setup in shift mode, on the path from
+ahb_hsel to the grafted cone of u_ahb.error_q under the 833 ps bound of the
+functional pins, which the ECO's repair does not time (runs/eco1_1.rst).
+
+Tolerance of the patched bench's count model
+--------------------------------------------
+
+The patched bench's count model allows a few cycles around the limit and
+around each read, up to about 20 after a limit write, because the bench can't
+see when the core takes the value.
+
+One outcome reached in three reset cases of the patched bench
+-------------------------------------------------------------
+
+The first-cycle write after a core reset, the fab reset during a write and
+the overlapping resets each reached only one of the outcomes that the
+specification allows.
