@@ -10,12 +10,17 @@ port in the order of its requests. This document gives what you see at the
 pins and in the registers, so that you can drive the block and check it
 without reading the RTL. The design itself is described in spec.rst.
 
-Two kinds of database are delivered. The released databases (route_9,
+Three kinds of database are delivered. The released databases (route_9,
 recovery_4 and the 1.2 GHz grade's grade_3) have a fixed read wait limit of
 320 cycles. The databases of functional ECO 1 (voq_slice-eco1 and
-voq_slice-1200-eco1) make that limit a setting, READ_WAIT_LIMIT at offset
-0x48. Everything else is the same in both, and the places where they differ
-say so.
+voq_slice-1200-eco1, release 1.3) make that limit a setting,
+READ_WAIT_LIMIT at offset 0x48. The databases of functional ECO 2
+(voq_slice-eco2 and voq_slice-1200-eco2, release 1.4) keep that setting and
+restart RETRY_HIGH_WATER at each read of it (Retry high-water mark). The
+spare databases of release 1.4, on which ECO 2 is made, add only unused
+spare cells to the ECO 1 databases and behave exactly as those do.
+Everything else is the same in all of them, and the places where they
+differ say so.
 
 Clocks and parameters
 =====================
@@ -486,7 +491,7 @@ stops once it reaches the read wait limit. While the count is at or above the
 limit, ing_ready is held low. The counter clears when a read is sent, and
 ing_ready may then rise again. Writes already taken are still sent. The limit
 is 320 cycles in the released databases and READ_WAIT_LIMIT in the ECO 1
-databases (320 after reset).
+and ECO 2 databases (320 after reset).
 
 While the controller grants a credit in every cycle and sends no refresh
 window, a read is sent at least once in every READ_WAIT_LIMIT + T_RC + 16
@@ -550,7 +555,8 @@ Registers
 
 Every register is one 32-bit word at a word-aligned offset. Bits outside a
 register's field are ignored on a write and read as 0. Counters count on
-core_clk, wrap at 2^32, and clear at a core reset.
+core_clk, wrap at 2^32, and clear at a core reset. RETRY_HIGH_WATER holds a
+peak instead of a count and clears at a core reset too.
 
 .. list-table::
    :header-rows: 1
@@ -640,8 +646,10 @@ core_clk, wrap at 2^32, and clear at a core reset.
      - RETRY_HIGH_WATER
      - RO
      - 0
-     - largest number of deferred reads (heads and linked entries) in both
-       pseudo-channels together
+     - bits 8:0, largest number of deferred reads (heads and linked entries)
+       in both pseudo-channels together since the core reset, or in the
+       ECO 2 databases since the last read of this register (see Retry
+       high-water mark)
    * - 0x40
      - DROPPED_CREDITS
      - RO
@@ -657,7 +665,8 @@ core_clk, wrap at 2^32, and clear at a core reset.
      - RW
      - 320
      - bits 8:0, cycles that a deferred read may wait before ing_ready is
-       held low, 1 to 511 (ECO 1 databases only, see Read wait limit)
+       held low, 1 to 511 (ECO 1 and ECO 2 databases only, see Read wait
+       limit)
 
 STATUS follows the core through synchronizers and lags it by at most 4 fab_clk
 cycles. The core is idle when no write waits to be sent and no read waits to
@@ -668,7 +677,7 @@ it. A write to CTRL through EGR_CREDITS, or to READ_WAIT_LIMIT, completes only
 after the core has taken the value, so the view and the core's copy agree
 after every completed write, and a read that follows returns the new value.
 In this document the settings are CTRL to EGR_CREDITS and, in the ECO 1
-databases, READ_WAIT_LIMIT.
+and ECO 2 databases, READ_WAIT_LIMIT.
 
 Clearing ENABLE stops new transfers at ing\_ and req\_. Work already taken is
 still sent and released, and STATUS bit 0 rises once all of it has left. A
@@ -679,8 +688,9 @@ clear ENABLE, wait for STATUS bit 0, write the seeds and set ENABLE again.
 Read wait limit
 ---------------
 
-READ_WAIT_LIMIT exists only in the ECO 1 databases. In the released
-databases offset 0x48 is unmapped, and the limit is fixed at 320 cycles.
+READ_WAIT_LIMIT exists only in the ECO 1 and ECO 2 databases. In the
+released databases offset 0x48 is unmapped, and the limit is fixed at 320
+cycles.
 
 READ_WAIT_LIMIT sets the read-starvation guard of Issue order. A low limit
 sends deferred reads sooner under write-heavy traffic and takes write
@@ -708,6 +718,128 @@ with wait states until the core has taken it, refused with ERROR while
 STATUS bit 1 shows the core in reset, and ended by a core reset with the
 bounds of a setting write in Errors. The core uses a new limit from the first
 core_clk cycle after it has taken it, which is before the write completes.
+
+Retry high-water mark
+---------------------
+
+RETRY_HIGH_WATER shows how full the retry lists have been. The occupancy is
+the number of deferred reads that the lists hold, heads and linked entries of
+both pseudo-channels together, from 0 to 256. It rises by one for each read
+that is deferred and falls by one for each read that is sent from a retry
+head, so it equals DEFERRED less RETRIES since the last core reset. The core
+compares a sample of the occupancy with the mark at every core_clk edge, and
+the mark keeps the largest. A read that is deferred or sent from a head at
+one decision edge changes the sample that the mark compares three edges
+later. The mark is bits 8:0, and bits 31:9 read as 0.
+
+In the released and ECO 1 databases the mark keeps the largest sample since
+the last core reset, and a read does not change it. You then see one peak
+for each core reset.
+
+In the ECO 2 databases the mark restarts at each read of RETRY_HIGH_WATER, so
+that you can take the peak of each interval between your reads without
+resetting the core. The core never sees the AHB read itself, only the
+snapshot that the counter read handshake asks for (Timing), so the restart
+is tied to that snapshot. At the core_clk edge at which the core takes the
+snapshot of RETRY_HIGH_WATER, the snapshot takes the mark as it stands, and
+the mark loads the sample that this edge compares instead of keeping the
+larger value. From the next edge on the mark keeps the largest sample again.
+Number the snapshots of RETRY_HIGH_WATER in the order in which the core takes
+them, and call the read that asked for snapshot k read k. Then:
+
+- read k returns the peak of the samples compared from the edge of snapshot
+  k - 1 up to the edge before snapshot k,
+- read k + 1 returns the peak of the samples compared from the edge of
+  snapshot k on, up to the edge before snapshot k + 1.
+
+Every sample therefore counts in exactly one read, and none is lost at a
+restart. A level that lasts across a snapshot is seen by both reads, because
+both intervals hold samples of it. Because the mark restarts at the sample
+and not at 0, read k + 1 returns at least the occupancy at snapshot k, and
+two reads with no deferral or retry between them return the same value. For
+example, with the mark at 40 and the samples 40, 41 and 40 at the edges
+before, at and after snapshot k, read k returns 40 and read k + 1 returns at
+least 41.
+
+Only a snapshot of RETRY_HIGH_WATER restarts the mark. Reads of the other
+counters and of the settings, writes, and accesses that get ERROR before
+they reach the core leave it as it is. These are the outcomes in the ECO 2
+databases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - a read under deferral traffic
+     - OKAY with the peak of the samples since the previous snapshot, and
+       the mark restarts at this read's snapshot
+   * - a read deferred at the decision edge three edges before the
+       snapshot edge, so that the snapshot edge compares the sample that
+       holds it
+     - the sample goes into the restarted mark, so read k + 1 counts the
+       deferral and read k does not. A deferral decided one edge earlier
+       counts in read k. Either way it counts in one read
+   * - two reads back to back
+     - each read has a snapshot of its own and restarts the mark at it. The
+       second returns the peak of the samples between the two snapshot
+       edges, at least the occupancy at the first
+   * - a read while STATUS bit 1 shows the core in reset
+     - ERROR without wait states and no snapshot. The core's reset has
+       cleared the mark
+   * - a read during which the core enters reset
+     - ERROR within the bound that Errors gives for a counter read, or OKAY
+       with the snapshot when the core had answered before its reset took
+       effect. The reset clears the mark in both cases, so the peak of the
+       samples before the reset is returned only by such an OKAY
+   * - a read that the core has answered, cut off by a fab reset alone
+     - no defined read data, because the slave is in reset. The mark has
+       restarted at the read's snapshot, so the peak of the samples before
+       that snapshot is never returned. The next read returns the peak from
+       that snapshot on
+   * - a read cut off by a fab reset alone before the core took its
+       snapshot
+     - no defined read data and no restart. The next read returns the peak
+       from the last snapshot before, which covers the interval of the lost
+       read too
+   * - the first read after a core reset
+     - OKAY with the peak of the samples since the core's reset ended. The
+       readies stay low until the core has loaded its configuration, so the
+       value is 0 if no read has been deferred since. A read that you start
+       while STATUS bit 1 still shows the core in reset gets ERROR
+   * - the first read after a fab reset alone
+     - wait states until the view has been reloaded (Fab reset alone), then
+       OKAY with the peak from the last snapshot that the core took, which
+       may be the snapshot of a read that the fab reset cut off
+   * - a write of RETRY_HIGH_WATER
+     - ERROR, and the mark is unchanged
+
+You can't tell at the pins whether the core had answered a read that a fab
+reset cut off. The first read after a fab reset therefore covers either the
+interval from that read's snapshot or the longer one from the read before.
+If you need intervals whose start you know, read RETRY_HIGH_WATER once after
+each fab reset and discard the value.
+
+The snapshot edge itself can't be seen at the pins either. It lies after the
+address phase of its read and before the end of the read's data phase, with
+many core_clk cycles to both, because the request crosses into core_clk and
+the answer crosses back. A testbench that follows the occupancy from the
+reads that it sees deferred and sent can therefore check every read k of
+RETRY_HIGH_WATER that ends with OKAY against two bounds:
+
+- the value is at least the largest occupancy from the latest of these
+  points up to the address phase of read k: the end of the data phase of
+  the last earlier read of RETRY_HIGH_WATER that ended with OKAY, the rise
+  of fab_rst_n after a fab reset, and the rise of core_rst_n after a core
+  reset,
+- the value is at most the largest occupancy from the address phase of that
+  last earlier OKAY read, or from the rise of core_rst_n if that came later,
+  up to the end of the data phase of read k.
+
+The first bound spans an interval inside read k's own, and the second an
+interval that contains it. In the released and ECO 1 databases both bounds
+start at the rise of core_rst_n.
 
 Timing
 ------
@@ -766,14 +898,15 @@ that gets ERROR changes nothing.
      - Response
    * - ahb_hsize other than 2
      - ERROR
-   * - offset above 0x44 (above 0x48 in the ECO 1 databases), or
+   * - offset above 0x44 (above 0x48 in the ECO 1 and ECO 2 databases), or
        ahb_haddr[1:0] not 0
      - ERROR
    * - write to STATUS or a counter
      - ERROR
    * - write of T_RC below 4
      - ERROR (refused by the register file)
-   * - write of READ_WAIT_LIMIT whose bits 8:0 are 0 (ECO 1 databases)
+   * - write of READ_WAIT_LIMIT whose bits 8:0 are 0 (ECO 1 and ECO 2
+       databases)
      - ERROR (refused by the register file)
    * - write of a seed while ENABLE is 1 or the core is not idle
      - ERROR (refused by the core)
@@ -798,6 +931,11 @@ counter read adds up as follows:
 
 A counter read that the core had already answered when its reset took effect
 may end with OKAY and the snapshot instead, within the same bound.
+
+In the ECO 2 databases a read of RETRY_HIGH_WATER that gets ERROR does not
+restart the retry high-water mark by itself. When the ERROR comes from a core
+reset, the reset clears the mark as it clears every counter (Retry
+high-water mark).
 
 A setting write that waits on the core's answer takes
 one edge more, because the fab domain ends the wait at one edge and reports
@@ -865,9 +1003,10 @@ is therefore taken at the first edge with ready high. When the fab
 domain is out of reset, the readies rise no later than 32 fab_clk cycles
 after core_rst_n rises. Reads of the settings and STATUS keep working
 during the core reset, and STATUS then reads 3 (idle and in reset).
-In the ECO 1 databases the read wait counter clears, and the guard uses the
-reset value 320 until the load ends and then the register file's
-READ_WAIT_LIMIT.
+In the ECO 1 and ECO 2 databases the read wait counter clears, and the
+guard uses the reset value 320 until the load ends and then the register
+file's READ_WAIT_LIMIT. The retry high-water mark starts again from the
+samples after the reset, in every database.
 
 Until the load ends, the core runs on the reset values of the settings. A
 refresh window sampled before then keeps its banks busy for 200 cycles (the
@@ -877,6 +1016,10 @@ Fab reset alone
 ---------------
 
 The core keeps running on its configuration, and its counters keep counting.
+The retry high-water mark keeps its peak. In the ECO 2 databases it has
+restarted if the fab reset cut off a read of RETRY_HIGH_WATER that the core
+had already answered, and the peak before that read's snapshot is then never
+returned (Retry high-water mark).
 After fab_rst_n rises, the register file reloads its view from the core's
 valid copy. Start the first AHB transfer (address phase) no earlier than the
 fourth fab_clk edge after fab_rst_n rises, because an earlier one may meet the
@@ -939,16 +1082,27 @@ Requests that meet
    * - a write of T_RC or T_RFC while timers run
      - running timers keep counting, and the new value applies to every timer
        set after the core has taken it
-   * - a write of READ_WAIT_LIMIT while the read wait counter runs (ECO 1)
+   * - a write of READ_WAIT_LIMIT while the read wait counter runs (ECO 1
+       and ECO 2)
      - the count is kept. A value above the count lets it count on to the
        new value. A value at or below the count holds ing_ready low from the
        next cycle until a read is sent
-   * - a write of READ_WAIT_LIMIT while the guard holds ing_ready low (ECO 1)
+   * - a write of READ_WAIT_LIMIT while the guard holds ing_ready low (ECO 1
+       and ECO 2)
      - a value above the count lets ing_ready rise again and the counter
        count on. A value at or below it keeps ing_ready low until a read is
        sent
    * - a counter read while the counter counts
      - the value is the snapshot that the core took at the request
+   * - a read of RETRY_HIGH_WATER and a deferral whose sample the snapshot
+       edge compares (ECO 2)
+     - the read returns the peak before that edge, and the next read counts
+       the deferral, because the mark restarts at that sample
+   * - two reads of RETRY_HIGH_WATER back to back (ECO 2)
+     - each restarts the mark at its own snapshot, and the second returns
+       the peak from the first snapshot on
+   * - a read of RETRY_HIGH_WATER and a core reset or a fab reset (ECO 2)
+     - as the table of Retry high-water mark gives
    * - a return for a tag that is not outstanding
      - dropped and counted in DROPPED_RETURNS
 
