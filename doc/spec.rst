@@ -1751,3 +1751,420 @@ Sign-off's sums agree on both databases: 11,540 excepted endpoints of
 48,094 timed over both modes. The endpoints of paths inside core_clk
 under an exception are 16 for each scan line and 1 for each reset line, as
 on route_9.
+
+Spare cells
+===========
+
+Release 1.4 adds groups of spare cells to both ECO 1 databases, so that a
+fix found later can be made on the metal and via masks alone. Adding them is
+a base-layer ECO of its own: ``make spares`` runs it on ECO 1 of recovery_4
+into build/spares, and ``make GRADE=1200 spares`` on ECO 1 of grade_3 into
+build/1200/spares, from the same scripts in eco/spares/. ECO 1's databases
+are not touched and rebuild byte for byte. The two spare databases are the
+bases of every later metal-only ECO, of which Functional ECO 2 is the first.
+Their sign-off configurations, voq_slice-spares and voq_slice-1200-spares,
+keep the limits, modes and power goals of their grades (54.67 mW and 64 mW),
+and their frozen tables hold ports, pins, pin order, outline, logic,
+placement and clock tree to ECO 1, except for the spares, their tie cells
+and the fill cells that they replace. No standing cell may move or change
+its master.
+
+Group content
+-------------
+
+A fix in this design most often adds an enable or a restart term, which is
+an AND or an OR of a few signals that already exist. ECO 1's guard and ECO
+2's restart are both of that kind. Inverters and the AND-OR and OR-AND pair
+give such a term either polarity, and a second level without a second cell.
+An XOR covers a compare or a parity fix, the buffer a long wire or a hold
+fix, and the flop a pipeline stage or a register that is missing. Each group
+holds these cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 58
+
+   * - Cells
+     - Master
+     - Use
+   * - 2
+     - INVx1_ASAP7_75t_SL
+     - polarity of a term or of an input
+   * - 2
+     - NAND2x1_ASAP7_75t_SL
+     - two-input AND and OR terms
+   * - 2
+     - NOR2x1_ASAP7_75t_SL
+     - two-input AND and OR terms
+   * - 1
+     - AO21x1_ASAP7_75t_SL
+     - a two-level term, (a and b) or c
+   * - 1
+     - OA21x2_ASAP7_75t_SL
+     - a two-level term, (a or b) and c
+   * - 1
+     - XOR2x1_ASAP7_75t_SL
+     - a compare, a parity fix or an inversion under control
+   * - 1
+     - BUFx2_ASAP7_75t_SL
+     - a long wire or a hold fix
+   * - 1
+     - SDFHx1_ASAP7_75t_R
+     - a pipeline stage or a missing register, of the flow's scan flop type
+   * - 1
+     - TIELOx1_ASAP7_75t_L
+     - ties every input of the group, the flop's CLK, D, SI and SE included
+
+A group is therefore 11 spare cells and one tie cell. Its instances are named
+spare\_ with the group's number and the cell's kind (spare_g07_nand2_1, for
+example), and every one of them is dont_touch, so that no repair sizes,
+moves or removes it. The tie cell is LVT, like the design's own tie cells.
+
+Threshold voltage and leakage
+-----------------------------
+
+A cell's threshold voltage is set by its implant, a base layer, so a
+metal-only ECO can't swap the master of a spare. The logic spares are SLVT
+because a fix lands on a path of one core_clk period, 833 ps in the 1.2 GHz
+grade, which has no margin for slower gates. At SS with 20 ps input slew,
+NAND2x1 driving about 5 fF rises in 33 ps as SLVT, 39 ps as LVT and 49 ps as
+RVT (the kit's Liberty). The flop is RVT, the type that the flow's scan flops
+have at both grades, so that a used spare flop meets hold and joins a chain
+as its neighbours do.
+
+Leakage decides the cost of the choice. The kit's Liberty at TT gives the
+mean leakage over the input states as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Cell
+     - Leakage (nW)
+     - In a group
+     - Group (nW)
+   * - INVx1, SLVT
+     - 2.6
+     - 2
+     - 5.1
+   * - NAND2x1, SLVT
+     - 4.3
+     - 2
+     - 8.5
+   * - NOR2x1, SLVT
+     - 4.1
+     - 2
+     - 8.3
+   * - AO21x1, SLVT
+     - 5.9
+     - 1
+     - 5.9
+   * - OA21x2, SLVT
+     - 8.5
+     - 1
+     - 8.5
+   * - XOR2x1, SLVT
+     - 11.5
+     - 1
+     - 11.5
+   * - BUFx2, SLVT
+     - 6.8
+     - 1
+     - 6.8
+   * - SDFHx1, RVT
+     - 0.14
+     - 1
+     - 0.14
+   * - TIELOx1, LVT
+     - 0.001
+     - 1
+     - 0.001
+   * - group
+     - 
+     - 12
+     - 54.8
+
+A group leaks about 55 nW. The 1.06 GHz database has 0.16 mW of headroom
+under its power goal (54.51 mW measured against 54.67 mW on ECO 1 of
+recovery_4, run eco1_signoff_1), and 100 groups would take 5.5 uW of it,
+about 3%. The 1.2 GHz database has 2.29 mW (61.71 mW against 64 mW, run
+eco1_grade_signoff_1). RVT logic spares would save almost all of the 55 nW,
+which neither grade needs. Each group adds ten SLVT cells, against the limit
+of 25% of the cells.
+
+Spare flop
+----------
+
+The spare flop is a scan flop of the flow's type that sits outside every
+scan chain, with its clock tied low like its other inputs. A clocked spare
+flop would cost clock power, about 1.2 to 1.7 uW each at 1.06 GHz, so that
+about 100 of them would take the 1.06 GHz database's whole headroom, and
+each would add a load to a leaf of the clock tree. With the clock tied the
+flop costs only its leakage, and the tree is unchanged, which the frozen
+clock tree of the spare databases requires. An unused spare flop belongs to
+no clock domain.
+
+Stitching the spare flops into the chains would move the scan input of a
+standing flop in every chain, which the frozen logic would then have to
+except, and a flop with a tied clock could not shift anyway. The floorplan
+check's rule that every scan flop is in a chain therefore has an exception
+for instances named spare\_, because such a flop has a constant clock and no
+pattern can load it. A scan flop that is not a spare and not in a chain
+still fails the check. A non-scan flop was not chosen, because once used it
+could never join a chain without a master swap, and the block is full scan.
+
+An ECO that uses a spare flop connects its clock pin to the nearest leaf net
+of the clock domain of the logic that it serves, and its scan enable to
+scan_en. It stitches the flop into a chain of that domain beside it, lists
+the standing flop whose scan input moves under the except list of its frozen
+table, and passes the new chain list to the checks.
+
+Number and spacing
+------------------
+
+The groups stand on two grids. The standard-cell area that holds logic gets
+one group in each 24 um bin that holds 150 standing cells or more, so a bin
+at the edge of a macro or with little logic gets none. The control and
+counter logic (the AHB slave, the register file, the configuration and
+counter crossings, the counters and the issue unit) gets one more group in
+each 12 um bin that holds 12 registers or more of those units. A group
+stands at the mean place of the cells of its bin, and each of its cells
+takes the free site nearest to that place, within 12 um. The number is
+
+.. code-block:: text
+
+   groups      = logic bins + control bins
+   spare cells = 11 x groups
+   share       = spare cells / placed cells
+
+The die holds 10 by 7 bins of 24 um, and the four window columns cover
+about 22 of them, which leaves about 48 logic bins. 48 groups are 528 spare
+cells, 1.3% of the 40,300 placed cells of ECO 1 on recovery_4. The control
+bins add to this, and the share stays within 1 to 2% of the placed cells.
+The table at the end of this section gives the counts of each database.
+
+The spacing comes from the wire that a fix can afford on a one-cycle path
+at 833 ps. A fix is allowed one tenth of the period, 83 ps at SS, for one
+spare gate together with its wire in and its wire out. An x1 SLVT gate at SS
+(NAND2x1, rising output, 20 ps input slew, from the kit's Liberty) drives a
+wire of M2 and M3 at 0.0413 kohm/um and 0.170 fF/um, the mean of the two
+layers in the platform's RC settings (M2 0.0462 kohm/um and 0.185 fF/um, M3
+0.0363 kohm/um and 0.154 fF/um). The spare's delay includes its wire and the
+next input pin (1 fF). The gate that drives the tapped net is taken as x1
+too, already loaded with 1.4 fF, and the spare's wire and input pin add to
+its delay:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Routed wire each way (um)
+     - Spare with its wire (ps)
+     - Added to the driving gate (ps)
+     - Total (ps)
+     - Slew at the spare's load (ps)
+   * - 12
+     - 25
+     - 14
+     - 39
+     - 41
+   * - 18
+     - 31
+     - 19
+     - 50
+     - 51
+   * - 24
+     - 36
+     - 25
+     - 61
+     - 60
+   * - 36
+     - 48
+     - 36
+     - 84
+     - 80
+   * - 48
+     - 61
+     - 49
+     - 110
+     - 100
+
+83 ps thus allow about 36 um of routed wire each way. A group that stands
+in the middle of a bin of pitch P is at most P away from any point of its
+bin, counted as x plus y, and a route runs longer than that distance. With
+half as much again for detours, P = 24 um gives 36 um of route. Over the
+control and counter logic a fix often needs two spares in series, a term and
+its inversion or an enable and its register, and there three nets share the
+83 ps. With 12 um bins each net is at most about 18 um of route, and the
+driving gate's 19 ps with two spares of 31 ps each make 81 ps. These units
+are also the ones that ECO 1 and ECO 2 changed.
+
+The grids are a planning figure. An ECO derives the spare distance that it
+can use from the slack of the path that it changes, and uses no spare beyond
+it. Slews stay far below the limits at these lengths.
+
+Placement
+---------
+
+The stage places the groups with every standing cell fixed, by these rules:
+
+- A spare takes only free sites, which are sites of fill cells. It replaces
+  the fill cells that it covers, and the sites of those fill cells that it
+  leaves are filled again. No standing cell moves or changes its master.
+- A fill site beside a padded standing cell is that cell's padding and is not
+  free. Padded cells are the flops, clock gates and cells with five or more
+  signal pins, as flow/rules.tcl lists them.
+- Every spare keeps one free site on each side. The flop needs it by the
+  padding rule, and the gates keep it so that their pins stay reachable and
+  a later ECO may use them as they are.
+- The reserved M6 and M7 tracks matter only for wires. Cells lie below M6,
+  so the tracks don't restrict where a spare stands, and the tie wires stay
+  on M2 to M4.
+
+Access to the pins
+------------------
+
+ASAP7 pins are M1 bars, reached by a V1 from M2. Once every other net is
+held, a pin whose M2 tracks are taken by other nets can't be reached, and a
+spare with such a pin is useless. Every input of a spare is connected to its
+group's tie wire, so the route of that wire proves the input's access, and a
+later ECO reuses it when it cuts the input free. Every output gets a
+pin-access check on the final wiring: an M2 track over the output pin with
+no wire of another net at the via point. A spare whose pin the router can't
+reach is kept off that place, and the groups are placed again. The spare map
+(spare_cells.tsv in the stage's folder) lists each spare's group, master,
+place and nearest unit, and records whether its output can be reached. ECO 2
+counts only those spares as usable. The floorplan picture of each spare
+database marks the spares.
+
+Routing
+-------
+
+The stage routes only the tie nets, on M2 to M4, with every other net held,
+so no standing wire changes. The thinnest paths keep their wires, the 1.2
+GHz grade's shift-mode path from ahb_hsel into u_ahb.error_q at +9.5 ps
+among them, and a tie wire can change their timing only by its coupling.
+``make spares`` then times both modes at SS and FF on the spare database.
+
+Measured figures
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 18 24
+
+   * - Figure
+     - 1.06 GHz
+     - 1.2 GHz
+     - Run
+   * - groups on the logic grid and on the control grid
+     - 
+     - 
+     - 
+   * - spare cells, and their share of the placed cells
+     - 
+     - 
+     - 
+   * - fill cells replaced
+     - 
+     - 
+     - 
+   * - spares kept off a place without pin access
+     - 
+     - 
+     - 
+   * - spare outputs that can be reached
+     - 
+     - 
+     - 
+   * - SLVT share
+     - 
+     - 
+     - 
+   * - setup at SS and hold at FF, func and shift
+     - 
+     - 
+     - 
+   * - workload power at TT (goals 54.67 and 64 mW)
+     - 
+     - 
+     - 
+   * - manufacturability rules violations
+     - 
+     - 
+     - 
+
+Functional ECO 2: retry high-water mark per read
+================================================
+
+Functional ECO 2 restarts RETRY_HIGH_WATER at each read of it, so that
+software can take the peak of the retry lists for each interval between its
+reads without resetting the core (interface.rst, Retry high-water mark).
+Before the change the mark kept the largest occupancy since the core reset,
+which gives one peak for each reset. The RTL stays frozen. The change is a
+patch (eco/eco2/rtl.patch) that make applies on top of ECO 1's patches to a
+copy in build/eco2/src (``make eco2-src``), and it goes into both spare
+databases as a metal-only ECO, with every base layer held. It is release
+1.4.
+
+Behaviour
+---------
+
+The core never sees the AHB read, only the snapshot that the counter
+crossing's handshake asks for, so the restart is defined at the core_clk
+edge at which the core takes the snapshot of RETRY_HIGH_WATER (counter index
+7). At that edge the snapshot register takes the mark as it stands, and the
+mark loads the occupancy that this edge compares instead of keeping the
+larger value. Read k then returns the peak of the samples before that edge,
+and read k + 1 the peak from that edge on, so no sample is lost or counted
+twice.
+
+A restart to 0 at the snapshot would lose the sample that the snapshot edge
+compares. With the mark at 40 and the occupancy 40, 41 and 40 around the
+snapshot, both reads would return 40 and the 41 would never be seen. Loading
+the compared sample puts the 41 into the next read.
+
+A restart at the AHB read in the fab_clk domain would need a crossing of its
+own, and its edge would not line up with the snapshot, so a sample could
+fall into both reads or into neither. The snapshot is already the one point
+at which the two domains agree on the read.
+
+Logic of the change
+-------------------
+
+- The counter crossing (voq_cnt_sync) gives the counters two signals of its
+  core side: core_snapshot, the flop that enables the snapshot register's
+  clock gate at this edge, and core_snapshot_index, the flop that holds the
+  requested index. Both are core_clk registers that the handshake already
+  has, and nothing new crosses the clock domains.
+- The counters (voq_counters) restart the mark when the snapshot is taken at
+  index 7. The mark's load condition becomes that restart or an occupancy
+  above the mark. The mark's D input, the registered occupancy, is
+  unchanged, and no register is added.
+- Synthesis gates the mark's nine registers by their load condition, so the
+  change reaches the enables of their clock gates and the logic in front of
+  them, and no data input.
+- The snapshot register and the mark act at the same edge, both enabled by
+  the same flop, so they can't disagree about which samples a read covers.
+
+A core reset clears the mark whatever the load condition is, because the
+counters and the crossing's core side share the core's reset. A fab reset
+alone does not stop a handshake that the core has started, so a read that
+the fab reset cuts off after the core took its snapshot still restarts the
+mark, and the peak before it is never returned. interface.rst gives these
+cases.
+
+Timing of the change
+--------------------
+
+The new term is the AND of one flop with a compare of four flops to the
+constant 7, ORed into the enable of the mark's clock gates. All five flops
+are on core_clk and change only with the handshake, so the path is an
+ordinary register-to-register path of one core_clk period, without an
+exception, at 943 ps and at 833 ps. The ECO adds no timing exception.
+
+Implementation
+--------------
+
+ECO 2 is a metal-only change on the spare databases of both grades, made by
+``make eco2`` from the scripts in eco/eco2/.
