@@ -874,6 +874,109 @@ What changes
   16 grows to 211. The chain order is build/eco1/scan_chains.txt (and
   build/1200/eco1/scan_chains.txt), which your pattern generation must use.
 
+Release 1.4: spare cells and functional ECO 2
+=============================================
+
+Release 1.4 adds spare cells to both databases that ship, as a change of
+their base layers, and then makes functional ECO 2 on them as a change of
+metal and vias alone. ECO 2 restarts RETRY_HIGH_WATER at each read of it
+(voq_slice ports and registers, Retry high-water mark). Integrate the ECO 2
+database of your grade:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 22 28
+
+   * - Grade
+     - Database
+     - Views
+     - Sign-off configuration
+   * - 1.06 GHz
+     - ECO 2 on the spare database of recovery_4 (``make spares`` and
+       ``make eco2``, build/eco2)
+     - ``views/eco2/``, and ``make views-eco2`` for the rest
+     - signoff/voq_slice_eco2.toml
+   * - 1.2 GHz
+     - ECO 2 on the spare database of grade_3 (``make GRADE=1200 spares``
+       and ``make GRADE=1200 eco2``, build/1200/eco2)
+     - ``views/1200_eco2/``, and ``make GRADE=1200 views-eco2`` for the
+       rest
+     - signoff/voq_slice_1200_eco2.toml
+
+The spare databases themselves (build/spares and build/1200/spares, signed
+off as voq_slice-spares and voq_slice-1200-spares) are the bases of ECO 2
+and of every later metal-only fix. Each ECO 2 database has exactly their
+base layers, so the base layers that you tape out with ECO 2 carry the
+spares.
+
+Reading the retry high-water mark
+---------------------------------
+
+In the earlier databases RETRY_HIGH_WATER kept the largest number of
+deferred reads since the core reset, and you saw one peak for each reset.
+In the ECO 2 databases each read returns the peak since the previous read
+and restarts the mark, so a driver that reads it at a fixed interval gets
+the peak of each interval, with no sample lost between two reads. Software
+that relied on one peak for each reset must change, and these rules hold:
+
+- Let one agent alone read RETRY_HIGH_WATER. A read from a debugger or a
+  second driver restarts the mark and takes that part of the interval away.
+- The first read after a core reset returns the peak since that reset.
+- After a fab reset, read the register once and discard the value, because
+  a read that the fab reset cut off may or may not have restarted the mark.
+- A read that gets ERROR, for example while STATUS bit 1 shows the core in
+  reset, does not restart the mark. A core reset clears it, as before.
+
+Every other register behaves as in release 1.3, READ_WAIT_LIMIT included,
+and a read of any other counter does not touch the mark.
+
+What the spares are for
+-----------------------
+
+Each spare database carries groups of spare cells (specification, Spare
+cells): inverters, two-input NAND and NOR gates, an AND-OR and an OR-AND
+gate, an XOR gate, a buffer and one scan flop in each group, with every
+input tied low. The groups stand on a 24 um grid over the logic and a 12 um
+grid over the control and counter logic. They let a fault that is found
+after the base layers have been made be fixed on the metal and via masks
+alone. A later fix of that kind works as ECO 2 does:
+
+1. It takes the nearest spares that the spare map lists as reachable.
+2. It cuts their inputs free of the tie wire, connects them to the nets of
+   the fix and routes only the changed nets, with every other wire held.
+3. A spare flop that it uses gets its clock from the nearest leaf net of its
+   clock domain and is stitched into a chain of that domain. The chain list
+   then changes, and your pattern generation must use the new one.
+4. Its own sign-off configuration holds the base layers and the placement
+   of the spare database, and lists the masks that changed.
+
+Such a fix reaches the chip as new metal and via masks of the block, over
+base layers that are already made.
+
+What does not change
+--------------------
+
+* The ports, the pin positions, layers and order, the outline and the
+  routing keep-outs on M6 and M7. The frozen tables of the spare and ECO 2
+  configurations hold all of these to ECO 1, so the abstracts
+  ``views/eco2/voq_slice.lef`` and ``views/1200_eco2/voq_slice.lef`` are the
+  release's, and a chip floorplan made for the earlier databases takes the
+  ECO 2 databases unchanged.
+* The clocks, the port budgets and the power grid with its bump pattern.
+* The scan chains of ECO 1. The spare flops sit outside every chain, and
+  ECO 2 adds no register.
+
+What changes
+------------
+
+* RETRY_HIGH_WATER restarts at each read, as above.
+* The GDS and the netlist, which hold the spare cells and their tie cells,
+  and the few spares that ECO 2 connects. The parasitics and the timing
+  models are rebuilt from each ECO 2 database.
+* The timing inside the block and the power, which sign-off measures on
+  each ECO 2 database. The README gives the figures of the databases to
+  integrate.
+
 Sign-off status
 ===============
 
