@@ -42,6 +42,34 @@ integration.rst tells you how to integrate each of them.
      - route_9, the first release
      - runs/release_1.rst, runs/signoff_4.rst
 
+Release 1.4
+===========
+
+Release 1.4 adds spare cells to both databases that ship and puts functional
+ECO 2 on them. The spare cells are a change of the base layers of ECO 1 on
+recovery_4 and of ECO 1 on grade_3: groups of simple gates and a scan flop,
+with their inputs tied, placed on free sites only, so that a later fix can
+be made on the metal and via masks alone (spec.rst, Spare cells). No
+standing cell moves or changes its master, and only the tie wires are
+routed.
+
+ECO 2 is the first such fix. It restarts RETRY_HIGH_WATER at each read of it,
+so that your software can take the peak of the retry lists for each interval
+between its reads without resetting the core (interface.rst, Retry
+high-water mark; spec.rst, Functional ECO 2). The RTL stays frozen. The
+change is a patch in eco/eco2/ that make applies on top of ECO 1's patches
+to a copy, and a scripted ECO on each spare database maps it onto spare
+cells and routes it on metal alone, with every base layer and every other
+wire held. The equivalence check proves each ECO 2 netlist equal to the
+patched RTL. The abstracts equal the release's, so your floorplan takes the
+ECO 2 databases unchanged. integration.rst (Release 1.4) tells you which
+database and views to take for your grade, how to read the mark, and how a
+later fix uses the spares.
+
+The release run is ``make signoff SIGNOFF_FLAGS=--release`` from an empty
+build in a fresh clone of the release commit, and it is recorded in
+runs/release_1_4.rst.
+
 Release 1.3
 ===========
 
