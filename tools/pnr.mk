@@ -20,6 +20,9 @@ LAYOUT_RUN = $(PNR_ENV) $(LAYOUT) -threads $(PNR_THREADS) -no_splash -exit
 # Fail on a constraint whose object matches nothing (the timer's "not found" warnings)
 UNMATCHED = '^\[WARNING STA-0(349|351|354|361|363|366)\]'
 
+# The router's message for a pin that it can't reach, ending in the instance and pin
+NO_ACCESS_PATTERN = 'No access point for [^ ]+'
+
 # A failed step leaves no result behind
 .DELETE_ON_ERROR:
 
