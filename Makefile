@@ -380,3 +380,4 @@ rules-report-bad:
 
 # Spare cells and metal-only ECO 2 on both grades
 include eco2.mk
+include spares.mk

@@ -297,18 +297,30 @@ foreach chain $chains {
         incr sync_ends
     }
 }
+# Count the scan flops, the unused spare flops left out
+# A spare flop is a scan flop with its clock and inputs tied low, outside every chain until an ECO uses it, because
+# restitching a chain round it would change standing flops' scan inputs (specification, Spare cells). Once its clock
+# leaves the tie net, it counts like any other.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
-        incr scan_flops
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+        continue
     }
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {[string match spare_* [$inst getName]] && $clock_net ne "NULL" && [string match spare_*_tie [$clock_net getName]]} {
+        incr spare_flops
+        continue
+    }
+    incr scan_flops
 }
 verdict [expr {[dict size $clock_count] == 2 && [dict get $clock_count core_clk] == 16 && [dict get $clock_count fab_clk] == 1}] \
     "17 chains, 16 on core_clk and 1 on fab_clk ([llength $chains] listed)"
 verdict [expr {$broken == 0}] "every chain joined from scan_in through SI and QN to scan_out ($broken breaks)"
 verdict [expr {$mixed == 0}] "no chain mixes clock domains ($mixed flops on another clock)"
 verdict [expr {$sync_ends == 0}] "no chain ends on a first synchronizer stage"
-verdict [expr {[dict size $chained] == $scan_flops}] "every scan flop in a chain ([dict size $chained] of $scan_flops)"
+verdict [expr {[dict size $chained] == $scan_flops}] \
+    "every scan flop in a chain ([dict size $chained] of $scan_flops, $spare_flops spare flops outside the chains)"
 
 # Check the routing layers and the reserved stripes
 set signal_top [[[ord::get_db_tech] findRoutingLayer [$block getMaxRoutingLayer]] getName]
