@@ -379,5 +379,5 @@ rules-report-bad:
 .PHONY: extraction-compare scan-shift scan-shift-bad reset-sim reset-sim-bad rules-report rules-report-placed rules-report-bad
 
 # Spare cells and metal-only ECO 2 on both grades
-include eco2.mk
 include spares.mk
+include eco2.mk

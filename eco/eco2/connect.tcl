@@ -1,0 +1,305 @@
+# Metal-only ECO 2 connection of spares
+
+# Read the spare database and time it
+set eco_dir [file dirname [info script]]
+set flow_dir [file join $eco_dir .. .. flow]
+set results_dir $::env(ECO2_DIR)
+set reports_dir $results_dir/reports
+file mkdir $reports_dir
+source $::env(PNR_HOOKS)
+source $flow_dir/corners.tcl
+read_db $::env(ECO2_BASE_DB)
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_propagated_clock [all_clocks]
+source $eco_dir/../common.tcl
+source $flow_dir/clock_report.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+extract_for_timing $extraction_rules
+
+# Read the spare plan
+set gates {}
+set ends {}
+set plan_file [open $::env(ECO2_PLAN)]
+foreach line [split [read $plan_file] \n] {
+    set fields [split $line \t]
+    switch -- [lindex $fields 0] {
+        spare {
+            lappend gates [list [lindex $fields 1] [lindex $fields 2] [lindex $fields 3] [lindex $fields 4]]
+        }
+        end {
+            lappend ends [list [lindex $fields 1] [lindex $fields 2] [lindex $fields 3]]
+        }
+        port {
+            error "connect: the plan changes output port [lindex $fields 1], which this stage does not do"
+        }
+    }
+}
+close $plan_file
+puts "connect: [llength $gates] spare gates for [llength $ends] end points"
+
+# Read the usable spares, by kind
+set usable [dict create]
+set map_file [open $::env(ECO2_SPARE_MAP)]
+foreach line [split [read $map_file] \n] {
+    set fields [split $line \t]
+    if {[llength $fields] < 10 || [string match #* $line] || [lindex $fields 1] eq "tie"} {
+        continue
+    }
+    if {[lindex $fields 8] ne "tied" || [lindex $fields 9] ne "reached"} {
+        continue
+    }
+    regsub {_\d+$} [lindex $fields 1] {} kind
+    dict lappend usable $kind [list [lindex $fields 3] [lindex $fields 4] [lindex $fields 5] [lindex $fields 0]]
+}
+close $map_file
+dict for {kind list} $usable {
+    puts "connect: [llength $list] usable $kind spares"
+}
+
+# Give a net of the plan, making a new one on first use
+proc plan_net {reference} {
+    lassign [split $reference :] kind name
+    set name [string range $reference [expr {[string length $kind] + 1}] end]
+    set db_name [string map {[ \\[ ] \\]} $name]
+    set net [$::block findNet $db_name]
+    if {$kind eq "db"} {
+        if {$net eq "NULL"} {
+            error "connect: no net $name in the spare database"
+        }
+        return $net
+    }
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block $db_name]
+    }
+    return $net
+}
+
+# Give the place of an instance's centre, in microns
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
+proc find_inst {name} {
+    set inst [$::block findInst [string map {[ \\[ ] \\]} $name]]
+    if {$inst eq "NULL"} {
+        error "connect: no instance $name in the spare database"
+    }
+    return $inst
+}
+
+# Find the slack of the changed end points before the change, and their clock against their registers'
+# The budget of the new wire is that slack, less a margin and the delay of the longest chain of spare gates, at the
+# slow corner's delay of a spare's x1 drive into wire.
+set end_slack 1e9
+foreach end $ends {
+    lassign $end name pin reference
+    set gate_pin [get_pins [string map {[ \\[ ] \\]} $name]/$pin]
+    set slack [get_property $gate_pin slack_max]
+    set end_slack [expr {min($end_slack, $slack)}]
+    set clock_pin [get_pins [string map {[ \\[ ] \\]} $name]/CLK]
+    puts [format "connect: %s/%s slack %.1f ps at the slow corner, its clock at %.1f ps" $name $pin $slack \
+        [clock_arrival $clock_pin core_clk slow]]
+}
+set margin $::env(ECO2_MARGIN_PS)
+set wire_delay $::env(ECO2_WIRE_PS_PER_UM)
+
+# Give each gate's depth along the longest chain of spare gates, and the chain's delay
+set depth [dict create]
+set chain_delay 0.0
+foreach gate $gates {
+    lassign $gate id kind master pins
+    set level 1
+    foreach item $pins {
+        lassign [split $item =] pin reference
+        foreach other $gates {
+            if {[string match "*Y=$reference" [lindex $other 3]] && [dict exists $depth [lindex $other 0]]} {
+                set level [expr {max($level, [dict get $depth [lindex $other 0]] + 1)}]
+            }
+        }
+    }
+    dict set depth $id $level
+}
+set longest [tcl::mathfunc::max {*}[dict values $depth]]
+set gate_delay $::env(ECO2_GATE_PS)
+set budget [expr {$end_slack - $margin - $longest * $gate_delay}]
+set reach [expr {$budget / $wire_delay}]
+puts [format "connect: %.1f ps of slack, less %.0f ps of margin and %d gates of %.0f ps, leaves %.1f ps, or %.1f um of new wire" \
+    $end_slack $margin $longest $gate_delay $budget $reach]
+if {$reach <= 0} {
+    error "connect: the changed end points have no slack for new wire, so no spare is near enough"
+}
+
+# Choose for each gate the nearest usable spare of its kind to the pins that it joins
+set chosen [dict create]
+set taken [dict create]
+set place_of [dict create]
+set wire_to [dict create]
+foreach gate $gates {
+    lassign $gate id kind master pins
+    set points {}
+    set sources {}
+    foreach item $pins {
+        lassign [split $item =] pin reference
+        if {$pin eq "Y"} {
+            set output $reference
+            continue
+        }
+        if {[string match db:* $reference]} {
+            set driver {}
+            foreach iterm [[plan_net $reference] getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [centre [$iterm getInst]]
+                }
+            }
+            if {![llength $driver]} {
+                error "connect: net $reference has no driving cell"
+            }
+            lappend points $driver
+            lappend sources [list $driver 0.0]
+        } else {
+            foreach other [dict keys $chosen] {
+                if {[dict get $wire_to $other output] eq $reference} {
+                    lappend points [dict get $place_of $other]
+                    lappend sources [list [dict get $place_of $other] [dict get $wire_to $other length]]
+                }
+            }
+        }
+    }
+    foreach end $ends {
+        if {[lindex $end 2] eq $output} {
+            lappend points [centre [find_inst [lindex $end 0]]]
+        }
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach point $points {
+        set sum_x [expr {$sum_x + [lindex $point 0]}]
+        set sum_y [expr {$sum_y + [lindex $point 1]}]
+    }
+    set anchor_x [expr {$sum_x / [llength $points]}]
+    set anchor_y [expr {$sum_y / [llength $points]}]
+    if {![dict exists $usable $kind]} {
+        error "connect: no usable $kind spare"
+    }
+    set best {}
+    set best_distance 1e9
+    foreach spare [dict get $usable $kind] {
+        lassign $spare name x y group
+        if {[dict exists $taken $name]} {
+            continue
+        }
+        set distance [expr {abs($x - $anchor_x) + abs($y - $anchor_y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best $spare
+        }
+    }
+    if {![llength $best]} {
+        error "connect: every usable $kind spare is taken"
+    }
+    lassign $best name x y group
+    dict set taken $name 1
+    dict set chosen $id $best
+    dict set place_of $id [list $x $y]
+    set length 0.0
+    foreach source $sources {
+        lassign $source point before
+        set length [expr {max($length, $before + abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y))}]
+    }
+    dict set wire_to $id [dict create output $output length $length]
+    puts [format "connect: %s (%s) on %s of %s at (%.2f, %.2f), %.1f um from the centre of its pins" $id $kind $name \
+        $group $x $y $best_distance]
+}
+
+# Check the longest new wire from a routed source to an end point against the reach
+set longest_wire 0.0
+dict for {id entry} $wire_to {
+    foreach end $ends {
+        if {[lindex $end 2] eq [dict get $entry output]} {
+            lassign [centre [find_inst [lindex $end 0]]] x y
+            lassign [dict get $place_of $id] spare_x spare_y
+            set total [expr {[dict get $entry length] + abs($x - $spare_x) + abs($y - $spare_y)}]
+            set longest_wire [expr {max($longest_wire, $total)}]
+        }
+    }
+}
+puts [format "connect: longest new wire from a routed source to an end point %.1f um, reach %.1f um" $longest_wire $reach]
+if {$longest_wire > $reach} {
+    error "connect: no usable spares near enough, the new wire of [format %.1f $longest_wire] um exceeds the reach"
+}
+
+# Note the nets whose pins change: the new nets, the reused nets that gain a spare, the ends' old nets and the ties
+set changed [dict create]
+proc note_changed {net} {
+    dict set ::changed [$net getName] $net
+}
+
+# Free the chosen spares' inputs from their ties and join them to the plan's nets
+set used_file [open $results_dir/used_spares.tsv w]
+puts $used_file "# gate\tkind\tspare\tgroup"
+foreach gate $gates {
+    lassign $gate id kind master pins
+    lassign [dict get $chosen $id] name x y group
+    set inst [find_inst $name]
+    if {[[$inst getMaster] getName] ne $master} {
+        error "connect: spare $name is [[$inst getMaster] getName], not $master"
+    }
+    $inst setDoNotTouch 0
+    foreach item $pins {
+        lassign [split $item =] pin reference
+        set iterm [$inst findITerm $pin]
+        if {[$iterm getNet] ne "NULL"} {
+            note_changed [$iterm getNet]
+            $iterm disconnect
+        }
+        set net [plan_net $reference]
+        $iterm connect $net
+        note_changed $net
+    }
+    $inst setDoNotTouch 1
+    puts $used_file "$id\t$kind\t$name\t$group"
+}
+close $used_file
+
+# Rewire the end points
+foreach end $ends {
+    lassign $end name pin reference
+    set iterm [[find_inst $name] findITerm $pin]
+    note_changed [$iterm getNet]
+    $iterm disconnect
+    $iterm connect [plan_net $reference]
+}
+
+# Write the changed nets and the layers that their old wires use
+set layers [dict create]
+set shape [odb::dbShape]
+set nets_file [open $results_dir/changed_nets.txt w]
+foreach name [lsort [dict keys $changed]] {
+    set net [dict get $changed $name]
+    puts $nets_file $name
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    set iterator [odb::new_dbWireShapeItr]
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via ne "NULL"} {
+                dict set layers [$via getName] 1
+            }
+        } else {
+            dict set layers [[$shape getTechLayer] getName] 1
+        }
+    }
+    odb::delete_dbWireShapeItr $iterator
+}
+close $nets_file
+puts "connect: [dict size $changed] nets change, their old wires on [lsort [dict keys $layers]]"
+
+write_def $results_dir/connected.def

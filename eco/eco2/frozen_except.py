@@ -1,0 +1,58 @@
+#!/usr/bin/env python3
+# Frozen exceptions of the metal-only ECO 2
+"""Print the except list of an ECO 2 configuration's [frozen] table: the spares that the ECO uses, from the stage's
+list of used spares, and the cells whose logic it changes, from its spare plan: a changed end point, or for a clock
+gate with a new enable the gate and the registers that it clocks. Names are globs, with brackets escaped. The one
+list serves every kept key, so it names no added, removed, moved or resized cell."""
+
+import argparse
+import re
+import sys
+
+
+def escape(name):
+    return re.sub(r'([\[\]])', r'\\\1', name)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument('--plan', required=True, help='spare plan of the ECO')
+    parser.add_argument('--used', required=True, help='list of the spares that the ECO uses')
+    arguments = parser.parse_args()
+    used = []
+    with open(arguments.used) as file:
+        for line in file:
+            fields = line.rstrip('\n').split('\t')
+            if line.startswith('#') or len(fields) < 3:
+                continue
+            used.append(fields[2])
+    gates = set()
+    registers = set()
+    with open(arguments.plan) as file:
+        for line in file:
+            fields = line.rstrip('\n').split('\t')
+            if fields[0] == 'end' and fields[2] == 'ENA':
+                gates.add(fields[1])
+                registers.update(fields[4].split())
+            elif fields[0] == 'end':
+                registers.add(fields[1])
+            elif fields[0] == 'port':
+                sys.exit(f'frozen_except: the plan changes output port {fields[1]}, which ECO 2 does not do')
+    if not used or not (gates or registers):
+        sys.exit(f'frozen_except: no used spares in {arguments.used} or no changed end points in {arguments.plan}')
+    names = sorted(used) + sorted(escape(name) for name in gates) + sorted(escape(name) for name in registers)
+    print('except = [')
+    line = '   '
+    for name in names:
+        item = f" '{name}',"
+        if len(line) + len(item) > 118:
+            print(line)
+            line = '   '
+        line += item
+    print(line.rstrip(',') + '\n]')
+    print(f'# frozen_except: {len(used)} used spares, {len(gates)} clock gates with a new enable, '
+          f'{len(registers)} registers behind them or changed', file=sys.stderr)
+
+
+if __name__ == '__main__':
+    main()
