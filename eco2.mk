@@ -62,14 +62,15 @@ ifndef ECO1_SUBMAKE
 ECO2_BASE_DB := $(SPARES_DIR)/spares.odb
 ECO2_BASE_NETLIST := $(SPARES_DIR)/spares.v
 ECO2_THREADS := 8
-# Routing layers of the changed nets: M2 to M5, so that M1, the reserved M6 and M7 tracks, and the power grid's M8 and
-# M9 with their vias stay as the spare database has them (specification, Functional ECO 2)
-ECO2_LAYERS := M2-M5
+# Routing layers of the changed nets: M2 to M7, the signal layers, since the nets that gain or lose a pin already run
+# on M6 and M7 and are routed again whole; M1, which holds the cell pins, and the power grid's M8 and M9 with their
+# vias stay as the spare database has them (specification, Functional ECO 2)
+ECO2_LAYERS := M2-M7
 # Reach of the new wire: the changed end points' slack less this margin and a spare gate's delay at each level, at
 # this delay of an SLVT x1 drive into wire (specification, Spare cells)
 ECO2_REACH_SETTINGS = ECO2_MARGIN_PS=20 ECO2_WIRE_PS_PER_UM=1.0 ECO2_GATE_PS=25
 ECO2_SETTINGS = $(ECO2_REACH_SETTINGS) ECO2_LAYERS=$(ECO2_LAYERS)
-ECO2_SCRIPTS := eco/eco2/stage.sh eco/eco2/scope.py eco/eco2/without_spares.py eco/eco1/graft_plan.py \
+ECO2_SCRIPTS := eco/eco2/stage.sh eco/eco2/scope.py eco/eco2/marker_spares.py eco/eco2/without_spares.py eco/eco1/graft_plan.py \
     eco/eco2/spare_plan.py eco/eco2/connect.tcl eco/eco2/finish.tcl eco/held_route.tcl eco/splice_def.py \
     eco/common.tcl flow/corners.tcl flow/clock_report.tcl $(PNR_HOOKS) $(FUNC_SDC)
 

@@ -54,7 +54,8 @@ def main():
             sys.exit(f'splice: net {name} is not in the NETS section of {arguments.routed}')
         if sorted(connections(entries[name])) != sorted(connections(routed[name])):
             sys.exit(f'splice: net {name} has other connections in {arguments.routed}')
-        if '+ ROUTED' not in routed[name]:
+        # A net left with one pin, such as the output of a cell that a change leaves without loads, needs no wiring
+        if '+ ROUTED' not in routed[name] and len(connections(routed[name])) > 1:
             sys.exit(f'splice: net {name} has no wiring in {arguments.routed}')
         entries[name] = routed[name]
 

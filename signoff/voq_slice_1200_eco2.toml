@@ -20,6 +20,11 @@ gds = "$eco2/eco2.gds"
 [frozen]
 start = "build/1200/spares/spares.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "placement", "clock_tree", "logic"]
+# Masks that the change leaves alone: M1, which holds the cell pins and the followpin rails, since the changed nets
+# reach the spare pins from M2 through V1 and never route on M1; and the power grid's M8 and M9 with V7 and V8, which
+# carry only supply. The M2 rails are supply shapes that the route holds, but M2 itself carries the changed nets, as
+# V1 to V6 and M3 to M7 do, since the nets that gain or lose a pin run on them and are routed again whole.
+layers = ["M1", "V7", "M8", "V8", "M9"]
 # The spares that the ECO uses and the cells whose logic it changes (the clock gates whose enable changes and the
 # mark's registers behind them). The list is written by eco/eco2/frozen_except.py from the ECO's plan (make
 # eco2-except) and checked by this table on every run.

@@ -40,7 +40,18 @@ foreach line [split [read $plan_file] \n] {
 close $plan_file
 puts "connect: [llength $gates] spare gates for [llength $ends] end points"
 
-# Read the usable spares, by kind
+# Read the spares that an earlier round's route could not use, and the usable spares, by kind
+set excluded [dict create]
+if {[info exists ::env(ECO2_EXCLUDE)] && [file exists $::env(ECO2_EXCLUDE)]} {
+    set exclude_file [open $::env(ECO2_EXCLUDE)]
+    foreach name [split [read $exclude_file] \n] {
+        if {$name ne ""} {
+            dict set excluded $name 1
+        }
+    }
+    close $exclude_file
+}
+puts "connect: [dict size $excluded] spares left out after a rule marker of an earlier route"
 set usable [dict create]
 set map_file [open $::env(ECO2_SPARE_MAP)]
 foreach line [split [read $map_file] \n] {
@@ -48,7 +59,7 @@ foreach line [split [read $map_file] \n] {
     if {[llength $fields] < 10 || [string match #* $line] || [lindex $fields 1] eq "tie"} {
         continue
     }
-    if {[lindex $fields 8] ne "tied" || [lindex $fields 9] ne "reached"} {
+    if {[lindex $fields 8] ne "tied" || [lindex $fields 9] ne "reached" || [dict exists $excluded [lindex $fields 3]]} {
         continue
     }
     regsub {_\d+$} [lindex $fields 1] {} kind
@@ -227,9 +238,12 @@ dict for {id entry} $wire_to {
         }
     }
 }
-puts [format "connect: longest new wire from a routed source to an end point %.1f um, reach %.1f um" $longest_wire $reach]
+puts [format "connect: longest new wire from a routed source to an end point %.1f um, linear reach %.1f um" \
+    $longest_wire $reach]
+# The linear reach counts the whole slack against the new wire and gates, though the cells that the change bypasses
+# give their delay back, so a longer wire only sends the choice to the timing below, on the new nets' estimated wire
 if {$longest_wire > $reach} {
-    error "connect: no usable spares near enough, the new wire of [format %.1f $longest_wire] um exceeds the reach"
+    puts "connect: the new wire exceeds the linear reach, so the end points' timing with the new nets' wire decides"
 }
 
 # Note the nets whose pins change: the new nets, the reused nets that gain a spare, the ends' old nets and the ties
@@ -272,6 +286,28 @@ foreach end $ends {
     note_changed [$iterm getNet]
     $iterm disconnect
     $iterm connect [plan_net $reference]
+}
+
+# Time the end points with the new nets' wire estimated from the placement and every other net as extracted
+# No usable spare is near enough if an end point keeps less setup slack at SS than the margin.
+estimate_parasitics -placement
+set worst_setup 1e9
+set worst_hold 1e9
+foreach end $ends {
+    lassign $end name pin reference
+    set gate_pin [get_pins [string map {[ \\[ ] \\]} $name]/$pin]
+    set setup [get_property $gate_pin slack_max]
+    set hold [get_property $gate_pin slack_min]
+    set worst_setup [expr {min($worst_setup, $setup)}]
+    set worst_hold [expr {min($worst_hold, $hold)}]
+    puts [format "connect: %s/%s after the change, setup slack %.1f ps, hold slack %.1f ps, with estimated wire" \
+        $name $pin $setup $hold]
+}
+if {$worst_setup < $margin} {
+    error "connect: no usable spares near enough, an end point keeps [format %.1f $worst_setup] ps of setup slack, under the margin of $margin ps"
+}
+if {$worst_hold < 0} {
+    error "connect: an end point misses hold by [format %.1f [expr {-$worst_hold}]] ps after the change"
 }
 
 # Write the changed nets and the layers that their old wires use

@@ -25,18 +25,35 @@ grep -v -E 'graft_plan: (changed|outside)' "$dir/plan.log"
 # Map the plan's new logic onto the spare masters
 python3 eco/eco2/spare_plan.py --plan "$dir/plan.tsv" --libs "$ECO2_LIBS" --out "$dir/spare_plan.tsv"
 
-# Join the nearest usable spares into the logic, within the reach that the end points' slack allows
-echo "eco2: connecting the spares, log $dir/connect.log"
-ECO2_PLAN="$dir/spare_plan.tsv" layout eco/eco2/connect.tcl > "$dir/connect.log" 2>&1 || \
-    { tail -n 20 "$dir/connect.log"; echo "eco2: connecting FAILED"; exit 1; }
-grep -E '^connect:' "$dir/connect.log"
-
-# Route the changed nets with every other wire held, and splice them into the connected layout
-echo "eco2: routing the changed nets on $ECO2_LAYERS with every other wire held, log $dir/route.log"
-HELD_DEF="$dir/connected.def" HELD_DIR="$dir/held" HELD_NETS="$dir/changed_nets.txt" HELD_LAYERS="$ECO2_LAYERS" \
-    HELD_PROBE_PREFIX= layout eco/held_route.tcl > "$dir/route.log" 2>&1 || \
-    { tail -n 20 "$dir/route.log"; echo "eco2: routing FAILED"; exit 1; }
-grep -E '^held route:' "$dir/route.log"
+# Join the nearest usable spares into the logic, within the reach that the end points' slack allows, and route the
+# changed nets with every other wire held
+# A used spare at a rule marker of the route is left out, and the spares are chosen and routed again.
+exclude="$dir/exclude.txt"
+: > "$exclude"
+rounds=8
+for round in $(seq 1 $rounds); do
+    echo "eco2: round $round, connecting the spares, log $dir/connect.log"
+    ECO2_PLAN="$dir/spare_plan.tsv" ECO2_EXCLUDE="$exclude" layout eco/eco2/connect.tcl > "$dir/connect.log" 2>&1 || \
+        { tail -n 20 "$dir/connect.log"; echo "eco2: connecting FAILED"; exit 1; }
+    grep -E '^connect:' "$dir/connect.log"
+    echo "eco2: round $round, routing the changed nets on $ECO2_LAYERS with every other wire held, log $dir/route.log"
+    if HELD_DEF="$dir/connected.def" HELD_DIR="$dir/held" HELD_NETS="$dir/changed_nets.txt" HELD_LAYERS="$ECO2_LAYERS" \
+        HELD_PROBE_PREFIX= layout eco/held_route.tcl > "$dir/route.log" 2>&1; then
+        grep -E '^held route:' "$dir/route.log"
+        break
+    fi
+    markers="$dir/held/held_route_markers.rpt"
+    if ! grep -q 'design rule markers after routing' "$dir/route.log" || [ ! -s "$markers" ]; then
+        tail -n 20 "$dir/route.log"; echo "eco2: routing FAILED"; exit 1
+    fi
+    spares=$(python3 eco/eco2/marker_spares.py --markers "$markers" --used "$dir/used_spares.tsv" \
+        --map "$ECO2_SPARE_MAP") || { tail -n 20 "$dir/route.log"; echo "eco2: routing FAILED"; exit 1; }
+    echo "$spares" | sed "s/^/eco2: round $round, a rule marker at the used spare /; s/\$/, which is left out/"
+    echo "$spares" >> "$exclude"
+    if [ "$round" -eq "$rounds" ]; then
+        echo "eco2: FAILED, rule markers after $rounds rounds"; exit 1
+    fi
+done
 python3 eco/splice_def.py --placed "$dir/connected.def" --routed "$dir/held/held_route.def" \
     --nets "$dir/changed_nets.txt" --out "$dir/routed.def"
 
