@@ -308,7 +308,7 @@ foreach inst [$block getInsts] {
         continue
     }
     set clock_net [[$inst findITerm CLK] getNet]
-    if {[string match spare_* [$inst getName]] && $clock_net ne "NULL" && [string match spare_*_tie [$clock_net getName]]} {
+    if {[string match spare_* [$inst getName]] && $clock_net ne "NULL" && [string match spare_*_low [$clock_net getName]]} {
         incr spare_flops
         continue
     }

@@ -524,7 +524,7 @@ foreach site $sites {
     lassign $site site_x site_y
     incr group
     set prefix [format spare_g%02d $group]
-    set tie_net [odb::dbNet_create $block ${prefix}_tie]
+    set tie_net [odb::dbNet_create $block ${prefix}_low]
     $tie_net setSigType SIGNAL
     foreach {kind master_name pins} $group_cells {
         set master [find_master $master_name]
@@ -602,7 +602,7 @@ puts $fill_file [join [lsort $removed_fillers] \n]
 close $fill_file
 set net_file [open $results_dir/route_nets.txt w]
 for {set g 1} {$g <= $group} {incr g} {
-    puts $net_file [format spare_g%02d_tie $g]
+    puts $net_file [format spare_g%02d_low $g]
 }
 close $net_file
 

@@ -38,7 +38,7 @@ def main():
         if master.startswith(('SDFH', 'DFF')) and name.startswith('u_') and not name.startswith('spare_'):
             registers.append((name.replace('\\', '').split('.')[0], x, y))
     tied = {}
-    for match in re.finditer(r'^\s*- (spare_g\d+_tie) (.*?);', text, re.M | re.S):
+    for match in re.finditer(r'^\s*- (spare_g\d+_low) (.*?);', text, re.M | re.S):
         for instance, pin in re.findall(r'\(\s*(\S+)\s+(\S+)\s*\)', match.group(1) and match.group(2).split('+')[0]):
             tied.setdefault(instance, []).append(pin)
     with open(arguments.probe_log) as file:
