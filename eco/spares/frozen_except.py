@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 # Frozen exceptions of the spare stage
 """Print the except list of a spare configuration's [frozen] table: the spares, their ties and the fill pieces beside
-them (by their prefix), and the fill cells that they replace, from the stage's list of replaced fill cells."""
+them, by their prefix. The fill cells that they replace, from the stage's list, are counted but not listed: the kept
+keys leave fill out, and sign-off fails a listed name that matches no change."""
 
 import argparse
 import sys
@@ -15,16 +16,8 @@ def main():
         fillers = sorted(line.strip() for line in file if line.strip())
     if not fillers:
         sys.exit(f'frozen_except: no replaced fill cells in {arguments.replaced}')
-    print('except = [')
-    line = "    'spare_*',"
-    for name in fillers:
-        item = f" '{name}',"
-        if len(line) + len(item) > 118:
-            print(line)
-            line = '   '
-        line += item
-    print(line.rstrip(',') + '\n]')
-    print(f'# frozen_except: {len(fillers)} replaced fill cells', file=sys.stderr)
+    print("except = ['spare_*']")
+    print(f'# frozen_except: {len(fillers)} replaced fill cells, left out of the list', file=sys.stderr)
 
 
 if __name__ == '__main__':
