@@ -381,3 +381,4 @@ rules-report-bad:
 # Spare cells and metal-only ECO 2 on both grades
 include spares.mk
 include eco2.mk
+include eco2_bench.mk
