@@ -88,8 +88,8 @@ early: $(EARLY_INPUT)
 # within their chain. Each chain's output goes to build/ci/CHAIN.log.
 CI_REGRESS_SEEDS := 8
 CI_DIR := build/ci
-CI_FIRST_STEPS := eco1-src
-CI_CHAINS := flow grade-flow bench eco1-bench regress grade-bench eco1-equivalence
+CI_FIRST_STEPS := eco1-src eco2-src
+CI_CHAINS := flow grade-flow bench eco1-bench regress grade-bench eco1-equivalence eco2-bench eco2-equivalence
 CI_GRADE_CHAINS := grade-flow grade-bench
 
 # Settings and steps of each chain
@@ -109,6 +109,10 @@ CI_SETTINGS_grade-bench := GRADE=1200 SIGNOFF_THREADS=1
 CI_STEPS_grade-bench := grade-bench
 CI_SETTINGS_eco1-equivalence := SYNTH_THREADS=1 EQUIVALENCE_THREADS=1
 CI_STEPS_eco1-equivalence := eco1-equivalence
+CI_SETTINGS_eco2-bench := SIGNOFF_THREADS=2
+CI_STEPS_eco2-bench := eco2-bench
+CI_SETTINGS_eco2-equivalence := SYNTH_THREADS=1 EQUIVALENCE_THREADS=1
+CI_STEPS_eco2-equivalence := eco2-equivalence
 
 ci_chain_arguments = $(foreach chain,$(1),"$(chain)|$(CI_SETTINGS_$(chain))|$(CI_STEPS_$(chain))")
 ci:
