@@ -73,3 +73,4 @@ ci_1_3,2026-12-22,6d3df93,ci,,,,,,,,".ci/run with HOME unset on a fresh clone, a
 release_1_3,2026-12-22,9139c37,signoff,9.5,0.0,6.9,0,0,6382.6,42774,"make signoff SIGNOFF_FLAGS=--release from an empty build in a fresh clone (77 minutes, the two grades side by side): route_9, recovery_4, grade_3 and ECO 1 on recovery_4 (85d72138...94fe87) and on grade_3 (381ce289...0487ef) rebuilt byte for byte; SIGNOFF PASS voq_slice (30), voq_slice-recovery, voq_slice-1200, voq_slice-eco1 and voq_slice-1200-eco1 (31 each) with nothing open; own checks pass on all five; see release_1_3.rst"
 eco1_grade_drc_draws,2026-12-22,9139c37,drc,,,,,0,,,"signoff run signoff/voq_slice_1200_eco1.toml --only drc --seed 2 and 3 on ECO 1 of grade_3: no judged marker; with the default draw 147 of 360 windows judged"
 eco1_drc_draws,2026-12-22,9139c37,drc,,,,,0,,,"signoff run signoff/voq_slice_eco1.toml --only drc --seed 2 and 3 on ECO 1 of recovery_4: no judged marker; with the default draw 151 of 360 windows judged"
+spares_1,2026-12-22,c0df9d3,spares,24.4,0.0,8.4,,0,,,"71 spare groups (781 spares, 71 ties) on ECO 1 of recovery_4; sign-off voq_slice-spares 30 passed, record failed (no row yet); 54.51 mW; see spares_1.rst"
