@@ -4,7 +4,11 @@
 ECO1_SRC := build/eco1/src
 ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
 ECO1_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design_eco1.json"))["files"]))')
-ECO1_BASE_SOURCES := $(RTL_FILES) tb/voq_ref_model.sv tb/voq_slice_tb.sv
+# The base sources come from design.json itself, not from RTL_FILES, which the calls for the patched synthesis,
+# equivalence and reset simulation set to the patched copies: a stamp over those would differ and copy the sources
+# again while other steps read them.
+ECO1_BASE_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+    tb/voq_ref_model.sv tb/voq_slice_tb.sv
 
 # Base database, folders and configuration of each grade
 ifeq ($(GRADE),1200)
