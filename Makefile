@@ -161,15 +161,15 @@ signoff-layout:
 	echo "signoff-layout: PASS"
 
 # Sign off every database of the release: the 1.06 GHz slice (route_9), the release 1.1 ECO on it (recovery_4), the
-# 1.2 GHz grade and functional ECO 1 on recovery_4 and on the grade, each with the project's own checks, every step even
-# after a failure
+# 1.2 GHz grade, functional ECO 1 on recovery_4 and on the grade, the spare databases on both ECO 1 databases and
+# functional ECO 2 on both spare databases, each with the project's own checks, every step even after a failure
 # The two grades share nothing but the patched sources, so they run side by side, each with its own sign-off threads
 # and the layout's pinned thread count, which keeps every database byte for byte.
 SIGNOFF_GRADE_THREADS ?= 7
 SIGNOFF_LOGS := build/signoff-logs
 signoff:
 	@+mkdir -p $(SIGNOFF_LOGS); \
-	$(MAKE) --no-print-directory eco1-src || exit 1; \
+	$(MAKE) --no-print-directory eco1-src eco2-src || exit 1; \
 	start=$$(date +%s); \
 	echo "signoff: the 1.06 GHz databases, log $(SIGNOFF_LOGS)/slice.log"; \
 	$(MAKE) --no-print-directory signoff-slice SIGNOFF_THREADS=$(SIGNOFF_GRADE_THREADS) > $(SIGNOFF_LOGS)/slice.log 2>&1 & slice=$$!; \
@@ -180,7 +180,7 @@ signoff:
 	wait $$grade || failed="$$failed 1.2-GHz"; \
 	for log in slice grade; do \
 	    echo "signoff: summary of $(SIGNOFF_LOGS)/$$log.log"; \
-	    grep -E '^(signoff|signoff-layout|signoff-eco1|SIGNOFF|slvt_share|scan-shift|reset-sim|rules-report|check-floorplan):' \
+	    grep -E '^(signoff|signoff-layout|signoff-eco1|signoff-spares|signoff-eco2|SIGNOFF|slvt_share|scan-shift|reset-sim|rules-report|check-floorplan):' \
 	        $(SIGNOFF_LOGS)/$$log.log | grep -v -E '^(scan-shift|reset-sim): (chain|run) ' || true; \
 	    grep -E '^SIGNOFF ' $(SIGNOFF_LOGS)/$$log.log || true; \
 	done; \
@@ -188,7 +188,7 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "signoff: PASS"
 
-# The 1.06 GHz databases: route_9, recovery_4 and ECO 1 on recovery_4
+# The 1.06 GHz databases: route_9, recovery_4, ECO 1 on recovery_4, its spare database and ECO 2 on that
 signoff-slice:
 	@+failed=""; \
 	echo "signoff: the 1.06 GHz slice"; \
@@ -196,16 +196,24 @@ signoff-slice:
 	$(recovery_signoff_steps) \
 	echo "signoff: functional ECO 1 on recovery_4"; \
 	$(MAKE) --no-print-directory signoff-eco1 GRADE= || failed="$$failed voq_slice-eco1"; \
+	echo "signoff: spare cells on ECO 1 of recovery_4"; \
+	$(MAKE) --no-print-directory signoff-spares GRADE= || failed="$$failed voq_slice-spares"; \
+	echo "signoff: functional ECO 2 on the spare database of recovery_4"; \
+	$(MAKE) --no-print-directory signoff-eco2 GRADE= || failed="$$failed voq_slice-eco2"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "signoff: PASS of the 1.06 GHz databases"
 
-# The 1.2 GHz databases: grade_3 and ECO 1 on it
+# The 1.2 GHz databases: grade_3, ECO 1 on it, its spare database and ECO 2 on that
 signoff-grade:
 	@+failed=""; \
 	echo "signoff: the 1.2 GHz grade"; \
 	$(MAKE) --no-print-directory signoff-layout GRADE=1200 || failed="$$failed voq_slice-1200"; \
 	echo "signoff: functional ECO 1 on grade_3"; \
 	$(MAKE) --no-print-directory signoff-eco1 GRADE=1200 || failed="$$failed voq_slice-1200-eco1"; \
+	echo "signoff: spare cells on ECO 1 of grade_3"; \
+	$(MAKE) --no-print-directory signoff-spares GRADE=1200 || failed="$$failed voq_slice-1200-spares"; \
+	echo "signoff: functional ECO 2 on the spare database of grade_3"; \
+	$(MAKE) --no-print-directory signoff-eco2 GRADE=1200 || failed="$$failed voq_slice-1200-eco2"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "signoff: PASS of the 1.2 GHz databases"
 
