@@ -622,3 +622,312 @@ that held are listed too, with what covers them.
        their clock gates and handshake. The compare is about four levels
        between registers.
      - Sign-off crossings and slack on both ECO databases.
+
+Release 1.4 plan review
+=======================
+
+The plan of release 1.4 adds spare cells to both ECO 1 databases and then
+makes functional ECO 2 on them with metal alone. It was reviewed before the
+work against the requirements, the interface and ECO 1's scripts and records.
+Each finding below changed the plan, and the specification states the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV-20
+     - runs/release_1_3.rst named the folder of the clone in which the
+       release run ran. That path holds on one machine only, and a record
+       names what it ran by its commit.
+     - low
+     - The record names the release commit 9139c37 and the commit of the CI
+       clone, 6d3df93, and no local path (commit 1646de3).
+     - runs/release_1_3.rst, which names no local path.
+   * - RV-21
+     - The ECO stage timed its repair with the functional constraints alone.
+       On ECO 1 of grade_3 the shift-mode setup fell from +81.5 ps to
+       +9.5 ps on the path from ahb_hsel into u_ahb.error_q, and only
+       sign-off's shift mode saw it (runs/eco1_1.rst).
+     - medium
+     - ``make spares`` and ``make eco2`` time the written database in func
+       and shift at SS and FF (eco/time_modes.tcl, the timing rules of
+       spares.mk and eco2.mk).
+     - The four timing lines of spares_1, and its sign-off slack check on
+       voq_slice-spares. The step reports and does not judge (E2-11).
+       Sign-off voq_slice-1200-spares, voq_slice-eco2 and
+       voq_slice-1200-eco2 (check slack).
+   * - RV-23
+     - A restart to 0 at the snapshot loses the sample that the snapshot
+       edge compares. With the mark at 40 and the occupancy 40, 41 and 40 at
+       the edges before, at and after the snapshot, both reads return 40
+       and the 41 is never seen.
+     - high
+     - At the core_clk edge at which the core takes the snapshot, the mark
+       loads the occupancy that this edge compares (specification,
+       Functional ECO 2, Behaviour). No register is added.
+     - ``make eco2-assert``, the assertion of tb/voq_mark_check.sv at the
+       snapshot edge, and ``make eco2-assert-bad``, in which it fires on a
+       restart to 0. test=latency moves a deferral across the snapshot edge
+       one cycle a trial (61 trials in eco2_bench_1).
+   * - RV-24
+     - A plan over every end point with no scope lists the 17 scan_out
+       ports, low in the RTL and a chain's last flop in the layout, and the
+       7 u_retry.g_pool[0].available_pc bits. Mapping the cone of scan_out
+       ties every chain's output low.
+     - high
+     - eco/eco2/scope.py derives the scope from the patch: the units whose
+       logic it changes and the readers of their new outputs. For ECO 2 it
+       gives u_cnt_sync and u_counters alone.
+     - The scan shift of all 17 chains on both ECO 2 databases in
+       ``make signoff-eco2``, not run yet. Sign-off voq_slice-eco2 and
+       voq_slice-1200-eco2 (check equiv).
+   * - RV-25
+     - ASAP7 pins are M1 bars reached by a V1 from M2. The spare stage
+       routed only the tie nets, so an open spare output kept no access
+       point. With every other net held, ECO 2 could not connect it without
+       moving a held net.
+     - high
+     - The spare stage joins the open outputs of each group by probe nets
+       that are routed with the ties, keeps a spare off a place whose pin
+       the router can't reach, and records in the spare map whether each
+       output was reached. ECO 2 takes only spares whose inputs are tied and
+       whose output was reached.
+     - The spare map's reachability column: 781 of 781 outputs reached on
+       the spares_1 database, and 759 of 759 on the 1.2 GHz spare database
+       built at commit ee9c169 (no record yet). The ECO 2 route at both
+       grades in ``make eco2``, not run yet.
+   * - RV-26
+     - A spare flop of the flow's scan type outside the chains fails the
+       floorplan check's rule that every scan flop is in a chain. Stitched
+       into a chain, it gives the standing flop after it a new scan input,
+       and frozen fails on a cell outside the except list.
+     - high
+     - The specification (Spare cells, Spare flop) keeps the scan flop
+       outside the chains with its clock tied low. The floorplan check
+       leaves out only a flop named spare\_ whose clock is still on its
+       group's tie net.
+     - The floorplan check and frozen passed on the 1.06 GHz spare database
+       in spares_1. On the 1.2 GHz one, sign-off voq_slice-1200-spares
+       (check frozen) and the floorplan check, not run yet.
+
+Functional ECO 2 and spare cells review
+=======================================
+
+Functional ECO 2 changes the counters and the counter crossing, and the spare
+cells change the base layers of both ECO 1 databases, so both were reviewed
+as architecture changes. Each case was worked by hand through ECO 2's RTL
+patch on top of ECO 1's, the specification's sections Spare cells and
+Functional ECO 2, voq_slice ports and registers (Retry high-water mark,
+Resets, Requests that meet), the integration notes (Release 1.4), the
+patched bench and the scripts in eco/spares/ and eco/eco2/.
+
+In the rows below, S is the snapshot edge, the core_clk edge that ends the
+cycle in which the crossing's busy flop is high. A read deferred at decision
+edge d raises the retry lists' occupancy register at d + 1 and its sample in
+the counters at d + 2, and the mark compares that sample at d + 3.
+test=NAME is a run of the patched bench, with the figures of eco2_bench_1
+(commit 9fa11f1). spares_1 is the only record of a spare database so far.
+The ECO 2 databases have no run record yet, so no sign-off check named for
+them has run. E2-11 is a fault of the stage scripts, and E2-2, E2-7 and
+E2-12 are faults of the documents. None of them is fixed yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - ID
+     - Case
+     - Severity
+     - Fix or finding
+     - Covered by
+   * - E2-1
+     - A read of RETRY_HIGH_WATER during a burst of deferrals, one decided
+       at each edge from S - 5 to S + 1, with the occupancy at 40 and no
+       retry.
+     - sound
+     - The samples compared at S - 2 to S + 4 are 41 to 47. At S the
+       snapshot takes the mark of 42, which holds the deferrals of S - 5 and
+       S - 4, and the mark loads 43, the sample of the deferral of S - 3.
+       Read k returns 42 and read k + 1 at least 47, so each deferral raises
+       exactly one read, as the interface's row for a deferral three edges
+       before the snapshot says. A retry at S lowers the loaded sample
+       instead, which is the restart itself.
+     - test=latency (the RV-23 sweep). test=retry_full, three reads in one
+       burst while 20 reads are deferred (18, 29 and 30, each pair explained
+       by one snapshot edge). ``make eco2-assert``.
+   * - E2-2
+     - Two reads of RETRY_HIGH_WATER back to back.
+     - low
+     - Each read gets a snapshot of its own, because busy rises only while
+       the acknowledge is low, and the crossing raises the second request
+       only after the first acknowledge has fallen, several fab_clk cycles
+       after S. The second read returns the peak from the first snapshot
+       edge on, as Requests that meet says. The sentence of Retry high-water
+       mark that two reads with no deferral or retry between them return the
+       same value fails when the occupancy fell before the first read. With
+       the mark at 40, retries that bring the occupancy to 10 before read k,
+       and no deferral or retry after that, read k returns 40 and read k + 1
+       returns 10. The sentence must say that such a second read returns
+       the occupancy, and so does each further read until the next deferral
+       or retry.
+     - test=retry_full: two reads in one burst with 10 reads held deferred
+       both read 10, and the second of two reads after a quiet interval
+       must read 0. Both follow the corrected rule.
+   * - E2-3
+     - A read of RETRY_HIGH_WATER during which the core enters reset.
+     - sound
+     - The core's reset clears busy, the acknowledge, armed and the mark at
+       one edge, and the snapshot register, which has no reset, keeps its
+       value. A reset that takes effect before busy rises leaves no
+       snapshot, and the read ends with ERROR when armed falls in the fab
+       domain. If busy is high in the cycle that ends at the reset edge, the
+       snapshot register still takes the mark, but the acknowledge never
+       rises and the read ends with ERROR too. If the acknowledge was high
+       and reaches the fab domain, the read ends with OKAY and the peak
+       before the reset. In every case the mark starts again from 0, as the
+       interface's table says.
+     - test=core_reset: ERROR within 8 fab_clk edges of core_rst_n
+       falling, and the next reads checked from the rise of core_rst_n.
+   * - E2-4
+     - A read that the core has answered, cut off by a fab reset alone.
+     - sound
+     - The snapshot edge has restarted the mark, and the fab reset drops the
+       request and the read data, so the peak before that snapshot is never
+       returned. The interface says so in the table of Retry high-water mark
+       and under Fab reset alone, and the integration notes tell you to
+       discard the first read after a fab reset. The crossing's fab side
+       stays in its settle state until the acknowledge has been low for four
+       fab_clk cycles, so the cut read's acknowledge is never taken as the
+       answer to the next read, which would return the old snapshot without
+       a restart. The fab reset also clears the index that the core takes
+       into select, but the core takes it within four core_clk cycles
+       (3.8 ns) of the request's rise, before the next fab_clk edge.
+     - test=fab_reset: 20 trials, 14 answered and cut off, 2 not answered,
+       4 completed before the reset. ``make eco2-bench-bad``, in which
+       fab_reset fails on ECO 1's RTL.
+   * - E2-5
+     - The first access after each reset alone.
+     - sound
+     - After a core reset the fab domain sees the core out of reset two or
+       three fab_clk edges after the core is, so a read in the core's first
+       cycle after the reset gets ERROR without wait states while STATUS
+       bit 1 still shows the reset. The occupancy, its sample and the
+       deferral flag reset with the mark, so the first OKAY read returns the
+       peak since the reset ended and no older sample. After a fab reset
+       alone the first read waits in the settle state and then returns the
+       peak from the last snapshot that the core took.
+     - test=core_reset: ERROR, then OKAY with 2 after 7 wait states.
+       test=fab_reset: OKAY with 10 after 12 wait states.
+   * - E2-6
+     - The wire that a spare can afford at 833 ps on the two grids
+       (specification, Spare cells, Number and spacing).
+     - sound
+     - The table holds. 83 ps allow about 36 um of route each way on the
+       24 um grid (48 ps for the spare and 36 ps added to the driving gate),
+       and 18 um for each net on the 12 um grid with two spares in series
+       (19 + 31 + 31 = 81 ps). The derivation puts each group in the middle
+       of its bin, but place.tcl puts it at the mean place of the bin's
+       cells and each spare within 12 um of that, at most 8.1 um away on the
+       1.06 GHz spare database built at commit ee9c169 with spares_1's
+       scripts. There the nearest reachable NAND2 spare lies within 7.8 um
+       of 95% of the control and counter cells, 24.4 um at most
+       (u_ahb.cmd_wdata[16]), and within 17.3 um of 95% of the other cells,
+       61.3 um at most at the die's edge. The grids' distances are typical
+       figures, and the ECO's own reach (E2-7) bounds what it uses.
+     - ``make eco2`` at both grades, whose connect lines give the reach and
+       each chosen spare's distance, not run yet.
+   * - E2-7
+     - How the ECO 2 stage derives its usable distance from the clock
+       gates' slack (eco/eco2/connect.tcl).
+     - low
+     - The end points are the enable pins of the mark's clock gates. A gate
+       takes its clock from a leaf ahead of the registers that it clocks,
+       so its enable has less time than a register input, and the slack
+       read at the enable pin already holds that earlier clock and the
+       gate's setup. The stage takes the worst of these slacks at SS, less
+       a 20 ps margin and 25 ps for each level of the longest spare chain,
+       at 1.0 ps for each um of new wire in and out, which matches the
+       slope of the specification's table (45 ps for 48 um more) and errs
+       towards less reach. The enable net feeds four clock gates spread
+       over 26 um at 1.06 GHz and 35 um at 1.2 GHz, so the spare that drives
+       the new enable drives that whole net. A spare beyond the linear reach
+       is still used when every end point keeps the margin with the new
+       nets' wire estimated. The specification says instead that an ECO
+       uses no spare beyond its derived distance, and must say that the
+       estimated timing decides.
+     - ``make eco2`` at both grades, not run yet. Sign-off voq_slice-eco2
+       and voq_slice-1200-eco2 (check slack).
+   * - E2-8
+     - A spare flop's clock and scan.
+     - sound
+     - The spare flop is an RVT SDFHx1, the chains' type, with CLK, D, SI
+       and SE on its group's tie net, so it loads no clock leaf and shifts
+       nothing. The floorplan check leaves out only a flop named spare\_
+       whose clock is still on a spare_gNN_low net, so a spare flop that an
+       ECO clocks counts again and must be in a chain. ECO 2 uses no flop,
+       and spare_plan.py stops on a plan that adds a flop or a clock gate.
+     - spares_1: the floorplan check, the scan shift of all 17 chains, and
+       sign-off's frozen and crossings checks passed. Sign-off
+       voq_slice-1200-spares (check frozen) and the same checks at 1.2 GHz,
+       not run yet.
+   * - E2-9
+     - Padding, and the reserved M6 and M7 tracks around the spares.
+     - sound
+     - place.tcl takes the fill site beside a padded standing cell off the
+       free runs, and places each spare with one free site on each side,
+       which also pads the spare flop. The ties route on M2 to M4. ECO 2
+       routes its changed nets on M2 to M7, and the spare databases' DEF
+       keeps only 48 of every 64 M6 tracks and 9 of every 12 M7 tracks in
+       its track grid, without the reserved ones, so the router can't use
+       them.
+     - The rules report on the spares_1 database. The rules report on both
+       ECO 2 databases in ``make signoff-eco2``, not run yet.
+   * - E2-10
+     - No usable spare near enough for ECO 2.
+     - sound
+     - The stage stops with an error when the end points leave no slack for
+       new wire, when no usable spare of a kind is left, when an end point
+       keeps less setup slack than the 20 ps margin or any negative hold
+       slack with the new nets' wire estimated, when a net stays unrouted,
+       and after 8 routes with rule markers or on a marker at no used spare.
+       Each error ends the layout tool with a failing status, which stage.sh
+       turns into a FAILED line and a failing make. That status was seen
+       working when the 1.2 GHz spare stage's route stopped and kept 29
+       places free. The routed timing is not judged by the stage (E2-11).
+     - ``make eco2`` at both grades, not run yet.
+   * - E2-11
+     - The timing step of ``make spares`` and ``make eco2`` after the route.
+     - medium
+     - eco/time_modes.tcl reports setup and hold of both modes at both
+       corners and never fails. ``make GRADE=1200 spares`` at commit ee9c169
+       (build/1200/spares, no record yet) read -16.5 ps of setup at SS in
+       shift, on the 833 ps bound from ahb_hsel into u_ahb.error_q, and still
+       wrote its timing stamp. Sign-off gave this path +9.5 ps on ECO 1 of
+       grade_3 (eco1_grade_signoff_1), and whether the flow's extraction or
+       the spares make the difference is not known. ECO 2's timing rule
+       runs the same script, and connect.tcl judges only the changed end
+       points, in func and on the placement estimate before the route. A
+       path through a net that gains a spare input, such as the crossing's
+       busy flop, which also enables the snapshot register's clock gate, is
+       first judged by sign-off. The timing step must fail on negative setup
+       or hold in either mode at either corner, or allow a stated and
+       reasoned difference to sign-off's extraction.
+     - Sign-off voq_slice-1200-spares (check slack), voq_slice-eco2 and
+       voq_slice-1200-eco2 (check slack), none run yet.
+   * - E2-12
+     - The mark's registers behind their clock gates.
+     - low
+     - The specification (Functional ECO 2, Logic of the change) speaks of
+       the mark's nine registers. In both spare databases the mark is 32
+       flops, u_counters.counts[224] to [255], because synthesis kept bits
+       31:9, which always load 0, behind four clock gates on one enable
+       net. frozen_except.py lists every register behind each changed gate
+       from the plan, so ECO 2's except list follows the database. The
+       specification must give 32 registers behind four clock gates.
+     - ``make eco2-except``. Sign-off voq_slice-eco2 and
+       voq_slice-1200-eco2 (check frozen).
