@@ -115,6 +115,13 @@ eco2: $(ECO2_DIR)/eco2.def $(ECO2_DIR)/timing.stamp $(ECO2_DIR)/eco2.gds
 eco2-except: $(ECO2_DIR)/eco2.odb
 	@python3 eco/eco2/frozen_except.py --plan $(ECO2_DIR)/spare_plan.tsv --used $(ECO2_DIR)/used_spares.tsv
 
+# Run the frozen check alone on a trial copy of the configuration that keeps only base_layers and placement and excepts
+# no cell: it passes only if the ECO added, removed, moved and resized no cell and changed no base layer
+eco2-frozen-trial: eco2 eco/eco2/trial_toml.py
+	@mkdir -p $(ECO2_DIR)/trial
+	@python3 eco/eco2/trial_toml.py $(ECO2_SIGNOFF_CONFIG) $(ECO2_DIR)/trial/frozen_trial.toml
+	signoff run $(ECO2_DIR)/trial/frozen_trial.toml -j 2 -D eco2=$(ECO2_DIR) --only frozen --out $(ECO2_DIR)/signoff/frozen-trial
+
 .PHONY: eco2 eco2-except
 
 # Point the views at the ECO 2 database, with its configuration
@@ -167,6 +174,6 @@ signoff-eco2:
 	if [ -n "$$failed" ]; then echo "signoff-eco2: FAIL in$$failed"; exit 1; fi; \
 	echo "signoff-eco2: PASS"
 
-.PHONY: views-eco2 views-eco2-update signoff-eco2
+.PHONY: views-eco2 views-eco2-update signoff-eco2 eco2-frozen-trial
 
 endif
