@@ -20,15 +20,38 @@ gds = "$eco2/eco2.gds"
 [frozen]
 start = "build/spares/spares.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "placement", "clock_tree", "logic"]
-# Masks that the change leaves alone: M1, which holds the cell pins and the followpin rails, since the changed nets
-# reach the spare pins from M2 through V1 and never route on M1; and the power grid's M8 and M9 with V7 and V8, which
-# carry only supply. The M2 rails are supply shapes that the route holds, but M2 itself carries the changed nets, as
-# V1 to V6 and M3 to M7 do, since the nets that gain or lose a pin run on them and are routed again whole.
-layers = ["M1", "V7", "M8", "V8", "M9"]
-# The spares that the ECO uses and the cells whose logic it changes (the clock gates whose enable changes and the
-# mark's registers behind them). The list is written by eco/eco2/frozen_except.py from the ECO's plan (make
-# eco2-except) and checked by this table on every run.
-except = []
+# Masks that the change leaves alone: the power grid's M8 and M9 with V7 and V8, which carry only supply, and every
+# base layer (the keep list's base_layers). The changed nets route on M2 to M7 through V1 to V6, since the nets that
+# gain or lose a pin are routed again whole. M1 holds the cell pins and the followpin rails; no route runs on it and
+# every cell keeps its place and master, so the pin bars and rails stay as they are. Each new or moved V1 still carries
+# its M1 enclosure onto a pin bar, and the first trial run counted those (17 at 1.06 GHz, 25 at 1.2 GHz) as M1
+# changes, so M1 can't be held here and the record lists it among the masks that change. The M2 rails are supply shapes
+# that the route holds as they are; M2 itself carries the changed nets.
+layers = ["V7", "M8", "V8", "M9"]
+# The spares that the ECO uses and the cells whose logic it changes: the four clock gates whose enable changes and the
+# 32 registers of counter 7 behind them (the mark's nine bits and the 23 upper bits, which load zero with them). The
+# list is written by eco/eco2/frozen_except.py from the ECO's plan (make eco2-except) and checked by this table on
+# every run.
+except = [
+    'spare_g04_ao21', 'spare_g05_inv_1', 'spare_g10_inv_1', 'spare_g57_ao21', 'spare_g60_nand2_1', 'clockgate$_19',
+    'clockgate$_20', 'clockgate$_21', 'clockgate$_22', 'u_counters.counts\[224\]$_SDFFE_PP0P_',
+    'u_counters.counts\[225\]$_SDFFE_PP0P_', 'u_counters.counts\[226\]$_SDFFE_PP0P_',
+    'u_counters.counts\[227\]$_SDFFE_PP0P_', 'u_counters.counts\[228\]$_SDFFE_PP0P_',
+    'u_counters.counts\[229\]$_SDFFE_PP0P_', 'u_counters.counts\[230\]$_SDFFE_PP0P_',
+    'u_counters.counts\[231\]$_SDFFE_PP0P_', 'u_counters.counts\[232\]$_SDFFE_PP0P_',
+    'u_counters.counts\[233\]$_SDFFE_PP0P_', 'u_counters.counts\[234\]$_SDFFE_PP0P_',
+    'u_counters.counts\[235\]$_SDFFE_PP0P_', 'u_counters.counts\[236\]$_SDFFE_PP0P_',
+    'u_counters.counts\[237\]$_SDFFE_PP0P_', 'u_counters.counts\[238\]$_SDFFE_PP0P_',
+    'u_counters.counts\[239\]$_SDFFE_PP0P_', 'u_counters.counts\[240\]$_SDFFE_PP0P_',
+    'u_counters.counts\[241\]$_SDFFE_PP0P_', 'u_counters.counts\[242\]$_SDFFE_PP0P_',
+    'u_counters.counts\[243\]$_SDFFE_PP0P_', 'u_counters.counts\[244\]$_SDFFE_PP0P_',
+    'u_counters.counts\[245\]$_SDFFE_PP0P_', 'u_counters.counts\[246\]$_SDFFE_PP0P_',
+    'u_counters.counts\[247\]$_SDFFE_PP0P_', 'u_counters.counts\[248\]$_SDFFE_PP0P_',
+    'u_counters.counts\[249\]$_SDFFE_PP0P_', 'u_counters.counts\[250\]$_SDFFE_PP0P_',
+    'u_counters.counts\[251\]$_SDFFE_PP0P_', 'u_counters.counts\[252\]$_SDFFE_PP0P_',
+    'u_counters.counts\[253\]$_SDFFE_PP0P_', 'u_counters.counts\[254\]$_SDFFE_PP0P_',
+    'u_counters.counts\[255\]$_SDFFE_PP0P_'
+]
 reason = "ECO 2 frees the inputs of the spares that it uses from their ties and joins them into the new enable of the high-water mark's clock gates, which changes the logic of those gates and of the mark's registers behind them; every other cell of the spare database keeps its master, place, logic and clock, and no cell is added, removed, moved or resized"
 
 [[mode]]
