@@ -89,17 +89,12 @@ $(ECO2_DIR)/eco2.odb: $(ECO2_BASE_DB) $(ECO2_SYNTH_NETLIST) $(SPARES_DIR)/spare_
 	    ECO2_THREADS=$(ECO2_THREADS) eco/eco2/stage.sh || { rm -f $@; exit 1; }
 $(ECO2_DIR)/eco2.def $(ECO2_DIR)/eco2.v: $(ECO2_DIR)/eco2.odb
 
-# Time the ECO 2 database in both modes at both corners
-$(ECO2_DIR)/timing.stamp: $(ECO2_DIR)/eco2.odb eco/time_modes.tcl $(FUNC_SDC) $(SHIFT_SDC)
-	@for mode in func shift; do \
-	    sdc=$$(if [ $$mode = func ]; then echo $(FUNC_SDC); else echo $(SHIFT_SDC); fi); \
-	    echo "eco2: timing $$mode at both corners, log $(ECO2_DIR)/time_$$mode.log"; \
-	    FLOW_HOME=$(FLOW_HOME) PNR_HOOKS=$(PNR_HOOKS) TIME_DB=$< TIME_SDC=$$sdc TIME_MODE=$$mode \
-	        TIME_REPORT=$(ECO2_DIR)/reports/time_$$mode.rpt $(LAYOUT) -threads $(ECO2_THREADS) -no_splash -exit \
-	        eco/time_modes.tcl > $(ECO2_DIR)/time_$$mode.log 2>&1 || \
-	        { tail -n 20 $(ECO2_DIR)/time_$$mode.log; echo "eco2: timing $$mode FAILED"; exit 1; }; \
-	    grep -E '^time:' $(ECO2_DIR)/time_$$mode.log; \
-	done
+# Time the ECO 2 database in both modes at both corners; it fails on a new or deeper violation against the spare
+# database, timed the same way
+$(ECO2_DIR)/timing.stamp: $(ECO2_DIR)/eco2.odb $(SPARES_DIR)/timing.stamp eco/time_modes.tcl eco/time_compare.py \
+    $(FUNC_SDC) $(SHIFT_SDC)
+	$(call time_database,$<,$(ECO2_DIR),eco2,$(ECO2_THREADS))
+	@python3 eco/time_compare.py $(SPARES_DIR) $(ECO2_DIR) eco2
 	@touch $@
 
 # Stream the ECO 2 database

@@ -38,18 +38,56 @@ $(SPARES_DIR)/spares.odb: $(SPARES_BASE_DB) $(SPARES_DIR)/spares.stamp
 	    { rm -f $@; exit 1; }
 $(SPARES_DIR)/spares.def $(SPARES_DIR)/spares.v: $(SPARES_DIR)/spares.odb
 
-# Time the spare database in both modes at both corners
-$(SPARES_DIR)/timing.stamp: $(SPARES_DIR)/spares.odb eco/time_modes.tcl $(FUNC_SDC) $(SHIFT_SDC)
-	@for mode in func shift; do \
-	    sdc=$$(if [ $$mode = func ]; then echo $(FUNC_SDC); else echo $(SHIFT_SDC); fi); \
-	    echo "spares: timing $$mode at both corners, log $(SPARES_DIR)/time_$$mode.log"; \
-	    FLOW_HOME=$(FLOW_HOME) PNR_HOOKS=$(PNR_HOOKS) TIME_DB=$< TIME_SDC=$$sdc TIME_MODE=$$mode \
-	        TIME_REPORT=$(SPARES_DIR)/reports/time_$$mode.rpt $(LAYOUT) -threads $(SPARES_THREADS) -no_splash -exit \
-	        eco/time_modes.tcl > $(SPARES_DIR)/time_$$mode.log 2>&1 || \
-	        { tail -n 20 $(SPARES_DIR)/time_$$mode.log; echo "spares: timing $$mode FAILED"; exit 1; }; \
-	    grep -E '^time:' $(SPARES_DIR)/time_$$mode.log; \
-	done
+# Time a database in both modes at both corners, one session a mode: $(call time_database,DB,FOLDER,LABEL,THREADS)
+# writes FOLDER/time_MODE.log and FOLDER/reports/time_MODE.rpt
+define time_database
+@mkdir -p $(2)/reports
+@for mode in func shift; do \
+    sdc=$$(if [ $$mode = func ]; then echo $(FUNC_SDC); else echo $(SHIFT_SDC); fi); \
+    echo "$(3): timing $$mode at both corners, log $(2)/time_$$mode.log"; \
+    FLOW_HOME=$(FLOW_HOME) PNR_HOOKS=$(PNR_HOOKS) TIME_DB=$(1) TIME_SDC=$$sdc TIME_MODE=$$mode \
+        TIME_REPORT=$(2)/reports/time_$$mode.rpt $(LAYOUT) -threads $(4) -no_splash -exit \
+        eco/time_modes.tcl > $(2)/time_$$mode.log 2>&1 || \
+        { tail -n 20 $(2)/time_$$mode.log; echo "$(3): timing $$mode FAILED"; exit 1; }; \
+    grep -E '^time:' $(2)/time_$$mode.log; \
+done
+endef
+
+# Time the base database the same way, so that the spare database is judged against it rather than against zero: the
+# stage's extraction is not sign-off's, and a path that sign-off passes can read negative in both (the 1.2 GHz grade's
+# shift-mode path from ahb_hsel into u_ahb.error_q)
+$(SPARES_DIR)/base/timing.stamp: $(SPARES_BASE_DB) eco/time_modes.tcl $(FUNC_SDC) $(SHIFT_SDC)
+	$(call time_database,$<,$(SPARES_DIR)/base,spares base,$(SPARES_THREADS))
 	@touch $@
+
+# Time the spare database in both modes at both corners; it fails on a new or deeper violation against its base
+$(SPARES_DIR)/timing.stamp: $(SPARES_DIR)/spares.odb $(SPARES_DIR)/base/timing.stamp eco/time_modes.tcl eco/time_compare.py \
+    $(FUNC_SDC) $(SHIFT_SDC)
+	$(call time_database,$<,$(SPARES_DIR),spares,$(SPARES_THREADS))
+	@python3 eco/time_compare.py $(SPARES_DIR)/base $(SPARES_DIR) spares
+	@touch $@
+
+# See the timing judgement fail on a bad input: a spare database with a new setup violation, and a log with an
+# unparsed line
+time-compare-bad:
+	@rm -rf build/time-compare-bad && mkdir -p build/time-compare-bad/base build/time-compare-bad/new build/time-compare-bad/odd
+	@for mode in func shift; do \
+	    for folder in base new odd; do \
+	        slack=$$(if [ $$folder = new ] && [ $$mode = shift ]; then echo -3.0; else echo 5.0; fi); \
+	        { echo "time: $$mode, slow setup $$slack ps, tns 0.0 ps, hold 20.0 ps, tns 0.0 ps"; \
+	          echo "time: $$mode, fast setup 100.0 ps, tns 0.0 ps, hold 5.0 ps, tns 0.0 ps"; \
+	          echo "time: $$mode, 0 pins over their slew limit, 0 over their capacitance limit"; \
+	          if [ $$folder = odd ]; then echo "time: $$mode, slow setup n/a"; fi; } > build/time-compare-bad/$$folder/time_$$mode.log; \
+	    done; \
+	done
+	@python3 eco/time_compare.py build/time-compare-bad/base build/time-compare-bad/base good > /dev/null || \
+	    { echo "time-compare-bad: FAIL, the base against itself did not pass"; exit 1; }
+	@for folder in new odd; do \
+	    if python3 eco/time_compare.py build/time-compare-bad/base build/time-compare-bad/$$folder $$folder; then \
+	        echo "time-compare-bad: FAIL, $$folder passed"; exit 1; \
+	    fi; \
+	done
+	@echo "time-compare-bad: PASS, a new violation and an unparsed line both fail"
 
 # Stream the spare database
 $(SPARES_DIR)/spares.gds: $(SPARES_DIR)/spares.def $(SPARES_DIR)/spares.odb flow/stream.py
@@ -118,6 +156,6 @@ signoff-spares:
 	if [ -n "$$failed" ]; then echo "signoff-spares: FAIL in$$failed"; exit 1; fi; \
 	echo "signoff-spares: PASS"
 
-.PHONY: views-spares views-spares-update signoff-spares
+.PHONY: views-spares views-spares-update signoff-spares time-compare-bad
 
 endif
