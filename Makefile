@@ -112,7 +112,7 @@ CI_STEPS_eco1-equivalence := eco1-equivalence
 CI_SETTINGS_eco2-bench := SIGNOFF_THREADS=2
 CI_STEPS_eco2-bench := eco2-bench
 CI_SETTINGS_eco2-equivalence := SYNTH_THREADS=1 EQUIVALENCE_THREADS=1
-CI_STEPS_eco2-equivalence := eco2-equivalence
+CI_STEPS_eco2-equivalence := eco2-equivalence time-compare-bad
 
 ci_chain_arguments = $(foreach chain,$(1),"$(chain)|$(CI_SETTINGS_$(chain))|$(CI_STEPS_$(chain))")
 ci:
