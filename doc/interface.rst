@@ -755,9 +755,11 @@ them, and call the read that asked for snapshot k read k. Then:
 Every sample therefore counts in exactly one read, and none is lost at a
 restart. A level that lasts across a snapshot is seen by both reads, because
 both intervals hold samples of it. Because the mark restarts at the sample
-and not at 0, read k + 1 returns at least the occupancy at snapshot k, and
-two reads with no deferral or retry between them return the same value. For
-example, with the mark at 40 and the samples 40, 41 and 40 at the edges
+and not at 0, read k + 1 returns at least the occupancy at snapshot k. Two
+reads with no deferral or retry between them return the same value only if
+the occupancy did not fall before the first: with the mark at 40 and the
+occupancy down to 10 by snapshot k, read k returns 40 and read k + 1 returns
+10. For example, with the mark at 40 and the samples 40, 41 and 40 at the edges
 before, at and after snapshot k, read k returns 40 and read k + 1 returns at
 least 41.
 

@@ -1999,9 +1999,14 @@ its inversion or an enable and its register, and there three nets share the
 driving gate's 19 ps with two spares of 31 ps each make 81 ps. These units
 are also the ones that ECO 1 and ECO 2 changed.
 
-The grids are a planning figure. An ECO derives the spare distance that it
-can use from the slack of the path that it changes, and uses no spare beyond
-it. Slews stay far below the limits at these lengths.
+The grids are a planning figure. An ECO derives a linear reach from the
+slack of the path that it changes: the slack less 20 ps of margin and 25 ps
+for each gate level, at 1 ps per um of new wire. It takes the nearest usable
+spares, and it may take one whose wire runs beyond that reach, since the
+reach is a straight-line budget; it then keeps the spares only if the changed
+end points' slack, timed with the new wire estimated, still keeps the 20 ps
+margin, and otherwise stops with a failure. Slews stay far below the limits
+at these lengths.
 
 Placement
 ---------
@@ -2141,9 +2146,13 @@ Logic of the change
   index 7. The mark's load condition becomes that restart or an occupancy
   above the mark. The mark's D input, the registered occupancy, is
   unchanged, and no register is added.
-- Synthesis gates the mark's nine registers by their load condition, so the
+- Synthesis gates the mark's registers by their load condition, so the
   change reaches the enables of their clock gates and the logic in front of
-  them, and no data input.
+  them, and no data input. The mark has nine bits in the RTL, but counter 7
+  keeps 32 flops in both spare databases (counts[224] to counts[255]), the 23
+  upper ones loading zero with the mark, behind four clock gates on one
+  enable net. All 32 and the four gates change their logic, and the except
+  list of each ECO 2 configuration names them.
 - The snapshot register and the mark act at the same edge, both enabled by
   the same flop, so they can't disagree about which samples a read covers.
 
