@@ -91,3 +91,23 @@ voq_slice-recovery,standard_cell_power_mw,13.4044
 voq_slice-recovery,synth_cells,29249
 voq_slice-recovery,timed_endpoints,47982
 voq_slice-recovery,wire_length_um,563927
+voq_slice-spares,bench_read_rate_at_trc_banks,0.467
+voq_slice-spares,bench_read_share_pct,47.2
+voq_slice-spares,bench_read_wait_longest_at_limit_1,41
+voq_slice-spares,bench_read_wait_longest_at_limit_40,80
+voq_slice-spares,bench_read_wait_longest_at_limit_511,552
+voq_slice-spares,bench_throughput_gbps,542
+voq_slice-spares,cell_area_um2,6338.63
+voq_slice-spares,core_area_um2,33557.1
+voq_slice-spares,die_area_um2,34820
+voq_slice-spares,die_aspect,1.6022
+voq_slice-spares,excepted_endpoints,11540
+voq_slice-spares,exceptions,22
+voq_slice-spares,hold_slack_ns,0.007939
+voq_slice-spares,max_delays_ns,0.943
+voq_slice-spares,period_ns,0.943
+voq_slice-spares,power_mw,54.5139
+voq_slice-spares,setup_slack_ns,0.031992
+voq_slice-spares,synth_cells,29315
+voq_slice-spares,timed_endpoints,48094
+voq_slice-spares,wire_length_um,569464
