@@ -14,9 +14,10 @@ larger disk.
 Databases
 =========
 
-Five routed databases are built from the RTL. The table gives the target
+Nine routed databases are built from the RTL. The table gives the target
 that builds each, its sign-off configuration and the folder of its committed
-views. A chip integrates the two ECO 1 databases (the README, Status).
+views. A chip integrates the two ECO 2 databases once release 1.4 is signed
+off, and the two ECO 1 databases until then (the README, Status).
 
 .. list-table::
    :header-rows: 1
@@ -26,6 +27,28 @@ views. A chip integrates the two ECO 1 databases (the README, Status).
      - Built by
      - Sign-off configuration
      - Committed views
+   * - ECO 2 on the spare database of recovery_4
+     - 1.06 GHz (943 ps)
+     - ``make eco2``, a metal-only ECO on the spare database, into
+       ``build/eco2``
+     - ``signoff/voq_slice_eco2.toml``
+     - ``views/eco2/``
+   * - ECO 2 on the spare database of grade_3
+     - 1.2 GHz (833 ps)
+     - ``make GRADE=1200 eco2``, into ``build/1200/eco2``
+     - ``signoff/voq_slice_1200_eco2.toml``
+     - ``views/1200_eco2/``
+   * - Spare cells on ECO 1 of recovery_4
+     - 1.06 GHz (943 ps)
+     - ``make spares``, a base-layer ECO on ECO 1's routed layout, into
+       ``build/spares``
+     - ``signoff/voq_slice_spares.toml``
+     - ``views/spares/``
+   * - Spare cells on ECO 1 of grade_3
+     - 1.2 GHz (833 ps)
+     - ``make GRADE=1200 spares``, into ``build/1200/spares``
+     - ``signoff/voq_slice_1200_spares.toml``
+     - ``views/1200_spares/``
    * - ECO 1 on recovery_4
      - 1.06 GHz (943 ps)
      - ``make eco1``, an ECO on recovery_4's routed layout, into
@@ -54,8 +77,8 @@ views. A chip integrates the two ECO 1 databases (the README, Status).
      - ``signoff/voq_slice.toml``
      - ``views/``
 
-``make signoff`` rebuilds all five databases from the RTL, the two grades
-side by side with pinned thread counts, and runs the five configurations and
+``make signoff`` rebuilds all nine databases from the RTL, the two grades
+side by side with pinned thread counts, and runs the nine configurations and
 the project's own checks on each.
 
 Continuous integration
@@ -70,11 +93,15 @@ lock, design and bench checks of the grade's configuration at 0.833 ns, its
 flow through global placement, the equivalence check of its placed netlist
 and the early sign-off run on its placed DEF. For ECO 1 it runs the lock,
 design, bench, mutant and coverage checks of the patched copy and the
-equivalence check of its synthesized netlist. These run as seven chains side
-by side, each with its thread count pinned and its log in ``build/ci/``, and
-CI prints the time of every step and chain. With HOME unset on a fresh clone
-of commit 6d3df93, alone on the machine, they passed in 376 seconds (run
-ci_1_3), set by the early sign-off runs.
+equivalence check of its synthesized netlist. For ECO 2 it runs the lock,
+design, bench, mutant and coverage checks of the patched copy (chain
+eco2-bench), and the equivalence check of its synthesized netlist followed by
+``make time-compare-bad`` (chain eco2-equivalence). These run as nine chains
+side by side, each with its thread count pinned and its log in
+``build/ci/``, and CI prints the time of every step and chain. The seven
+chains of release 1.3 passed in 376 seconds with HOME unset on a fresh clone
+of commit 6d3df93, alone on the machine (run ci_1_3), set by the early
+sign-off runs. The time of the nine chains is given in the README.
 
 Targets
 =======
@@ -112,12 +139,13 @@ are listed in tools/README.rst, under Steps and tools.
        abort bounds of a counter read and a setting write, the wait states
        of a setting write, and the window fill bound (outside CI)
    * - ``make signoff``
-     - for route_9, the release 1.1 ECO, the 1.2 GHz grade and ECO 1 on
-       recovery_4 and on the grade, the two grades side by side (logs in
-       ``build/signoff-logs/``): the layout to GDS, the views, the whole
-       sign-off run and the project's own checks (rules report, scan shift,
-       four-state reset simulation, SLVT share, floorplan check), each under
-       its own configuration
+     - for all nine databases (route_9, the release 1.1 ECO, the 1.2 GHz
+       grade, ECO 1 on recovery_4 and on the grade, the spare database on
+       each ECO 1 database and ECO 2 on each spare database), the two grades
+       side by side (logs in ``build/signoff-logs/``): the layout to GDS,
+       the views, the whole sign-off run and the project's own checks (rules
+       report, scan shift, four-state reset simulation, SLVT share, floorplan
+       check), each under its own configuration
    * - ``make signoff-layout``
      - the same for one grade's database (``GRADE=1200`` for the grade)
    * - ``make views``
@@ -160,6 +188,73 @@ are listed in tools/README.rst, under Steps and tools.
        and models into ``views/eco1/`` or ``views/1200_eco1/``); the ECO, its
        views, whole sign-off and own checks; the frozen table's except list
        from the plan
+   * - ``make spares``
+     - the spare groups on ECO 1 of recovery_4 into ``build/spares/``
+       (``GRADE=1200``: on ECO 1 of grade_3 into ``build/1200/spares/``):
+       groups placed on fill sites with every standing cell fixed, their tie
+       nets routed on M2 to M4 with every other wire held, both modes timed
+       at SS and FF, GDS, and the spare map. The timing step also times the
+       ECO 1 database the same way and fails on a new or deeper violation or
+       more slew or capacitance violations than it has
+   * - ``make spares-except``
+     - prints the except list of the spare configuration's frozen table
+       (``spare_*``), and the count of the fill cells that the spares replace
+   * - ``make views-spares``, ``views-spares-update``
+     - the spare database's hand-off views into its folder's ``views/``;
+       ``views-spares-update`` copies the abstract and models into
+       ``views/spares/`` or ``views/1200_spares/``
+   * - ``make signoff-spares``
+     - the spare database, its views, its whole sign-off and the own checks
+       on it, which ``make signoff`` runs after ECO 1's
+   * - ``make eco2-src``, ``eco2-synth``, ``eco2-equivalence``
+     - the patched copy in ``build/eco2/src`` (ECO 1's copy with the patches
+       of eco/eco2/ applied in order, shared by both grades), its synthesis,
+       and the equivalence check of that netlist or of the ECO's
+       (``ECO2_NETLIST=...``) against the patched RTL
+   * - ``make eco2``
+     - functional ECO 2 on the spare database into ``build/eco2/``
+       (``GRADE=1200``: into ``build/1200/eco2/``), with every base layer
+       held: the plan against the patched synthesis, its logic mapped onto
+       the spare masters, the nearest usable spares joined in (the stage
+       fails if a changed end point keeps less than 20 ps of setup slack
+       with the new wire estimated), the changed nets routed on M2 to M7
+       with every other wire held, both modes timed at SS and FF against the
+       spare database, GDS
+   * - ``make eco2-except``
+     - prints the except list of the ECO 2 configuration's frozen table: the
+       used spares, the clock gates with a new enable and the registers that
+       they clock
+   * - ``make eco2-frozen-trial``
+     - sign-off's frozen check alone on a copy of the ECO 2 configuration
+       that keeps only base layers and placement and excepts no cell. It
+       passes only if the ECO added, removed, moved and resized no cell and
+       changed no base layer
+   * - ``make views-eco2``, ``views-eco2-update``
+     - the ECO 2 database's hand-off views into its folder's ``views/``;
+       ``views-eco2-update`` copies the abstract and models into
+       ``views/eco2/`` or ``views/1200_eco2/``
+   * - ``make signoff-eco2``
+     - the ECO 2 database, its views, its whole sign-off, the equivalence
+       check of its netlist against the patched RTL and the own checks on
+       it, which ``make signoff`` runs after the spare database's
+   * - ``make eco2-bench``
+     - sign-off's lock, design, bench, mutant and coverage checks of ECO 2's
+       configuration on the patched copy
+   * - ``make eco2-bench-bad``
+     - ECO 2's patched bench built on ECO 1's RTL, which passes only when
+       latency, retry_full, core_reset and fab_reset each end in BENCH FAIL
+       with the message of their RETRY_HIGH_WATER check (outside CI)
+   * - ``make eco2-assert``
+     - the twelve sign-off runs at 0.943 ns and 0.833 ns on ECO 2's RTL with
+       the snapshot-edge assertion of tb/voq_mark_check.sv bound in, in the
+       bench build and in the simulator (outside CI)
+   * - ``make eco2-assert-bad``
+     - the assertion seen firing in both tools on two copies of ECO 2's
+       counters, one that keeps the larger value at the snapshot and one
+       that restarts the mark at 0 (outside CI)
+   * - ``make time-compare-bad``
+     - the timing judgement of ``make spares`` and ``make eco2`` seen failing
+       on a new setup violation and on an unparsed line
    * - ``make hold-margin``
      - the FF hold slack of every endpoint on the flow's extraction and on
        sign-off's parasitics, and the ECO's margin from their difference
@@ -204,5 +299,16 @@ Release 1.1). grade_3's views come from ``make GRADE=1200 views`` into
 ``build/1200/views/``. Its abstract is also route_9's byte for byte, and its
 models, constraints (core_clk at 833 ps and the grade's port budgets),
 netlist, parasitics, rules report and GDS are the grade's (integration.rst,
-Release 1.2). The table in Databases gives the folder of each database's
-committed views.
+Release 1.2).
+
+The spare and ECO 2 databases' views come from ``make views-spares`` and
+``make views-eco2`` into ``build/spares/views/`` and ``build/eco2/views/``
+(``GRADE=1200`` for the grade, into ``build/1200/``). Their abstracts are not
+ECO 1's byte for byte. They hold the same lines, but the supply pins VDD and
+VSS come first rather than last, so ``cmp`` of ``views/eco1/voq_slice.lef``
+with ``views/spares/voq_slice.lef`` or ``views/eco2/voq_slice.lef`` fails,
+and so does that of the ``1200_`` folders. Each ECO 2 abstract is its spare
+database's byte for byte. The timing models, netlist, parasitics and GDS are
+each database's own.
+
+The table in Databases gives the folder of each database's committed views.
