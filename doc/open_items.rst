@@ -194,3 +194,70 @@ One outcome reached in three reset cases of the patched bench
 The first-cycle write after a core reset, the fab reset during a write and
 the overlapping resets each reached only one of the outcomes that the
 specification allows.
+
+Spare cells and functional ECO 2
+================================
+
+Release 1.4, which adds the spare databases and ECO 2, is not yet signed off
+as a whole (the README, Status). The items below stand beside whatever its
+sign-off runs leave open.
+
+Snapshot-edge assertion outside the sign-off bench
+--------------------------------------------------
+
+tb/voq_mark_check.sv asserts that the mark of RETRY_HIGH_WATER loads the
+compared sample at the snapshot edge and keeps the larger value at every
+other edge. It is bound into the counters, and sign-off's design check
+refuses a bench that reaches inside the design, so the assertion is not part
+of sign-off's bench or of CI. It runs only in ``make eco2-assert``, on the
+twelve sign-off runs at 0.943 ns and 0.833 ns in the bench build and in the
+simulator, which passed at commit 47bdf22 (doc/verification.rst, Results).
+The bench itself can't place a deferral at the snapshot edge, and only the
+assertion sees that a trial of the RV-23 sweep met it.
+
+M1 not held by ECO 2
+--------------------
+
+ECO 2 routes no wire on M1, and every cell keeps its place and master. Each
+new or moved V1 still puts its M1 enclosure (18 by 22 nm, the kit's VIA12)
+onto a cell's M1 pin bar. The first trial run of the frozen check, made
+before commit cd47562 took M1 out of the held layers, counted 17 such
+changes at 1.06 GHz and 25 at 1.2 GHz. The ECO 2 configurations therefore
+hold V7, M8, V8 and M9, and list M1 with V1 to V6 and M2 to M7 among the
+masks that change. Whether each enclosure lies inside its pin bar, so that
+the M1 mask's geometry stays the same, is not checked.
+
+Stage timing against its base, not against sign-off
+---------------------------------------------------
+
+``make spares`` and ``make eco2`` time their databases with the flow's
+extraction and fail only on a new or deeper violation against the base
+(eco/time_compare.py). The 1.2 GHz grade's shift-mode path from ahb_hsel
+into u_ahb.error_q reads -16.5 ps there on ECO 1 of grade_3, on its spare
+database and on its ECO 2 database alike (the timing step of
+``make GRADE=1200 spares`` and ``make GRADE=1200 eco2`` at commit 290f552),
+where sign-off gave +9.5 ps on ECO 1 of grade_3 (run eco1_grade_signoff_1,
+runs/eco1_1.rst). A stage that passes is therefore no statement about
+sign-off. Sign-off judges each database on its own parasitics.
+
+Cells that ECO 2's plan removes stay placed
+-------------------------------------------
+
+A metal-only ECO can't remove a cell. The plan of ECO 2 finds 2 routed cells
+whose function the patch takes out at each grade, an AO32x1 and the inverter
+that it drives, which drove the enable of the four clock gates of counter 7
+(build/eco2/plan.log and build/1200/eco2/plan.log, from ``make eco2`` and
+``make GRADE=1200 eco2`` at commit 052d352). eco/eco2/connect.tcl does
+nothing with the plan's list of removed cells. It only moves the clock
+gates' enable pins from their old net to the new one. Both cells therefore
+stay placed and powered: the inverter's output net keeps only its own pin
+and loses its wire, the AO32x1 still drives the inverter, and the AO32x1's
+inputs stay on their nets, which they still load.
+
+DRC windows not judged on the spare and ECO 2 databases
+-------------------------------------------------------
+
+Sign-off's drc check judges a sample of the die's 360 windows in each run.
+No extra draws were run on the two spare databases or the two ECO 2
+databases, so each has been judged only on the windows of its own sign-off
+runs, which the runs records give.
