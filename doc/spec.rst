@@ -2054,6 +2054,11 @@ among them, and a tie wire can change their timing only by its coupling.
 Measured figures
 ----------------
 
+The stage figures come from run spares_2 (``make spares`` and ``make
+GRADE=1200 spares`` from an empty build at commit ee9c169), the others from
+the whole sign-off runs spares_signoff_1 and spares_grade_signoff_1 on the
+same databases (runs/spares_2.rst).
+
 .. list-table::
    :header-rows: 1
    :widths: 40 18 18 24
@@ -2063,41 +2068,41 @@ Measured figures
      - 1.2 GHz
      - Run
    * - groups on the logic grid and on the control grid
-     - 
-     - 
-     - 
+     - 52 and 19
+     - 48 and 21
+     - spares_2
    * - spare cells, and their share of the placed cells
-     - 
-     - 
-     - 
+     - 781, 1.9% of 41,151
+     - 759, 1.7% of 43,602
+     - spares_2, sign-off
    * - fill cells replaced
-     - 
-     - 
-     - 
-   * - spares kept off a place without pin access
-     - 
-     - 
-     - 
+     - 3,554
+     - 3,465
+     - spares_2
+   * - places kept free after a rule marker at a spare
+     - 0 (one round)
+     - 29, in nine rounds; the tenth routed clean
+     - spares_2
    * - spare outputs that can be reached
-     - 
-     - 
-     - 
+     - 781 of 781
+     - 759 of 759
+     - spares_2 (spare map)
    * - SLVT share
-     - 
-     - 
-     - 
-   * - setup at SS and hold at FF, func and shift
-     - 
-     - 
-     - 
+     - 2.4%
+     - 2.2%
+     - own check in the sign-off step
+   * - setup at SS, func and shift; hold at FF
+     - +32.0 and +183.0 ps; +7.9 ps
+     - +80.1 and +9.5 ps; +6.9 ps
+     - spares_signoff_1, spares_grade_signoff_1
    * - workload power at TT (goals 54.67 and 64 mW)
-     - 
-     - 
-     - 
+     - 54.51 mW
+     - 61.71 mW
+     - spares_signoff_1, spares_grade_signoff_1
    * - manufacturability rules violations
-     - 
-     - 
-     - 
+     - 0
+     - 0
+     - own check in the sign-off step
 
 Functional ECO 2: retry high-water mark per read
 ================================================
@@ -2176,4 +2181,67 @@ Implementation
 --------------
 
 ECO 2 is a metal-only change on the spare databases of both grades, made by
-``make eco2`` from the scripts in eco/eco2/.
+``make eco2`` (``GRADE=1200`` for the grade) from the scripts in eco/eco2/.
+The RTL and the bench change only as patches (eco/eco2/rtl.patch and
+eco/eco2/tb.patch), applied on top of ECO 1's in a copy (``make eco2-src``),
+so rtl/ and tb/ stay as released. The stage runs these steps, each from the
+database or files that the step before wrote:
+
+#. Scope. eco/eco2/scope.py reads the patch and the patched RTL and takes
+   the units whose logic the patch changes and the readers of their new
+   outputs: u_cnt_sync and u_counters. The inserted scan ports and the
+   ``spare_*`` cells are outside it (RV-24).
+#. Plan. The patched copy is synthesized with the grade's settings, and the
+   plan of ECO 1 (eco/eco1/graft_plan.py) compares it with the spare
+   database's netlist without its spares, by simulation and the equivalence
+   check, end point by end point within the scope. Differences outside the
+   scope keep their routed logic. At both grades the plan finds four changed
+   end points, the enables (ENA) of the clock gates clockgate$_19 to $_22
+   that gate counter 7, and no new register or clock gate.
+#. Mapping. eco/eco2/spare_plan.py maps the plan's new cells onto the spare
+   masters (inverter, NAND2, NOR2, AO21) and proves each mapped cell equal
+   to the plan's cell.
+#. Choice of spares. eco/eco2/connect.tcl reads the spare map of the spare
+   stage and counts as usable only spares whose every pin was reached there
+   and that no earlier route marked. From the changed end points' setup
+   slack at SS, which already holds the clock gate's earlier clock, it
+   derives the linear reach (Spare cells, Number and spacing), takes the
+   nearest usable spares, frees their inputs from the tie nets, joins them to
+   the plan's nets and rewires the end points. It then times the end points
+   with the new nets' wire estimated and stops with a failure if any keeps
+   less setup slack than the 20 ps margin.
+#. Route. eco/held_route.tcl routes only the changed nets, on M2 to M7, with
+   every other net's wiring held as fixed shapes, and eco/splice_def.py
+   splices their wiring into the database. A used spare at a rule marker is
+   left out and the choice and route run again, up to eight rounds.
+#. Database. eco/eco2/finish.tcl holds the spares and ties, writes the
+   database and netlist and checks antennas. make then times both modes at
+   SS and FF (RV-21) and fails on any new or deeper violation against the
+   spare database timed the same way (eco/time_compare.py), and streams the
+   GDS.
+
+A metal-only change can't remove a cell, so the cells whose function the plan
+takes out stay placed, their outputs unconnected and their inputs on their
+nets (two at each grade). The equivalence check proves the ECO's routed
+netlist equal to the patched RTL (``make eco2-equivalence
+ECO2_NETLIST=build/eco2/eco2.v``), and sign-off's equiv check does the same.
+
+Masks
+-----
+
+Each ECO 2 configuration's [frozen] table starts from the grade's spare
+database, keeps ports, pins, pin order, outline, base layers, placement,
+clock tree and logic, and excepts only the used spares, the four clock gates
+and the 32 registers of counter 7 behind them (``make eco2-except``). Its
+``layers`` list holds V7, M8, V8 and M9, the power grid's, which no signal
+route uses. The changed nets run on M2 to M7 through V1 to V6, since a net
+that gains or loses a pin is routed again whole. M1 carries the cell pins and
+the followpin rails, and no route runs on it; every cell keeps its place and
+master, so the pin bars and rails stay. Each new or moved V1 still puts its
+M1 enclosure on a pin bar, and the frozen check counts that as an M1 change,
+so M1 is listed among the masks that change. The M2 rails are held as they
+are. The masks that ECO 2 changes are therefore M1 (V1 enclosures only), V1
+to V6 and M2 to M7. A trial configuration with keep reduced to base layers
+and placement and an empty except list (``make eco2-frozen-trial``) passes the
+frozen check at both grades, so the ECO added, removed, moved and resized no
+cell and changed no base layer.

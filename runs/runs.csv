@@ -74,3 +74,6 @@ release_1_3,2026-12-22,9139c37,signoff,9.5,0.0,6.9,0,0,6382.6,42774,"make signof
 eco1_grade_drc_draws,2026-12-22,9139c37,drc,,,,,0,,,"signoff run signoff/voq_slice_1200_eco1.toml --only drc --seed 2 and 3 on ECO 1 of grade_3: no judged marker; with the default draw 147 of 360 windows judged"
 eco1_drc_draws,2026-12-22,9139c37,drc,,,,,0,,,"signoff run signoff/voq_slice_eco1.toml --only drc --seed 2 and 3 on ECO 1 of recovery_4: no judged marker; with the default draw 151 of 360 windows judged"
 spares_1,2026-12-22,c0df9d3,spares,24.4,0.0,8.4,,0,,,"71 spare groups (781 spares, 71 ties) on ECO 1 of recovery_4; sign-off voq_slice-spares 30 passed, record failed (no row yet); 54.51 mW; see spares_1.rst"
+spares_2,2026-12-22,ee9c169,spares,-16.5,-16.5,7.2,,0,,,"make spares and make GRADE=1200 spares from an empty build: 71 groups (781 spares) at 1.06 GHz in 1 round, 69 groups (759 spares) at 1.2 GHz in 10 rounds; stage timing on the flow's extraction, worst the 1.2 GHz shift path ahb_hsel to u_ahb.error_q at -16.5 ps, equal to its ECO 1 base; see spares_2.rst"
+spares_signoff_1,2026-12-22,29da21f,signoff,32.0,0.0,7.9,,0,6338.6,41151,"make signoff-spares SIGNOFF_FLAGS=--record: SIGNOFF PASS voq_slice-spares (30), 54.51 mW, 852 cells added, 0 moved or resized; own checks pass; see spares_2.rst"
+spares_grade_signoff_1,2026-12-22,0791d89,signoff,9.5,0.0,6.9,,0,6471.1,43602,"make GRADE=1200 signoff-spares SIGNOFF_FLAGS=--record: SIGNOFF PASS voq_slice-1200-spares (30), 61.71 mW, 828 cells added, 0 moved or resized; own checks pass; see spares_2.rst"
