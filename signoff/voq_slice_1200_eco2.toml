@@ -28,14 +28,17 @@ keep = ["ports", "pins", "pin_order", "outline", "base_layers", "placement", "cl
 # changes, so M1 can't be held here and the record lists it among the masks that change. The M2 rails are supply shapes
 # that the route holds as they are; M2 itself carries the changed nets.
 layers = ["V7", "M8", "V8", "M9"]
-# The spares that the ECO uses and the cells whose logic it changes: the four clock gates whose enable changes and the
-# 32 registers of counter 7 behind them (the mark's nine bits and the 23 upper bits, which load zero with them). The
-# list is written by eco/eco2/frozen_except.py from the ECO's plan (make eco2-except) and checked by this table on
-# every run.
+# The cells whose logic the ECO changes: the 32 registers of counter 7 behind the four clock gates whose enable
+# changes (the mark's nine bits and the 23 upper bits, which load zero with them). The used spares and the four gates
+# keep their master, place and clock; the frozen check judges logic by the registers' cones and refuses a listed name
+# that matches no change, so they are not listed (a first whole run listed them and failed on those 9 names). The list
+# is written by eco/eco2/frozen_except.py from the ECO's plan (make eco2-except) and checked by this table on every run.
+# Used spares, which keep their master and place and change only the wires at their pins: spare_g21_ao21
+#   spare_g57_inv_1 spare_g57_inv_2 spare_g57_nand2_1 spare_g67_inv_1 spare_g67_nand2_2 spare_g68_ao21 spare_g68_inv_1
+#   spare_g68_inv_2 spare_g68_nand2_2 spare_g68_nor2_1
+# Clock gates with a new enable, whose change shows in the registers that they clock: clockgate$_19 clockgate$_20
+#   clockgate$_21 clockgate$_22
 except = [
-    'spare_g21_ao21', 'spare_g57_inv_1', 'spare_g57_inv_2', 'spare_g57_nand2_1', 'spare_g67_inv_1',
-    'spare_g67_nand2_2', 'spare_g68_ao21', 'spare_g68_inv_1', 'spare_g68_inv_2', 'spare_g68_nand2_2',
-    'spare_g68_nor2_1', 'clockgate$_19', 'clockgate$_20', 'clockgate$_21', 'clockgate$_22',
     'u_counters.counts\[224\]$_SDFFE_PP0P_', 'u_counters.counts\[225\]$_SDFFE_PP0P_',
     'u_counters.counts\[226\]$_SDFFE_PP0P_', 'u_counters.counts\[227\]$_SDFFE_PP0P_',
     'u_counters.counts\[228\]$_SDFFE_PP0P_', 'u_counters.counts\[229\]$_SDFFE_PP0P_',

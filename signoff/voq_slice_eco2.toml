@@ -28,29 +28,32 @@ keep = ["ports", "pins", "pin_order", "outline", "base_layers", "placement", "cl
 # changes, so M1 can't be held here and the record lists it among the masks that change. The M2 rails are supply shapes
 # that the route holds as they are; M2 itself carries the changed nets.
 layers = ["V7", "M8", "V8", "M9"]
-# The spares that the ECO uses and the cells whose logic it changes: the four clock gates whose enable changes and the
-# 32 registers of counter 7 behind them (the mark's nine bits and the 23 upper bits, which load zero with them). The
-# list is written by eco/eco2/frozen_except.py from the ECO's plan (make eco2-except) and checked by this table on
-# every run.
+# The cells whose logic the ECO changes: the 32 registers of counter 7 behind the four clock gates whose enable
+# changes (the mark's nine bits and the 23 upper bits, which load zero with them). The used spares and the four gates
+# keep their master, place and clock; the frozen check judges logic by the registers' cones and refuses a listed name
+# that matches no change, so they are not listed (a first whole run listed them and failed on those 9 names). The list
+# is written by eco/eco2/frozen_except.py from the ECO's plan (make eco2-except) and checked by this table on every run.
+# Used spares, which keep their master and place and change only the wires at their pins: spare_g04_ao21
+#   spare_g05_inv_1 spare_g10_inv_1 spare_g57_ao21 spare_g60_nand2_1
+# Clock gates with a new enable, whose change shows in the registers that they clock: clockgate$_19 clockgate$_20
+#   clockgate$_21 clockgate$_22
 except = [
-    'spare_g04_ao21', 'spare_g05_inv_1', 'spare_g10_inv_1', 'spare_g57_ao21', 'spare_g60_nand2_1', 'clockgate$_19',
-    'clockgate$_20', 'clockgate$_21', 'clockgate$_22', 'u_counters.counts\[224\]$_SDFFE_PP0P_',
-    'u_counters.counts\[225\]$_SDFFE_PP0P_', 'u_counters.counts\[226\]$_SDFFE_PP0P_',
-    'u_counters.counts\[227\]$_SDFFE_PP0P_', 'u_counters.counts\[228\]$_SDFFE_PP0P_',
-    'u_counters.counts\[229\]$_SDFFE_PP0P_', 'u_counters.counts\[230\]$_SDFFE_PP0P_',
-    'u_counters.counts\[231\]$_SDFFE_PP0P_', 'u_counters.counts\[232\]$_SDFFE_PP0P_',
-    'u_counters.counts\[233\]$_SDFFE_PP0P_', 'u_counters.counts\[234\]$_SDFFE_PP0P_',
-    'u_counters.counts\[235\]$_SDFFE_PP0P_', 'u_counters.counts\[236\]$_SDFFE_PP0P_',
-    'u_counters.counts\[237\]$_SDFFE_PP0P_', 'u_counters.counts\[238\]$_SDFFE_PP0P_',
-    'u_counters.counts\[239\]$_SDFFE_PP0P_', 'u_counters.counts\[240\]$_SDFFE_PP0P_',
-    'u_counters.counts\[241\]$_SDFFE_PP0P_', 'u_counters.counts\[242\]$_SDFFE_PP0P_',
-    'u_counters.counts\[243\]$_SDFFE_PP0P_', 'u_counters.counts\[244\]$_SDFFE_PP0P_',
-    'u_counters.counts\[245\]$_SDFFE_PP0P_', 'u_counters.counts\[246\]$_SDFFE_PP0P_',
-    'u_counters.counts\[247\]$_SDFFE_PP0P_', 'u_counters.counts\[248\]$_SDFFE_PP0P_',
-    'u_counters.counts\[249\]$_SDFFE_PP0P_', 'u_counters.counts\[250\]$_SDFFE_PP0P_',
-    'u_counters.counts\[251\]$_SDFFE_PP0P_', 'u_counters.counts\[252\]$_SDFFE_PP0P_',
-    'u_counters.counts\[253\]$_SDFFE_PP0P_', 'u_counters.counts\[254\]$_SDFFE_PP0P_',
-    'u_counters.counts\[255\]$_SDFFE_PP0P_'
+    'u_counters.counts\[224\]$_SDFFE_PP0P_', 'u_counters.counts\[225\]$_SDFFE_PP0P_',
+    'u_counters.counts\[226\]$_SDFFE_PP0P_', 'u_counters.counts\[227\]$_SDFFE_PP0P_',
+    'u_counters.counts\[228\]$_SDFFE_PP0P_', 'u_counters.counts\[229\]$_SDFFE_PP0P_',
+    'u_counters.counts\[230\]$_SDFFE_PP0P_', 'u_counters.counts\[231\]$_SDFFE_PP0P_',
+    'u_counters.counts\[232\]$_SDFFE_PP0P_', 'u_counters.counts\[233\]$_SDFFE_PP0P_',
+    'u_counters.counts\[234\]$_SDFFE_PP0P_', 'u_counters.counts\[235\]$_SDFFE_PP0P_',
+    'u_counters.counts\[236\]$_SDFFE_PP0P_', 'u_counters.counts\[237\]$_SDFFE_PP0P_',
+    'u_counters.counts\[238\]$_SDFFE_PP0P_', 'u_counters.counts\[239\]$_SDFFE_PP0P_',
+    'u_counters.counts\[240\]$_SDFFE_PP0P_', 'u_counters.counts\[241\]$_SDFFE_PP0P_',
+    'u_counters.counts\[242\]$_SDFFE_PP0P_', 'u_counters.counts\[243\]$_SDFFE_PP0P_',
+    'u_counters.counts\[244\]$_SDFFE_PP0P_', 'u_counters.counts\[245\]$_SDFFE_PP0P_',
+    'u_counters.counts\[246\]$_SDFFE_PP0P_', 'u_counters.counts\[247\]$_SDFFE_PP0P_',
+    'u_counters.counts\[248\]$_SDFFE_PP0P_', 'u_counters.counts\[249\]$_SDFFE_PP0P_',
+    'u_counters.counts\[250\]$_SDFFE_PP0P_', 'u_counters.counts\[251\]$_SDFFE_PP0P_',
+    'u_counters.counts\[252\]$_SDFFE_PP0P_', 'u_counters.counts\[253\]$_SDFFE_PP0P_',
+    'u_counters.counts\[254\]$_SDFFE_PP0P_', 'u_counters.counts\[255\]$_SDFFE_PP0P_'
 ]
 reason = "ECO 2 frees the inputs of the spares that it uses from their ties and joins them into the new enable of the high-water mark's clock gates, which changes the logic of those gates and of the mark's registers behind them; every other cell of the spare database keeps its master, place, logic and clock, and no cell is added, removed, moved or resized"
 

@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
 # Frozen exceptions of the metal-only ECO 2
-"""Print the except list of an ECO 2 configuration's [frozen] table: the spares that the ECO uses, from the stage's
-list of used spares, and the cells whose logic it changes, from its spare plan: a changed end point, or for a clock
-gate with a new enable the gate and the registers that it clocks. Names are globs, with brackets escaped. The one
-list serves every kept key, so it names no added, removed, moved or resized cell."""
+"""Print the except list of an ECO 2 configuration's [frozen] table: the registers whose logic the ECO changes, from its
+spare plan: a changed end point, or for a clock gate with a new enable the registers that it clocks. The frozen check
+judges logic by the registers' cones and refuses a name that matches no change, so the used spares and the clock gates
+themselves, which keep their master, place and clock, are not listed; they are printed as comments with their reason.
+Names are globs, with brackets escaped. The one list serves every kept key, so it names no added, removed, moved or
+resized cell."""
 
 import argparse
 import re
@@ -40,7 +42,11 @@ def main():
                 sys.exit(f'frozen_except: the plan changes output port {fields[1]}, which ECO 2 does not do')
     if not used or not (gates or registers):
         sys.exit(f'frozen_except: no used spares in {arguments.used} or no changed end points in {arguments.plan}')
-    names = sorted(used) + sorted(escape(name) for name in gates) + sorted(escape(name) for name in registers)
+    names = sorted(escape(name) for name in registers)
+    print("# Used spares, which keep their master and place and change only the wires at their pins: "
+          + ' '.join(sorted(used)))
+    print("# Clock gates with a new enable, whose change shows in the registers that they clock: "
+          + ' '.join(sorted(gates)))
     print('except = [')
     line = '   '
     for name in names:
@@ -50,8 +56,8 @@ def main():
             line = '   '
         line += item
     print(line.rstrip(',') + '\n]')
-    print(f'# frozen_except: {len(used)} used spares, {len(gates)} clock gates with a new enable, '
-          f'{len(registers)} registers behind them or changed', file=sys.stderr)
+    print(f'# frozen_except: {len(registers)} registers behind {len(gates)} clock gates with a new enable or changed; '
+          f'{len(used)} used spares and the gates left out of the list', file=sys.stderr)
 
 
 if __name__ == '__main__':
