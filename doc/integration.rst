@@ -959,9 +959,12 @@ What does not change
 * The ports, the pin positions, layers and order, the outline and the
   routing keep-outs on M6 and M7. The frozen tables of the spare and ECO 2
   configurations hold all of these to ECO 1, so the abstracts
-  ``views/eco2/voq_slice.lef`` and ``views/1200_eco2/voq_slice.lef`` are the
-  release's, and a chip floorplan made for the earlier databases takes the
-  ECO 2 databases unchanged.
+  ``views/eco2/voq_slice.lef`` and ``views/1200_eco2/voq_slice.lef`` hold
+  the release's pins, layers and outline, and a chip floorplan made for the
+  earlier databases takes the ECO 2 databases unchanged. The files are not
+  ECO 1's byte for byte: they list the VDD and VSS pins first instead of
+  last, and sorted they are the same. Each ECO 2 abstract is its spare
+  database's byte for byte.
 * The clocks, the port budgets and the power grid with its bump pattern.
 * The scan chains of ECO 1. The spare flops sit outside every chain, and
   ECO 2 adds no register.

@@ -61,8 +61,9 @@ change is a patch in eco/eco2/ that make applies on top of ECO 1's patches
 to a copy, and a scripted ECO on each spare database maps it onto spare
 cells and routes it on metal alone, with every base layer and every other
 wire held. The equivalence check proves each ECO 2 netlist equal to the
-patched RTL. The abstracts equal the release's, so your floorplan takes the
-ECO 2 databases unchanged. integration.rst (Release 1.4) tells you which
+patched RTL. The abstracts hold the release's pins, layers and outline (the
+files list the supply pins first), so your floorplan takes the ECO 2
+databases unchanged. integration.rst (Release 1.4) tells you which
 database and views to take for your grade, how to read the mark, and how a
 later fix uses the spares.
 
