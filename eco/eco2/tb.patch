@@ -448,7 +448,18 @@ diff -ruN a/tb/voq_ref_model.sv b/tb/voq_ref_model.sv
 diff -ruN a/tb/voq_slice_tb.sv b/tb/voq_slice_tb.sv
 --- a/tb/voq_slice_tb.sv
 +++ b/tb/voq_slice_tb.sv
-@@ -320,6 +320,16 @@
+@@ -156,6 +156,10 @@
+   real period_ns;
+   string test_name;
+   int seed;
++  // Left without an initial value on purpose: 0 in a run from the simulator's zero start, and filled in a run that
++  // starts from random or all-ones state, where the workload's figures are not the released ones (see test_workload).
++  // The plusarg start_fill clears it, so that it stays a variable rather than a constant of the build.
++  logic [31:0] start_fill;
+   int errors;
+   int cycle;
+   bit finished;
+@@ -320,6 +324,16 @@
    logic [31:0] burst_rdata [8];
    bit burst_error [8];
    int burst_waits [8];
@@ -465,7 +476,7 @@ diff -ruN a/tb/voq_slice_tb.sv b/tb/voq_slice_tb.sv
  
    // Core clock from the plusarg, fab clock at its own phase
    initial begin
-@@ -429,6 +439,9 @@
+@@ -429,6 +443,9 @@
    // Reset every partner with core_rst_n
    function automatic void reset_partners();
      model.core_reset();
@@ -475,7 +486,7 @@ diff -ruN a/tb/voq_slice_tb.sv b/tb/voq_slice_tb.sv
      model.limit_core_reset();
  
      // Expect the reset values until the load, and the bench's values after it only if the fab view was kept
-@@ -682,6 +695,7 @@
+@@ -682,6 +699,7 @@
          max_sent_serial = int'(entry.serial);
        end
        entry.sent = 1;
@@ -483,7 +494,7 @@ diff -ruN a/tb/voq_slice_tb.sv b/tb/voq_slice_tb.sv
        compared_reads++;
        model.port_update(port, position, entry);
        pending_return.due = edge_now + $urandom_range(rtn_max, rtn_min);
-@@ -874,6 +888,45 @@
+@@ -874,6 +892,45 @@
      end
    endfunction
  
@@ -529,7 +540,7 @@ diff -ruN a/tb/voq_slice_tb.sv b/tb/voq_slice_tb.sv
    // Sample, check and drive the core side at every edge
    always @(posedge core_clk) begin
      int edge_now;
-@@ -888,6 +941,9 @@
+@@ -888,6 +945,9 @@
      end else begin
        core_high_age++;
        core_low_age = 0;
@@ -539,7 +550,7 @@ diff -ruN a/tb/voq_slice_tb.sv b/tb/voq_slice_tb.sv
        if (view_kept && core_high_age == ready_rise_cycles && load_settle == 32'h3FFF_FFFF) begin
          settle_load();
        end
-@@ -979,6 +1035,9 @@
+@@ -979,6 +1039,9 @@
            fail($sformatf("port %0d took a 65th request", req_port));
          end
          void'(model.take_read(req_port, req_qid, req_seq, edge_now));
@@ -549,7 +560,7 @@ diff -ruN a/tb/voq_slice_tb.sv b/tb/voq_slice_tb.sv
          foreach (req_fifo[position]) begin
            if (req_fifo[position].qid == req_qid && req_fifo[position].seq == req_seq && req_fifo[position].port == req_port) begin
              req_fifo.delete(position);
-@@ -1070,6 +1129,7 @@
+@@ -1070,6 +1133,7 @@
        end
  
        judge_latency(edge_now);
@@ -557,7 +568,7 @@ diff -ruN a/tb/voq_slice_tb.sv b/tb/voq_slice_tb.sv
  
        // Follow the guard's count
        // A read waits from its fourth edge, since it is deferred at its third.
-@@ -1439,12 +1499,15 @@
+@@ -1439,12 +1503,15 @@
        end
        if (fab_low_age == 1) begin
          model.limit_fab_reset();
@@ -573,7 +584,7 @@ diff -ruN a/tb/voq_slice_tb.sv b/tb/voq_slice_tb.sv
        end
      end
      if (fab_low_age > 0) begin
-@@ -1517,12 +1580,28 @@
+@@ -1517,12 +1584,28 @@
      ahb_hsize = 3'($urandom);
    endtask
  
@@ -602,7 +613,7 @@ diff -ruN a/tb/voq_slice_tb.sv b/tb/voq_slice_tb.sv
      if (!immediate) begin
        @(posedge fab_clk);
      end
-@@ -1532,6 +1611,9 @@
+@@ -1532,6 +1615,9 @@
        burst_rdata[index] = 'x;
        burst_error[index] = 0;
        burst_waits[index] = 0;
@@ -612,7 +623,7 @@ diff -ruN a/tb/voq_slice_tb.sv b/tb/voq_slice_tb.sv
      end
      presented = 0;
      in_data = -1;
-@@ -1555,9 +1637,14 @@
+@@ -1555,9 +1641,14 @@
        #0.3;
        cycles++;
        if (in_data >= 0) begin
@@ -627,7 +638,7 @@ diff -ruN a/tb/voq_slice_tb.sv b/tb/voq_slice_tb.sv
            in_data = -1;
          end else begin
            if (!response) begin
-@@ -1571,6 +1658,8 @@
+@@ -1571,6 +1662,8 @@
        end
        if (ready && presented >= 0 && running) begin
          in_data = presented;
@@ -636,7 +647,7 @@ diff -ruN a/tb/voq_slice_tb.sv b/tb/voq_slice_tb.sv
          ahb_hwdata = burst_wdata[presented];
          first_data = 1;
          if (presented + 1 < count) begin
-@@ -1871,6 +1960,461 @@
+@@ -1871,6 +1964,461 @@
      end
    endtask
  
@@ -1098,14 +1109,23 @@ diff -ruN a/tb/voq_slice_tb.sv b/tb/voq_slice_tb.sv
    // Sustained workload with the throughput figure
    task automatic test_workload();
      real gbps;
-@@ -1902,6 +2446,24 @@
+@@ -1902,6 +2450,33 @@
        fail($sformatf("reads are %0.1f%% of the commands, under 45%%", share));
      end
  
 +    // Compare seed 1 with the released figures at both periods
 +    // The figures rest on the random sequence of the sign-off's bench build, so the simulator skips the compare.
++    // They also rest on the zero start: from a random or all-ones start the released databases give other figures too
++    // (1618 reads and a mark of 25 at 0.943 ns from all ones), so a run from such a start prints its figures and keeps
++    // only the throughput and read-share bounds.
 +`ifdef VERILATOR
-+    if (seed == 1 && (period_ns > 0.942 && period_ns < 0.944 || period_ns > 0.832 && period_ns < 0.834)) begin
++    if (seed == 1 && start_fill != 0) begin
++      $display("workload figures from a filled start, not compared with the released ones: %0d writes, %0d reads, %s",
++               count_writes, count_reads, $sformatf("high water %0d, %0.1f Gb/s",
++               mark_values.size() > 0 ? mark_values[0] : -1, gbps));
++    end
++    if (seed == 1 && start_fill == 0 &&
++        (period_ns > 0.942 && period_ns < 0.944 || period_ns > 0.832 && period_ns < 0.834)) begin
 +      string seen;
 +      string released;
 +      seen = $sformatf("%0d writes, %0d reads, high water %0d, %0.1f Gb/s, %0.1f%% reads", count_writes, count_reads,
@@ -1123,7 +1143,7 @@ diff -ruN a/tb/voq_slice_tb.sv b/tb/voq_slice_tb.sv
      // Read the limit's reset value
      progress("read READ_WAIT_LIMIT at its reset value, and the unmapped offset above it");
      reg_check(READ_WAIT_LIMIT, READ_WAIT_LIMIT_RESET);
-@@ -1999,6 +2561,7 @@
+@@ -1999,6 +2574,7 @@
        fail($sformatf("only %0d reads met the conditions of the latency bound", latency_checked));
      end
      $display("latency bound checked on %0d reads", latency_checked);
@@ -1131,7 +1151,7 @@ diff -ruN a/tb/voq_slice_tb.sv b/tb/voq_slice_tb.sv
  
      // Return a tag that nothing owns
      progress("return a tag that nothing owns");
-@@ -2137,6 +2700,7 @@
+@@ -2137,6 +2713,7 @@
        end
      end
      $display("retry list full for %0d cycles, high water %0d", retry_stop_cycles, value);
@@ -1139,7 +1159,7 @@ diff -ruN a/tb/voq_slice_tb.sv b/tb/voq_slice_tb.sv
      check_counters(0, 0);
      check_idle();
    endtask
-@@ -2987,6 +3551,10 @@
+@@ -2987,6 +3564,10 @@
  
      // Check the limit across core resets
      check_limit_core_reset();
@@ -1150,7 +1170,7 @@ diff -ruN a/tb/voq_slice_tb.sv b/tb/voq_slice_tb.sv
    endtask
  
    // Write the limit right after a core reset
-@@ -3568,6 +4136,11 @@
+@@ -3568,6 +4149,11 @@
  
      // Check the limit across fab resets
      check_limit_fab_reset();
@@ -1162,7 +1182,17 @@ diff -ruN a/tb/voq_slice_tb.sv b/tb/voq_slice_tb.sv
    endtask
  
    // Fab reset alone with the limit programmed
-@@ -4463,6 +5036,8 @@
+@@ -4276,6 +4862,9 @@
+     if (!$value$plusargs("seed=%d", seed)) begin
+       seed = 1;
+     end
++    if ($test$plusargs("start_fill")) begin
++      start_fill = 0;
++    end
+     void'($urandom(seed));
+     model = new(TRACKED_BANKS);
+     errors = 0;
+@@ -4463,6 +5052,8 @@
               wdata_checks);
      $display("checked ing_ready under the read-starvation guard in %0d cycles, and below its limit in %0d", guard_checks,
               open_checks);
