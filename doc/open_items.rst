@@ -215,6 +215,24 @@ simulator, which passed at commit 47bdf22 (doc/verification.rst, Results).
 The bench itself can't place a deferral at the snapshot edge, and only the
 assertion sees that a trial of the RV-23 sweep met it.
 
+Workload figures that depend on the start before reset
+------------------------------------------------------
+
+Sign-off's gatesim runs every bench test from three random starts and from
+all ones, which fill the flops, the memories and the bench's uninitialised
+variables. The workload at seed 1 then gives the released figures from the
+zero start and from two of the random starts, and other figures from the
+seed1 and all-ones starts: 2,096 writes, 1,618 reads (1,620 released), 878
+deferred reads (827) and a mark of 25 (23) at 0.943 ns, and 1,618 reads and
+a mark of 18 (1,598 and 21) at 0.833 ns. The released spare netlists with
+ECO 1's bench give the same figures from those starts (runs spares_signoff_1
+and spares_grade_signoff_1), and ECO 2's RTL bench gives them too when started
+with the simulator's random or all-ones fill, so ECO 2 did not cause them.
+Throughput stays above its goal (541.5 and 613.8 Gb/s). Some state that no
+reset clears, in the design or in the bench, steers the traffic; which one
+is not found. ECO 2's bench therefore compares the released figures only in
+a run from the zero start (doc/verification.rst, Misses and weaknesses).
+
 M1 not held by ECO 2
 --------------------
 

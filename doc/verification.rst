@@ -170,13 +170,23 @@ Misses and weaknesses
   next read's value, which the trial makes either 0 or 6. The interface
   doesn't say when in the access the answer comes, so the trial count is
   what makes an answered read likely. ECO 1's RTL never produces one.
-- The workload's released figures are compared only at seed 1 and only in
-  the sign-off's bench build, whose random sequence they depend on.
-- In CI the equivalence chains copy the patched sources again while the
-  bench chains read them. The equivalence job's sub-make passes the patched
-  RTL files as RTL_FILES, so the content stamp of ``make eco1-src`` differs
-  there, and ECO 1's copy and then ECO 2's are made anew. The content is the
-  same, and CI passed, but a bench that reads a file in that moment fails.
+- The workload's released figures are compared only at seed 1, only in
+  the sign-off's bench build, whose random sequence they depend on, and
+  only from the zero start. Sign-off's gatesim also runs every test from
+  three random starts and from all ones, and from the seed1 and all-ones
+  starts the workload gives other figures, on the released spare netlists
+  as on ECO 2's (1618 reads and a mark of 25 at 0.943 ns, 1618 reads and a
+  mark of 18 at 0.833 ns). The first whole sign-off runs of both ECO 2
+  databases failed gatesim on that compare. Since commit f6bbb00 an
+  uninitialised bench variable tells a filled start; such a run prints its
+  figures and keeps only the throughput and read-share bounds. Which state
+  that no reset clears steers the traffic is not found (doc/open_items.rst,
+  Workload figures that depend on the start before reset).
+- Until commit c3d8699 the equivalence chains of CI copied the patched
+  sources again while the bench chains read them, because the content stamp
+  of ``make eco1-src`` took RTL_FILES, which the equivalence job's sub-make
+  sets to the patched copies. The stamp now reads design.json's list
+  itself, and the same call finds it matching.
 - Survivor 15 adds reads of a retry SRAM that no output uses, as in every
   release. The draw holds no mutant of the new restart term, which the bad
   copies above and the hand-made copies cover instead.
