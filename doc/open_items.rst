@@ -230,7 +230,12 @@ and spares_grade_signoff_1), and ECO 2's RTL bench gives them too when started
 with the simulator's random or all-ones fill, so ECO 2 did not cause them.
 Throughput stays above its goal (541.5 and 613.8 Gb/s). Some state that no
 reset clears, in the design or in the bench, steers the traffic; which one
-is not found. ECO 2's bench therefore compares the released figures only in
+is not found. One clue: from all ones the bench ends the workload's reset
+at 4,127.7 ns instead of 4,139.7 ns, so the traffic starts 12 ns earlier
+against the clocks. A traced build to find the first port that differs did
+not finish compiling in the time given. The bench's count of reads surely
+deferred (mark_certain) also starts uninitialised and is off by one from a
+filled start; it only feeds a printed line. ECO 2's bench therefore compares the released figures only in
 a run from the zero start (doc/verification.rst, Misses and weaknesses).
 
 M1 not held by ECO 2
