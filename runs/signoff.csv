@@ -93,6 +93,26 @@ voq_slice-eco1,setup_slack_ns,0.032199
 voq_slice-eco1,synth_cells,29315
 voq_slice-eco1,timed_endpoints,48094
 voq_slice-eco1,wire_length_um,568372
+voq_slice-eco2,bench_read_rate_at_trc_banks,0.467
+voq_slice-eco2,bench_read_share_pct,47.2
+voq_slice-eco2,bench_read_wait_longest_at_limit_1,41
+voq_slice-eco2,bench_read_wait_longest_at_limit_40,80
+voq_slice-eco2,bench_read_wait_longest_at_limit_511,552
+voq_slice-eco2,bench_throughput_gbps,542
+voq_slice-eco2,cell_area_um2,6338.63
+voq_slice-eco2,core_area_um2,33557.1
+voq_slice-eco2,die_area_um2,34820
+voq_slice-eco2,die_aspect,1.6022
+voq_slice-eco2,excepted_endpoints,11540
+voq_slice-eco2,exceptions,22
+voq_slice-eco2,hold_slack_ns,0.007944
+voq_slice-eco2,max_delays_ns,0.943
+voq_slice-eco2,period_ns,0.943
+voq_slice-eco2,power_mw,54.5142
+voq_slice-eco2,setup_slack_ns,0.032035
+voq_slice-eco2,synth_cells,29439
+voq_slice-eco2,timed_endpoints,48094
+voq_slice-eco2,wire_length_um,569565
 voq_slice-recovery,bench_read_rate_at_trc_banks,0.467
 voq_slice-recovery,bench_read_share_pct,47.2
 voq_slice-recovery,bench_throughput_gbps,542
