@@ -53,6 +53,26 @@ voq_slice-1200-eco1,setup_slack_ns,0.009533
 voq_slice-1200-eco1,synth_cells,29090
 voq_slice-1200-eco1,timed_endpoints,48094
 voq_slice-1200-eco1,wire_length_um,563119
+voq_slice-1200-eco2,bench_read_rate_at_trc_banks,0.457
+voq_slice-1200-eco2,bench_read_share_pct,46.9
+voq_slice-1200-eco2,bench_read_wait_longest_at_limit_1,37
+voq_slice-1200-eco2,bench_read_wait_longest_at_limit_40,81
+voq_slice-1200-eco2,bench_read_wait_longest_at_limit_511,552
+voq_slice-1200-eco2,bench_throughput_gbps,613.2
+voq_slice-1200-eco2,cell_area_um2,6471.13
+voq_slice-1200-eco2,core_area_um2,33557.1
+voq_slice-1200-eco2,die_area_um2,34820
+voq_slice-1200-eco2,die_aspect,1.6022
+voq_slice-1200-eco2,excepted_endpoints,11540
+voq_slice-1200-eco2,exceptions,22
+voq_slice-1200-eco2,hold_slack_ns,0.006929
+voq_slice-1200-eco2,max_delays_ns,0.833
+voq_slice-1200-eco2,period_ns,0.833
+voq_slice-1200-eco2,power_mw,61.7149
+voq_slice-1200-eco2,setup_slack_ns,0.009546
+voq_slice-1200-eco2,synth_cells,29165
+voq_slice-1200-eco2,timed_endpoints,48094
+voq_slice-1200-eco2,wire_length_um,564368
 voq_slice-1200-spares,bench_read_rate_at_trc_banks,0.457
 voq_slice-1200-spares,bench_read_share_pct,46.9
 voq_slice-1200-spares,bench_read_wait_longest_at_limit_1,37
