@@ -68,8 +68,11 @@ database and views to take for your grade, how to read the mark, and how a
 later fix uses the spares.
 
 The release run is ``make signoff SIGNOFF_FLAGS=--release`` from an empty
-build in a fresh clone of the release commit, and it is recorded in
-runs/release_1_4.rst.
+build in a fresh clone of the release commit, over all nine configurations.
+It has not been made yet, so release 1.4 has no release commit. Each of the
+four new configurations has a whole sign-off run that passed and is
+recorded: voq_slice-spares and voq_slice-1200-spares (runs/spares_2.rst),
+voq_slice-eco2 and voq_slice-1200-eco2 (runs/eco2_1.rst).
 
 Release 1.3
 ===========

@@ -85,3 +85,69 @@ list of commit cd47562) ended SIGNOFF FAIL with 28 checks passed:
 A whole run of voq_slice-1200-eco2 on the list of commit 89067f5 (a probe
 with its own output folder, not recorded) failed gatesim alone, the same
 way, with 29 checks passed.
+
+Recorded sign-off
+-----------------
+
+``make signoff-eco2 SIGNOFF_FLAGS=--record SIGNOFF_THREADS=12`` (run
+eco2_signoff_1, started on commit f6bbb00) and the same with ``GRADE=1200``
+(run eco2_grade_signoff_1, started on commit 3dfe05b), one after the other,
+each writing its rows into runs/signoff.csv:
+
+.. code-block:: text
+
+   SIGNOFF PASS voq_slice-eco2: 30 passed; not applicable: antenna, levels, faults, record
+   SIGNOFF PASS voq_slice-1200-eco2: 30 passed; not applicable: antenna, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - voq_slice-eco2
+     - voq_slice-1200-eco2
+   * - setup at SS, func / shift
+     - +32.0 / +183.0 ps
+     - +79.9 / +9.5 ps
+   * - hold at FF
+     - +7.9 ps
+     - +6.9 ps
+   * - workload power at TT (goal)
+     - 54.51 mW (54.67)
+     - 61.71 mW (64)
+   * - static IR drop
+     - 1.34% (9.4 mV)
+     - 1.48% (10.4 mV)
+   * - cells added / removed / moved / resized; nets rerouted
+     - 0 / 0 / 0 / 0; 17
+     - 0 / 0 / 0 / 0; 25
+   * - frozen (every key, except the 32 registers of counter 7)
+     - 13 of 13
+     - 13 of 13
+   * - gatesim, from three random starts and all ones
+     - 24 of 24
+     - 24 of 24
+   * - coverage; mutants
+     - 99.27% lines, 98.18% branches; 29 of 30, 20 of 20
+     - the same
+   * - worst slew at SS
+     - 268.5 ps (limit 320)
+     - 262.9 ps
+   * - DRC windows judged, markers
+     - 72 of 360, 0
+     - 72 of 360, 0
+   * - workload throughput
+     - 542.0 Gb/s
+     - 613.2 Gb/s
+
+In the same steps the equivalence check proved each routed ECO 2 netlist
+equal to the patched RTL, and the project's own checks passed: SLVT share
+2.4% and 2.2%, rules report 0 violations, floorplan check, all 17 chains
+shift, and the four-state reset simulation of the patched RTL and the ECO 2
+netlist. ``make eco2-bench-bad`` passed again on the bench of commit
+f6bbb00: the patched bench fails on ECO 1's RTL in every run that it names.
+
+Not run
+-------
+
+The release run over all nine configurations, and further DRC draws on the
+ECO 2 databases.

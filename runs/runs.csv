@@ -77,3 +77,6 @@ spares_1,2026-12-22,c0df9d3,spares,24.4,0.0,8.4,,0,,,"71 spare groups (781 spare
 spares_2,2026-12-22,ee9c169,spares,-16.5,-16.5,7.2,,0,,,"make spares and make GRADE=1200 spares from an empty build: 71 groups (781 spares) at 1.06 GHz in 1 round, 69 groups (759 spares) at 1.2 GHz in 10 rounds; stage timing on the flow's extraction, worst the 1.2 GHz shift path ahb_hsel to u_ahb.error_q at -16.5 ps, equal to its ECO 1 base; see spares_2.rst"
 spares_signoff_1,2026-12-22,29da21f,signoff,32.0,0.0,7.9,,0,6338.6,41151,"make signoff-spares SIGNOFF_FLAGS=--record: SIGNOFF PASS voq_slice-spares (30), 54.51 mW, 852 cells added, 0 moved or resized; own checks pass; see spares_2.rst"
 spares_grade_signoff_1,2026-12-22,0791d89,signoff,9.5,0.0,6.9,,0,6471.1,43602,"make GRADE=1200 signoff-spares SIGNOFF_FLAGS=--record: SIGNOFF PASS voq_slice-1200-spares (30), 61.71 mW, 828 cells added, 0 moved or resized; own checks pass; see spares_2.rst"
+eco2_1,2026-12-22,052d352,eco2,-16.5,-16.5,7.2,,0,,,"make eco2 and make GRADE=1200 eco2 on spares_2: 4 changed end points (clockgate$_19 to $_22 ENA), 5 and 11 spares, 17 and 25 nets routed on M2-M7 with every other net held, 0 markers; stage timing equal to the spare databases'; trial frozen (base_layers, placement, empty except) PASS at both grades; see eco2_1.rst"
+eco2_signoff_1,2026-12-22,f6bbb00,signoff,32.0,0.0,7.9,,0,6338.6,41151,"make signoff-eco2 SIGNOFF_FLAGS=--record: SIGNOFF PASS voq_slice-eco2 (30), 54.51 mW, 0 cells added, removed, moved or resized, 17 nets rerouted; equivalence of the routed netlist and own checks pass; see eco2_1.rst"
+eco2_grade_signoff_1,2026-12-22,3dfe05b,signoff,9.5,0.0,6.9,,0,6471.1,43602,"make GRADE=1200 signoff-eco2 SIGNOFF_FLAGS=--record: SIGNOFF PASS voq_slice-1200-eco2 (30), 61.71 mW, 0 cells added, removed, moved or resized, 25 nets rerouted; equivalence of the routed netlist and own checks pass; see eco2_1.rst"
