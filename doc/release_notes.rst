@@ -17,6 +17,11 @@ integration.rst tells you how to integrate each of them.
      - Commit
      - What it delivers
      - Release run
+   * - 1.4
+     - 18b5269
+     - spare cells on both ECO 1 databases, and functional ECO 2
+       (RETRY_HIGH_WATER restarts at each read) on them, metal only
+     - runs/release_1_4.rst
    * - 1.3
      - 9139c37
      - functional ECO 1 (READ_WAIT_LIMIT) on recovery_4 and on grade_3
@@ -67,11 +72,12 @@ databases unchanged. integration.rst (Release 1.4) tells you which
 database and views to take for your grade, how to read the mark, and how a
 later fix uses the spares.
 
-The release run is ``make signoff SIGNOFF_FLAGS=--release`` from an empty
-build in a fresh clone of the release commit, over all nine configurations.
-It has not been made yet, so release 1.4 has no release commit. Each of the
-four new configurations has a whole sign-off run that passed and is
-recorded: voq_slice-spares and voq_slice-1200-spares (runs/spares_2.rst),
+Release 1.4 is commit 18b5269. At that commit ``make signoff
+SIGNOFF_FLAGS=--release`` from an empty build in a fresh clone rebuilt all
+nine databases byte for byte and passed the nine configurations with
+nothing open, in 127 minutes (runs/release_1_4.rst). The four new
+configurations were first signed off and recorded by their own runs:
+voq_slice-spares and voq_slice-1200-spares (runs/spares_2.rst),
 voq_slice-eco2 and voq_slice-1200-eco2 (runs/eco2_1.rst).
 
 Release 1.3
