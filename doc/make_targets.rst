@@ -16,8 +16,8 @@ Databases
 
 Nine routed databases are built from the RTL. The table gives the target
 that builds each, its sign-off configuration and the folder of its committed
-views. A chip integrates the two ECO 2 databases once release 1.4 is signed
-off, and the two ECO 1 databases until then (the README, Status).
+views. A chip integrates the two ECO 2 databases of release 1.4 (the README,
+Status).
 
 .. list-table::
    :header-rows: 1

@@ -198,9 +198,9 @@ specification allows.
 Spare cells and functional ECO 2
 ================================
 
-Release 1.4, which adds the spare databases and ECO 2, is not yet signed off
-as a whole (the README, Status). The items below stand beside whatever its
-sign-off runs leave open.
+Release 1.4, which adds the spare databases and ECO 2, passed its release
+run with nothing pending (runs/release_1_4.rst). The items below are what
+its checks judge only in part.
 
 Snapshot-edge assertion outside the sign-off bench
 --------------------------------------------------
