@@ -63,6 +63,13 @@ Every database was rebuilt byte for byte (SHA-256 of the DEF):
      - 6ea0b49c...7f74ab
      - eco2_1, judged by eco2_grade_signoff_1
 
+The ECO 2 database of the 1.06 GHz grade, with the spares that ECO 2 uses
+and its four changed clock gates drawn black (runs/eco2_1.rst; the 1.2 GHz
+picture is runs/eco2_1_grade.png):
+
+.. image:: eco2_1.png
+   :width: 480
+
 Verdicts of the release run:
 
 .. code-block:: text

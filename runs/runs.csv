@@ -82,3 +82,6 @@ eco2_signoff_1,2026-12-22,f6bbb00,signoff,32.0,0.0,7.9,,0,6338.6,41151,"make sig
 eco2_grade_signoff_1,2026-12-22,3dfe05b,signoff,9.5,0.0,6.9,,0,6471.1,43602,"make GRADE=1200 signoff-eco2 SIGNOFF_FLAGS=--record: SIGNOFF PASS voq_slice-1200-eco2 (30), 61.71 mW, 0 cells added, removed, moved or resized, 25 nets rerouted; equivalence of the routed netlist and own checks pass; see eco2_1.rst"
 ci_1_4,2026-12-22,d1ce228,ci,,,,,,,,".ci/run with HOME unset on a fresh clone, alone on the machine: nine chains side by side, ci: PASS in 402 s (peak load 9.9, 12.0 GB), ECO 2's bench, equivalence and time-compare-bad among them"
 release_1_4,2026-12-23,18b5269,signoff,9.5,0.0,6.9,0,0,6471.1,43602,"make signoff SIGNOFF_FLAGS=--release from an empty build in a fresh clone (7,614 s, the two grades side by side): all nine databases rebuilt byte for byte; SIGNOFF PASS voq_slice (29), voq_slice-recovery, voq_slice-eco1, voq_slice-spares, voq_slice-eco2, voq_slice-1200, voq_slice-1200-eco1, voq_slice-1200-spares and voq_slice-1200-eco2 (30 each) with nothing open; own checks pass on all nine; see release_1_4.rst"
+eco2_signoff_0,2026-12-22,6e5cf93,signoff,32.0,0.0,7.9,,0,6338.6,41151,"first make signoff-eco2 of voq_slice-eco2: SIGNOFF FAIL, 28 passed; frozen failed on 9 listed names that match no change (used spares and clock gates, fixed by 89067f5) and gatesim failed the workload compare from the seed1 and all-ones starts (fixed by f6bbb00); rows not kept; see eco2_1.rst"
+eco2_grade_probe,2026-12-22,89067f5,signoff,9.5,0.0,6.9,,0,6471.1,43602,"whole signoff run of voq_slice-1200-eco2 into its own folder, not recorded: SIGNOFF FAIL, 29 passed, gatesim failed the workload compare from the seed1 and all-ones starts as at 1.06 GHz; see eco2_1.rst"
+eco2_frozen_trial,2026-12-22,5493f53,frozen,,,,,,,,"make eco2-frozen-trial at both grades (keep base_layers and placement, empty except): PASS 6 of 6, 0 cells added, removed, moved or resized, 17 and 25 nets rerouted; the first form with M1 held failed layer/M1 on 17 and 25 V1 enclosures; see eco2_1.rst"
