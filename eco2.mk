@@ -68,25 +68,25 @@ ECO2_THREADS := 8
 ECO2_LAYERS := M2-M7
 # Reach of the new wire: the changed end points' slack less this margin and a spare gate's delay at each level, at
 # this delay of an SLVT x1 drive into wire (specification, Spare cells)
-ECO2_REACH_SETTINGS = ECO2_MARGIN_PS=20 ECO2_WIRE_PS_PER_UM=1.0 ECO2_GATE_PS=25
-ECO2_SETTINGS = $(ECO2_REACH_SETTINGS) ECO2_LAYERS=$(ECO2_LAYERS)
-ECO2_SCRIPTS := eco/eco2/stage.sh eco/eco2/scope.py eco/eco2/marker_spares.py eco/eco2/without_spares.py eco/eco1/graft_plan.py \
-    eco/eco2/spare_plan.py eco/eco2/connect.tcl eco/eco2/finish.tcl eco/held_route.tcl eco/splice_def.py \
-    eco/common.tcl flow/corners.tcl flow/clock_report.tcl $(PNR_HOOKS) $(FUNC_SDC)
+ECO2_REACH_SETTINGS = ECO_MARGIN_PS=20 ECO_WIRE_PS_PER_UM=1.0 ECO_GATE_PS=25
+ECO2_SETTINGS = $(ECO2_REACH_SETTINGS) ECO_LAYERS=$(ECO2_LAYERS)
+METAL_ECO_SCRIPTS := eco/metal/stage.sh eco/metal/scope.py eco/metal/marker_spares.py eco/metal/without_spares.py \
+    eco/eco1/graft_plan.py eco/metal/spare_plan.py eco/metal/connect.tcl eco/metal/finish.tcl eco/held_route.tcl \
+    eco/splice_def.py eco/common.tcl flow/corners.tcl flow/clock_report.tcl $(PNR_HOOKS) $(FUNC_SDC)
 
 $(ECO2_DIR)/eco2.stamp: FORCE
 	@mkdir -p $(ECO2_DIR)
-	@scripts/stamp.sh update $@ "$(ECO2_SETTINGS) THREADS=$(ECO2_THREADS)" $(ECO2_SCRIPTS) $(ECO2_PATCHES) \
+	@scripts/stamp.sh update $@ "$(ECO2_SETTINGS) THREADS=$(ECO2_THREADS)" $(METAL_ECO_SCRIPTS) $(ECO2_PATCHES) \
 	    $(ECO2_SRC)/patched.stamp
 
 # Plan the change, map it onto usable spares, route it on metal alone and write the database
 $(ECO2_DIR)/eco2.odb: $(ECO2_BASE_DB) $(ECO2_SYNTH_NETLIST) $(SPARES_DIR)/spare_map.tsv $(ECO2_DIR)/eco2.stamp
 	@echo "eco2: metal-only change of $(ECO2_BASE_DB) into $(ECO2_DIR) with $(ECO2_THREADS) threads"
 	@$(ECO2_SETTINGS) FLOW_HOME=$(FLOW_HOME) PNR_HOOKS=$(PNR_HOOKS) LAYOUT=$(LAYOUT) FUNC_SDC=$(FUNC_SDC) \
-	    ECO2_DIR=$(ECO2_DIR) ECO2_SRC=$(ECO2_SRC) ECO2_PATCH=eco/eco2/rtl.patch ECO2_BASE_DB=$(ECO2_BASE_DB) \
-	    ECO2_BASE_NETLIST=$(ECO2_BASE_NETLIST) ECO2_SYNTH_NETLIST=$(ECO2_SYNTH_NETLIST) \
-	    ECO2_SPARE_MAP=$(SPARES_DIR)/spare_map.tsv ECO2_LIBS=$(FLOW_HOME)/platforms/asap7/lib/NLDM \
-	    ECO2_THREADS=$(ECO2_THREADS) eco/eco2/stage.sh || { rm -f $@; exit 1; }
+	    ECO_NAME=eco2 ECO_DIR=$(ECO2_DIR) ECO_SRC=$(ECO2_SRC) ECO_PATCH=eco/eco2/rtl.patch ECO_BASE_DB=$(ECO2_BASE_DB) \
+	    ECO_BASE_NETLIST=$(ECO2_BASE_NETLIST) ECO_SYNTH_NETLIST=$(ECO2_SYNTH_NETLIST) ECO_EARLIER_USED= \
+	    ECO_SPARE_MAP=$(SPARES_DIR)/spare_map.tsv ECO_LIBS=$(FLOW_HOME)/platforms/asap7/lib/NLDM \
+	    ECO_THREADS=$(ECO2_THREADS) eco/metal/stage.sh || { rm -f $@; exit 1; }
 $(ECO2_DIR)/eco2.def $(ECO2_DIR)/eco2.v: $(ECO2_DIR)/eco2.odb
 
 # Time the ECO 2 database in both modes at both corners; it fails on a new or deeper violation against the spare
@@ -108,13 +108,13 @@ eco2: $(ECO2_DIR)/eco2.def $(ECO2_DIR)/timing.stamp $(ECO2_DIR)/eco2.gds
 
 # Print the except list of the [frozen] table of the ECO 2 configuration
 eco2-except: $(ECO2_DIR)/eco2.odb
-	@python3 eco/eco2/frozen_except.py --plan $(ECO2_DIR)/spare_plan.tsv --used $(ECO2_DIR)/used_spares.tsv
+	@python3 eco/metal/frozen_except.py --plan $(ECO2_DIR)/spare_plan.tsv --used $(ECO2_DIR)/used_spares.tsv
 
 # Run the frozen check alone on a trial copy of the configuration that keeps only base_layers and placement and excepts
 # no cell: it passes only if the ECO added, removed, moved and resized no cell and changed no base layer
-eco2-frozen-trial: eco2 eco/eco2/trial_toml.py
+eco2-frozen-trial: eco2 eco/metal/trial_toml.py
 	@mkdir -p $(ECO2_DIR)/trial
-	@python3 eco/eco2/trial_toml.py $(ECO2_SIGNOFF_CONFIG) $(ECO2_DIR)/trial/frozen_trial.toml
+	@python3 eco/metal/trial_toml.py $(ECO2_SIGNOFF_CONFIG) $(ECO2_DIR)/trial/frozen_trial.toml
 	signoff run $(ECO2_DIR)/trial/frozen_trial.toml -j 2 -D eco2=$(ECO2_DIR) --only frozen --out $(ECO2_DIR)/signoff/frozen-trial
 
 .PHONY: eco2 eco2-except

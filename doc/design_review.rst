@@ -680,7 +680,7 @@ Each finding below changed the plan, and the specification states the fix.
        7 u_retry.g_pool[0].available_pc bits. Mapping the cone of scan_out
        ties every chain's output low.
      - high
-     - eco/eco2/scope.py derives the scope from the patch: the units whose
+     - eco/metal/scope.py derives the scope from the patch: the units whose
        logic it changes and the readers of their new outputs. For ECO 2 it
        gives u_cnt_sync and u_counters alone.
      - The scan shift of all 17 chains on both ECO 2 databases in
@@ -843,7 +843,7 @@ E2-12 are faults of the documents. None of them is fixed yet.
        each chosen spare's distance, not run yet.
    * - E2-7
      - How the ECO 2 stage derives its usable distance from the clock
-       gates' slack (eco/eco2/connect.tcl).
+       gates' slack (eco/metal/connect.tcl).
      - low
      - The end points are the enable pins of the mark's clock gates. A gate
        takes its clock from a leaf ahead of the registers that it clocks,

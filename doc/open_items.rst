@@ -270,7 +270,7 @@ A metal-only ECO can't remove a cell. The plan of ECO 2 finds 2 routed cells
 whose function the patch takes out at each grade, an AO32x1 and the inverter
 that it drives, which drove the enable of the four clock gates of counter 7
 (build/eco2/plan.log and build/1200/eco2/plan.log, from ``make eco2`` and
-``make GRADE=1200 eco2`` at commit 052d352). eco/eco2/connect.tcl does
+``make GRADE=1200 eco2`` at commit 052d352). eco/metal/connect.tcl does
 nothing with the plan's list of removed cells. It only moves the clock
 gates' enable pins from their old net to the new one. Both cells therefore
 stay placed and powered: the inverter's output net keeps only its own pin

@@ -32,7 +32,7 @@ layers = ["V7", "M8", "V8", "M9"]
 # changes (the mark's nine bits and the 23 upper bits, which load zero with them). The used spares and the four gates
 # keep their master, place and clock; the frozen check judges logic by the registers' cones and refuses a listed name
 # that matches no change, so they are not listed (a first whole run listed them and failed on those 9 names). The list
-# is written by eco/eco2/frozen_except.py from the ECO's plan (make eco2-except) and checked by this table on every run.
+# is written by eco/metal/frozen_except.py from the ECO's plan (make eco2-except) and checked by this table on every run.
 # Used spares, which keep their master and place and change only the wires at their pins: spare_g04_ao21
 #   spare_g05_inv_1 spare_g10_inv_1 spare_g57_ao21 spare_g60_nand2_1
 # Clock gates with a new enable, whose change shows in the registers that they clock: clockgate$_19 clockgate$_20

@@ -1,4 +1,4 @@
-# ECO 2 database
+# Metal-only ECO database
 
 # Read the spliced layout
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
@@ -9,8 +9,8 @@ foreach vt {L R SL} {
 foreach macro {fakeram7_64x256 fakeregfile_128x64} {
     read_lef $platform_dir/lef/$macro.lef
 }
-read_def $::env(ECO2_DIR)/routed.def
-set results_dir $::env(ECO2_DIR)
+read_def $::env(ECO_DIR)/routed.def
+set results_dir $::env(ECO_DIR)
 set reports_dir $results_dir/reports
 file mkdir $reports_dir
 source [file dirname [info script]]/../common.tcl
@@ -28,11 +28,11 @@ puts "finish: $held spare and tie cells held"
 
 # Check the placement and the antennas
 check_placement -verbose
-set antennas [check_antennas -report_file $reports_dir/eco2_antennas.rpt]
+set antennas [check_antennas -report_file $reports_dir/$::env(ECO_NAME)_antennas.rpt]
 puts "finish: antenna violations $antennas"
 if {$antennas} {
     error "finish: $antennas antenna violations"
 }
 
 # Write the database, DEF and netlist
-write_stage eco2
+write_stage $::env(ECO_NAME)

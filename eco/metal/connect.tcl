@@ -1,14 +1,14 @@
-# Metal-only ECO 2 connection of spares
+# Metal-only ECO connection of spares
 
 # Read the spare database and time it
 set eco_dir [file dirname [info script]]
 set flow_dir [file join $eco_dir .. .. flow]
-set results_dir $::env(ECO2_DIR)
+set results_dir $::env(ECO_DIR)
 set reports_dir $results_dir/reports
 file mkdir $reports_dir
 source $::env(PNR_HOOKS)
 source $flow_dir/corners.tcl
-read_db $::env(ECO2_BASE_DB)
+read_db $::env(ECO_BASE_DB)
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
@@ -22,7 +22,7 @@ extract_for_timing $extraction_rules
 # Read the spare plan
 set gates {}
 set ends {}
-set plan_file [open $::env(ECO2_PLAN)]
+set plan_file [open $::env(ECO_PLAN)]
 foreach line [split [read $plan_file] \n] {
     set fields [split $line \t]
     switch -- [lindex $fields 0] {
@@ -42,8 +42,8 @@ puts "connect: [llength $gates] spare gates for [llength $ends] end points"
 
 # Read the spares that an earlier round's route could not use, and the usable spares, by kind
 set excluded [dict create]
-if {[info exists ::env(ECO2_EXCLUDE)] && [file exists $::env(ECO2_EXCLUDE)]} {
-    set exclude_file [open $::env(ECO2_EXCLUDE)]
+if {[info exists ::env(ECO_EXCLUDE)] && [file exists $::env(ECO_EXCLUDE)]} {
+    set exclude_file [open $::env(ECO_EXCLUDE)]
     foreach name [split [read $exclude_file] \n] {
         if {$name ne ""} {
             dict set excluded $name 1
@@ -53,7 +53,7 @@ if {[info exists ::env(ECO2_EXCLUDE)] && [file exists $::env(ECO2_EXCLUDE)]} {
 }
 puts "connect: [dict size $excluded] spares left out after a rule marker of an earlier route"
 set usable [dict create]
-set map_file [open $::env(ECO2_SPARE_MAP)]
+set map_file [open $::env(ECO_SPARE_MAP)]
 foreach line [split [read $map_file] \n] {
     set fields [split $line \t]
     if {[llength $fields] < 10 || [string match #* $line] || [lindex $fields 1] eq "tie"} {
@@ -112,11 +112,19 @@ foreach end $ends {
     set slack [get_property $gate_pin slack_max]
     set end_slack [expr {min($end_slack, $slack)}]
     set clock_pin [get_pins [string map {[ \\[ ] \\]} $name]/CLK]
-    puts [format "connect: %s/%s slack %.1f ps at the slow corner, its clock at %.1f ps" $name $pin $slack \
-        [clock_arrival $clock_pin core_clk slow]]
+    foreach clock_name {core_clk fab_clk} {
+        set arrival [clock_arrival $clock_pin $clock_name slow]
+        if {$arrival ne ""} {
+            break
+        }
+    }
+    if {$arrival eq ""} {
+        error "connect: $name/CLK has no arrival of core_clk or fab_clk"
+    }
+    puts [format "connect: %s/%s slack %.1f ps at the slow corner, its clock at %.1f ps" $name $pin $slack $arrival]
 }
-set margin $::env(ECO2_MARGIN_PS)
-set wire_delay $::env(ECO2_WIRE_PS_PER_UM)
+set margin $::env(ECO_MARGIN_PS)
+set wire_delay $::env(ECO_WIRE_PS_PER_UM)
 
 # Give each gate's depth along the longest chain of spare gates, and the chain's delay
 set depth [dict create]
@@ -135,7 +143,7 @@ foreach gate $gates {
     dict set depth $id $level
 }
 set longest [tcl::mathfunc::max {*}[dict values $depth]]
-set gate_delay $::env(ECO2_GATE_PS)
+set gate_delay $::env(ECO_GATE_PS)
 set budget [expr {$end_slack - $margin - $longest * $gate_delay}]
 set reach [expr {$budget / $wire_delay}]
 puts [format "connect: %.1f ps of slack, less %.0f ps of margin and %d gates of %.0f ps, leaves %.1f ps, or %.1f um of new wire" \

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write the trial copy of an ECO 2 sign-off configuration: its [frozen] table keeps only base_layers and placement and
+"""Write the trial copy of a metal-only ECO sign-off configuration: its [frozen] table keeps only base_layers and placement and
 excepts no cell, so that a run of the frozen check alone shows that the ECO moved and changed no cell's place or base
 layers without the help of the except list. Every other line is copied as it is."""
 import re

@@ -51,6 +51,7 @@ def main():
     parser.add_argument('--plan', required=True, help='graft plan of the patched synthesis')
     parser.add_argument('--libs', required=True, help='folder of the Liberty files')
     parser.add_argument('--out', required=True, help='spare plan to write')
+    parser.add_argument('--prefix', required=True, help='start of the names of the new nets and gates')
     arguments = parser.parse_args()
 
     # Read the plan
@@ -139,7 +140,7 @@ def main():
         for pin, signal in connections.items():
             if signal not in net_of:
                 counter += 1
-                net_of[signal] = f'new:eco2_net_{counter}'
+                net_of[signal] = f'new:{arguments.prefix}net_{counter}'
     masters = {kind: master for kind, master, *_ in SPARE_GATES}
     aliases = re.findall(r'^\.names\s+(\S+)\s+(\S+)\s*\n1 1$', text, re.M)
     for source, target in aliases:
@@ -150,13 +151,13 @@ def main():
     # Write the spare plan
     counts = {}
     with open(arguments.out, 'w') as file:
-        file.write(f'# spare plan of {arguments.plan}, written by eco/eco2/spare_plan.py\n')
+        file.write(f'# spare plan of {arguments.plan}, written by eco/metal/spare_plan.py\n')
         for fields in kept:
             file.write('\t'.join(fields) + '\n')
         for index, (kind, connections) in enumerate(gates, start=1):
             counts[kind] = counts.get(kind, 0) + 1
             pins = ' '.join(f'{pin}={net_of[signal]}' for pin, signal in connections.items())
-            file.write(f'spare\teco2_gate_{index}\t{kind}\t{masters[kind]}\t{pins}\n')
+            file.write(f'spare\t{arguments.prefix}gate_{index}\t{kind}\t{masters[kind]}\t{pins}\n')
         for fields in ends:
             file.write('\t'.join(fields) + '\n')
     log(f'spare plan {arguments.out}: {len(gates)} spare gates (' +

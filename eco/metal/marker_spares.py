@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # Used spares named by the router's markers
-"""Give, for each marker of a rule check report after the ECO 2 route, the used spare at it (named by the marker, or
+"""Give, for each marker of a rule check report after a metal-only ECO route, the used spare at it (named by the marker, or
 the used spare whose cell lies within 2 um of the marker), one instance a line. A marker with no used spare there
 fails the run, since moving the choice of spares can't mend it."""
 

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-# Frozen exceptions of the metal-only ECO 2
-"""Print the except list of an ECO 2 configuration's [frozen] table: the registers whose logic the ECO changes, from its
+# Frozen exceptions of a metal-only ECO
+"""Print the except list of a metal-only ECO configuration's [frozen] table: the registers whose logic the ECO changes, from its
 spare plan: a changed end point, or for a clock gate with a new enable the registers that it clocks. The frozen check
 judges logic by the registers' cones and refuses a name that matches no change, so the used spares and the clock gates
 themselves, which keep their master, place and clock, are not listed; they are printed as comments with their reason.
@@ -39,7 +39,7 @@ def main():
             elif fields[0] == 'end':
                 registers.add(fields[1])
             elif fields[0] == 'port':
-                sys.exit(f'frozen_except: the plan changes output port {fields[1]}, which ECO 2 does not do')
+                sys.exit(f'frozen_except: the plan changes output port {fields[1]}, which a metal-only ECO does not do')
     if not used or not (gates or registers):
         sys.exit(f'frozen_except: no used spares in {arguments.used} or no changed end points in {arguments.plan}')
     names = sorted(escape(name) for name in registers)
