@@ -88,8 +88,9 @@ early: $(EARLY_INPUT)
 # within their chain. Each chain's output goes to build/ci/CHAIN.log.
 CI_REGRESS_SEEDS := 8
 CI_DIR := build/ci
-CI_FIRST_STEPS := eco1-src eco2-src
-CI_CHAINS := flow grade-flow bench eco1-bench regress grade-bench eco1-equivalence eco2-bench eco2-equivalence
+CI_FIRST_STEPS := eco1-src eco2-src eco3-src
+CI_CHAINS := flow grade-flow bench eco1-bench regress grade-bench eco1-equivalence eco2-bench eco2-equivalence \
+    eco3-bench eco3-equivalence
 CI_GRADE_CHAINS := grade-flow grade-bench
 
 # Settings and steps of each chain
@@ -113,6 +114,10 @@ CI_SETTINGS_eco2-bench := SIGNOFF_THREADS=2
 CI_STEPS_eco2-bench := eco2-bench
 CI_SETTINGS_eco2-equivalence := SYNTH_THREADS=1 EQUIVALENCE_THREADS=1
 CI_STEPS_eco2-equivalence := eco2-equivalence time-compare-bad
+CI_SETTINGS_eco3-bench := SIGNOFF_THREADS=2
+CI_STEPS_eco3-bench := eco3-bench
+CI_SETTINGS_eco3-equivalence := SYNTH_THREADS=1 EQUIVALENCE_THREADS=1
+CI_STEPS_eco3-equivalence := eco3-equivalence
 
 ci_chain_arguments = $(foreach chain,$(1),"$(chain)|$(CI_SETTINGS_$(chain))|$(CI_STEPS_$(chain))")
 ci:
@@ -161,15 +166,16 @@ signoff-layout:
 	echo "signoff-layout: PASS"
 
 # Sign off every database of the release: the 1.06 GHz slice (route_9), the release 1.1 ECO on it (recovery_4), the
-# 1.2 GHz grade, functional ECO 1 on recovery_4 and on the grade, the spare databases on both ECO 1 databases and
-# functional ECO 2 on both spare databases, each with the project's own checks, every step even after a failure
+# 1.2 GHz grade, functional ECO 1 on recovery_4 and on the grade, the spare databases on both ECO 1 databases,
+# functional ECO 2 on both spare databases and functional ECO 3 on both ECO 2 databases, each with the project's own
+# checks, every step even after a failure
 # The two grades share nothing but the patched sources, so they run side by side, each with its own sign-off threads
 # and the layout's pinned thread count, which keeps every database byte for byte.
 SIGNOFF_GRADE_THREADS ?= 7
 SIGNOFF_LOGS := build/signoff-logs
 signoff:
 	@+mkdir -p $(SIGNOFF_LOGS); \
-	$(MAKE) --no-print-directory eco1-src eco2-src || exit 1; \
+	$(MAKE) --no-print-directory eco1-src eco2-src eco3-src || exit 1; \
 	start=$$(date +%s); \
 	echo "signoff: the 1.06 GHz databases, log $(SIGNOFF_LOGS)/slice.log"; \
 	$(MAKE) --no-print-directory signoff-slice SIGNOFF_THREADS=$(SIGNOFF_GRADE_THREADS) > $(SIGNOFF_LOGS)/slice.log 2>&1 & slice=$$!; \
@@ -180,7 +186,7 @@ signoff:
 	wait $$grade || failed="$$failed 1.2-GHz"; \
 	for log in slice grade; do \
 	    echo "signoff: summary of $(SIGNOFF_LOGS)/$$log.log"; \
-	    grep -E '^(signoff|signoff-layout|signoff-eco1|signoff-spares|signoff-eco2|SIGNOFF|slvt_share|scan-shift|reset-sim|rules-report|check-floorplan):' \
+	    grep -E '^(signoff|signoff-layout|signoff-eco1|signoff-spares|signoff-eco2|signoff-eco3|SIGNOFF|slvt_share|scan-shift|reset-sim|rules-report|check-floorplan):' \
 	        $(SIGNOFF_LOGS)/$$log.log | grep -v -E '^(scan-shift|reset-sim): (chain|run) ' || true; \
 	    grep -E '^SIGNOFF ' $(SIGNOFF_LOGS)/$$log.log || true; \
 	done; \
@@ -188,7 +194,8 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "signoff: PASS"
 
-# The 1.06 GHz databases: route_9, recovery_4, ECO 1 on recovery_4, its spare database and ECO 2 on that
+# The 1.06 GHz databases: route_9, recovery_4, ECO 1 on recovery_4, its spare database, ECO 2 on that and ECO 3 on
+# ECO 2
 signoff-slice:
 	@+failed=""; \
 	echo "signoff: the 1.06 GHz slice"; \
@@ -200,10 +207,12 @@ signoff-slice:
 	$(MAKE) --no-print-directory signoff-spares GRADE= || failed="$$failed voq_slice-spares"; \
 	echo "signoff: functional ECO 2 on the spare database of recovery_4"; \
 	$(MAKE) --no-print-directory signoff-eco2 GRADE= || failed="$$failed voq_slice-eco2"; \
+	echo "signoff: functional ECO 3 on ECO 2 of recovery_4"; \
+	$(MAKE) --no-print-directory signoff-eco3 GRADE= || failed="$$failed voq_slice-eco3"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "signoff: PASS of the 1.06 GHz databases"
 
-# The 1.2 GHz databases: grade_3, ECO 1 on it, its spare database and ECO 2 on that
+# The 1.2 GHz databases: grade_3, ECO 1 on it, its spare database, ECO 2 on that and ECO 3 on ECO 2
 signoff-grade:
 	@+failed=""; \
 	echo "signoff: the 1.2 GHz grade"; \
@@ -214,6 +223,8 @@ signoff-grade:
 	$(MAKE) --no-print-directory signoff-spares GRADE=1200 || failed="$$failed voq_slice-1200-spares"; \
 	echo "signoff: functional ECO 2 on the spare database of grade_3"; \
 	$(MAKE) --no-print-directory signoff-eco2 GRADE=1200 || failed="$$failed voq_slice-1200-eco2"; \
+	echo "signoff: functional ECO 3 on ECO 2 of grade_3"; \
+	$(MAKE) --no-print-directory signoff-eco3 GRADE=1200 || failed="$$failed voq_slice-1200-eco3"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "signoff: PASS of the 1.2 GHz databases"
 
@@ -390,7 +401,8 @@ rules-report-bad:
 .PHONY: synth bench bench16 bench-bad-stimulus early ci ci-equivalence ci-early ci-regress ci-grade grade-bench signoff signoff-slice signoff-grade signoff-layout views
 .PHONY: extraction-compare scan-shift scan-shift-bad reset-sim reset-sim-bad rules-report rules-report-placed rules-report-bad
 
-# Spare cells and metal-only ECO 2 on both grades
+# Spare cells and metal-only ECO 2 and ECO 3 on both grades
 include spares.mk
 include eco2.mk
 include eco2_bench.mk
+include eco3.mk

@@ -1,0 +1,172 @@
+# Metal-only ECO 3, the crossings refusing what a short core reset meets, on the ECO 2 databases of both grades
+
+# Patched copies of the RTL and the testbench, made from ECO 2's copies, shared by both grades
+ECO3_SRC := build/eco3/src
+ECO3_PATCHES := $(sort $(wildcard eco/eco3/*.patch))
+ECO3_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design_eco3.json"))["files"]))')
+
+# Copy ECO 2's patched rtl/ and tb/, then apply the patches in order
+$(ECO3_SRC)/patched.stamp: FORCE eco2-src
+	@mkdir -p $(ECO3_SRC)
+	@if scripts/stamp.sh check $@ "eco3" $(ECO2_SRC)/patched.stamp $(ECO3_PATCHES) > /dev/null 2>&1; then exit 0; fi; \
+	echo "eco3: copying $(ECO2_SRC)/rtl and tb into $(ECO3_SRC) and applying $(ECO3_PATCHES)"; \
+	rm -rf $(ECO3_SRC)/rtl $(ECO3_SRC)/tb && cp -r $(ECO2_SRC)/rtl $(ECO2_SRC)/tb $(ECO3_SRC)/ && \
+	for patch in $(ECO3_PATCHES); do \
+	    patch -d $(ECO3_SRC) -p1 --no-backup-if-mismatch --forward --batch < $$patch > $(ECO3_SRC)/patch.log 2>&1 || \
+	        { cat $(ECO3_SRC)/patch.log; echo "eco3: FAIL, $$patch does not apply"; rm -f $@; exit 1; }; \
+	done; \
+	scripts/stamp.sh write $@ "eco3" $(ECO2_SRC)/patched.stamp $(ECO3_PATCHES) > /dev/null
+
+eco3-src: $(ECO3_SRC)/patched.stamp
+
+# Base database, folders and configuration of each grade
+ifeq ($(GRADE),1200)
+ECO3_DIR := build/1200/eco3
+ECO3_SIGNOFF_CONFIG := signoff/voq_slice_1200_eco3.toml
+ECO3_SIGNOFF_DIR := build/1200/signoff/voq_slice-1200-eco3
+ECO3_VIEWS_COMMITTED := views/1200_eco3
+else
+ECO3_DIR := build/eco3
+ECO3_SIGNOFF_CONFIG := signoff/voq_slice_eco3.toml
+ECO3_SIGNOFF_DIR := build/signoff/voq_slice-eco3
+ECO3_VIEWS_COMMITTED := views/eco3
+endif
+ECO3_SYNTH_DIR := $(ECO3_DIR)/synth
+ECO3_SYNTH_NETLIST := $(ECO3_SYNTH_DIR)/voq_slice.v
+ECO3_CHECKS_DIR := $(ECO3_DIR)/checks
+
+# Check the lock, the design description, the patched testbench, its mutants and coverage on the patched RTL
+eco3-bench: eco3-src
+	@echo "eco3-bench: sign-off lock, design, bench, mutants and coverage of $(ECO3_SIGNOFF_CONFIG) into $(ECO3_DIR)/signoff/bench"
+	signoff run $(ECO3_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants,coverage --out $(ECO3_DIR)/signoff/bench
+
+# Synthesize the patched RTL with the grade's settings
+ifneq ($(SYNTH_DIR),$(ECO3_SYNTH_DIR))
+$(ECO3_SYNTH_NETLIST): FORCE eco3-src
+	@$(MAKE) --no-print-directory synth ECO1_SUBMAKE=1 SYNTH_DIR=$(ECO3_SYNTH_DIR) RTL_FILES="$(ECO3_RTL_FILES)"
+endif
+
+eco3-synth: $(ECO3_SYNTH_NETLIST)
+
+# Prove the patched synthesis (default) or the ECO's netlist (ECO3_NETLIST=...) equal to the patched RTL
+eco3-equivalence: eco3-synth
+	@$(MAKE) --no-print-directory equivalence ECO1_SUBMAKE=1 NETLIST=$(if $(ECO3_NETLIST),$(ECO3_NETLIST),$(ECO3_SYNTH_NETLIST)) \
+	    RTL_FILES="$(ECO3_RTL_FILES)" EQUIVALENCE_HINTS=$(ECO3_SYNTH_DIR)/hints \
+	    EQUIVALENCE_DIR=$(ECO3_DIR)/equivalence/$(basename $(notdir $(if $(ECO3_NETLIST),$(ECO3_NETLIST),$(ECO3_SYNTH_NETLIST))))
+
+.PHONY: eco3-src eco3-bench eco3-synth eco3-equivalence
+
+ifndef ECO1_SUBMAKE
+
+# Layout stage of ECO 3 on the grade's ECO 2 database, with the spares that ECO 2 left unused
+ECO3_BASE_DB := $(ECO2_DIR)/eco2.odb
+ECO3_BASE_NETLIST := $(ECO2_DIR)/eco2.v
+ECO3_THREADS := 8
+# Routing layers of the changed nets: M2 to M7, the signal layers, since the nets that gain or lose a pin already run
+# on M6 and M7 and are routed again whole; M1, which holds the cell pins, and the power grid's M8 and M9 with their
+# vias stay as the ECO 2 database has them (specification, Functional ECO 3)
+ECO3_LAYERS := M2-M7
+# Reach of the new wire: the changed end points' slack less this margin and a spare gate's delay at each level, at
+# this delay of an SLVT x1 drive into wire (specification, Spare cells)
+ECO3_REACH_SETTINGS = ECO_MARGIN_PS=20 ECO_WIRE_PS_PER_UM=1.0 ECO_GATE_PS=25
+ECO3_SETTINGS = $(ECO3_REACH_SETTINGS) ECO_LAYERS=$(ECO3_LAYERS)
+
+$(ECO3_DIR)/eco3.stamp: FORCE
+	@mkdir -p $(ECO3_DIR)
+	@scripts/stamp.sh update $@ "$(ECO3_SETTINGS) THREADS=$(ECO3_THREADS)" $(METAL_ECO_SCRIPTS) $(ECO3_PATCHES) \
+	    $(ECO3_SRC)/patched.stamp
+
+# Plan the change, map it onto usable spares, route it on metal alone and write the database
+$(ECO3_DIR)/eco3.odb: $(ECO3_BASE_DB) $(ECO3_SYNTH_NETLIST) $(SPARES_DIR)/spare_map.tsv $(ECO2_DIR)/used_spares.tsv \
+    $(ECO3_DIR)/eco3.stamp
+	@echo "eco3: metal-only change of $(ECO3_BASE_DB) into $(ECO3_DIR) with $(ECO3_THREADS) threads"
+	@$(ECO3_SETTINGS) FLOW_HOME=$(FLOW_HOME) PNR_HOOKS=$(PNR_HOOKS) LAYOUT=$(LAYOUT) FUNC_SDC=$(FUNC_SDC) \
+	    ECO_NAME=eco3 ECO_DIR=$(ECO3_DIR) ECO_SRC=$(ECO3_SRC) ECO_PATCH=eco/eco3/rtl.patch ECO_BASE_DB=$(ECO3_BASE_DB) \
+	    ECO_BASE_NETLIST=$(ECO3_BASE_NETLIST) ECO_SYNTH_NETLIST=$(ECO3_SYNTH_NETLIST) ECO_EARLIER_USED=$(ECO2_DIR)/used_spares.tsv \
+	    ECO_SPARE_MAP=$(SPARES_DIR)/spare_map.tsv ECO_LIBS=$(FLOW_HOME)/platforms/asap7/lib/NLDM \
+	    ECO_THREADS=$(ECO3_THREADS) eco/metal/stage.sh || { rm -f $@; exit 1; }
+$(ECO3_DIR)/eco3.def $(ECO3_DIR)/eco3.v: $(ECO3_DIR)/eco3.odb
+
+# Time the ECO 3 database in both modes at both corners; it fails on a new or deeper violation against the ECO 2
+# database, timed the same way
+$(ECO3_DIR)/timing.stamp: $(ECO3_DIR)/eco3.odb $(ECO2_DIR)/timing.stamp eco/time_modes.tcl eco/time_compare.py \
+    $(FUNC_SDC) $(SHIFT_SDC)
+	$(call time_database,$<,$(ECO3_DIR),eco3,$(ECO3_THREADS))
+	@python3 eco/time_compare.py $(ECO2_DIR) $(ECO3_DIR) eco3
+	@touch $@
+
+# Stream the ECO 3 database
+$(ECO3_DIR)/eco3.gds: $(ECO3_DIR)/eco3.def $(ECO3_DIR)/eco3.odb flow/stream.py
+	@echo "eco3: streaming $< to $@, log $(ECO3_DIR)/eco3_gds.log"
+	@FLOW_HOME=$(FLOW_HOME) STREAM_DEF=$< STREAM_GDS=$@ klayout -zz -r flow/stream.py > $(ECO3_DIR)/eco3_gds.log 2>&1 || \
+	    { rm -f $@; tail -n 20 $(ECO3_DIR)/eco3_gds.log; echo "eco3: streaming $< FAILED"; exit 1; }
+	@grep -E '^stream:' $(ECO3_DIR)/eco3_gds.log
+
+eco3: $(ECO3_DIR)/eco3.def $(ECO3_DIR)/timing.stamp $(ECO3_DIR)/eco3.gds
+
+# Print the except list of the [frozen] table of the ECO 3 configuration
+eco3-except: $(ECO3_DIR)/eco3.odb
+	@python3 eco/metal/frozen_except.py --plan $(ECO3_DIR)/spare_plan.tsv --used $(ECO3_DIR)/used_spares.tsv
+
+# Run the frozen check alone on a trial copy of the configuration that keeps only base_layers and placement and excepts
+# no cell: it passes only if the ECO added, removed, moved and resized no cell and changed no base layer
+eco3-frozen-trial: eco3 eco/metal/trial_toml.py
+	@mkdir -p $(ECO3_DIR)/trial
+	@python3 eco/metal/trial_toml.py $(ECO3_SIGNOFF_CONFIG) $(ECO3_DIR)/trial/frozen_trial.toml
+	signoff run $(ECO3_DIR)/trial/frozen_trial.toml -j 2 -D eco3=$(ECO3_DIR) --only frozen --out $(ECO3_DIR)/signoff/frozen-trial
+
+.PHONY: eco3 eco3-except
+
+# Point the views at the ECO 3 database, with its configuration
+ECO3_VIEWS_SETTINGS = FINAL_ODB=$(ECO3_DIR)/eco3.odb FINAL_DEF=$(ECO3_DIR)/eco3.def FINAL_GDS=$(ECO3_DIR)/eco3.gds \
+    FINAL_NETLIST=$(ECO3_DIR)/eco3.v VIEWS_DIR=$(ECO3_DIR)/views SIGNOFF_CONFIG=$(ECO3_SIGNOFF_CONFIG)
+
+# Build the hand-off views of the ECO 3 database into its folder
+views-eco3: eco3
+	@$(MAKE) --no-print-directory views $(ECO3_VIEWS_SETTINGS)
+
+# Copy the ECO 3 database's built abstract and models into the committed folder, after a review of their difference
+views-eco3-update:
+	@$(MAKE) --no-print-directory views-update $(ECO3_VIEWS_SETTINGS) VIEWS_COMMITTED=$(ECO3_VIEWS_COMMITTED)
+
+# Shell steps of the ECO 3 database's sign-off on one grade, each run even after a failure, adding the failed ones to
+# $failed. Without the ECO 3 database the later steps can't run, so they are counted as failed rather than run.
+define eco3_signoff_steps
+echo "signoff: make GRADE=$(GRADE) eco3, ECO 3 on $(ECO3_BASE_DB) into $(ECO3_DIR)"; \
+if ! $(MAKE) --no-print-directory GRADE=$(GRADE) eco3; then \
+    echo "signoff: FAIL, no ECO 3 database, so its views, sign-off run and own checks can't run"; \
+    failed="$$failed eco3 views-eco3 eco3-sign-off eco3-equivalence eco3-slvt-share eco3-rules-report"; \
+    failed="$$failed eco3-check-floorplan eco3-scan-shift eco3-reset-sim"; \
+else \
+    echo "signoff: make GRADE=$(GRADE) views-eco3"; \
+    $(MAKE) --no-print-directory GRADE=$(GRADE) views-eco3 || failed="$$failed views-eco3"; \
+    echo "signoff: whole sign-off run of $(ECO3_SIGNOFF_CONFIG) into $(ECO3_SIGNOFF_DIR)"; \
+    signoff run $(ECO3_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) -D eco3=$(ECO3_DIR) $(SIGNOFF_FLAGS) \
+        --out $(ECO3_SIGNOFF_DIR) || failed="$$failed eco3-sign-off"; \
+    echo "signoff: equivalence of $(ECO3_DIR)/eco3.v with the patched RTL"; \
+    $(MAKE) --no-print-directory GRADE=$(GRADE) eco3-equivalence ECO3_NETLIST=$(ECO3_DIR)/eco3.v || \
+        failed="$$failed eco3-equivalence"; \
+    echo "signoff: SLVT share of $(ECO3_DIR)/eco3.def"; \
+    python3 scripts/slvt_share.py $(ECO3_DIR)/eco3.def || failed="$$failed eco3-slvt-share"; \
+    $(MAKE) --no-print-directory GRADE=$(GRADE) rules-report RULES_DEF=$(ECO3_DIR)/eco3.def \
+        CHECKS_DIR=$(ECO3_CHECKS_DIR) || failed="$$failed eco3-rules-report"; \
+    $(MAKE) --no-print-directory GRADE=$(GRADE) check-floorplan CHECK_DEF=$(ECO3_DIR)/eco3.def CHECK_STAGE=routed \
+        CHECK_CHAINS=$(ECO1_DIR)/scan_chains.txt CHECK_LOG_DIR=$(ECO3_CHECKS_DIR) || failed="$$failed eco3-check-floorplan"; \
+    $(MAKE) --no-print-directory GRADE=$(GRADE) scan-shift SCAN_NETLIST=$(ECO3_DIR)/eco3.v \
+        SCAN_CHAINS=$(ECO1_DIR)/scan_chains.txt CHECKS_DIR=$(ECO3_CHECKS_DIR) || failed="$$failed eco3-scan-shift"; \
+    $(MAKE) --no-print-directory GRADE=$(GRADE) reset-sim RTL_FILES="$(ECO3_RTL_FILES)" \
+        RESET_DESIGNS="rtl=$(subst $(space),$(comma),$(strip $(ECO3_RTL_FILES))) final=$(ECO3_DIR)/eco3.v" \
+        CHECKS_DIR=$(ECO3_CHECKS_DIR) || failed="$$failed eco3-reset-sim"; \
+fi;
+endef
+
+# Build ECO 3 on the grade's ECO 2 database, run its sign-off and the project's own checks on it
+signoff-eco3:
+	@+failed=""; \
+	$(eco3_signoff_steps) \
+	if [ -n "$$failed" ]; then echo "signoff-eco3: FAIL in$$failed"; exit 1; fi; \
+	echo "signoff-eco3: PASS"
+
+.PHONY: views-eco3 views-eco3-update signoff-eco3 eco3-frozen-trial
+
+endif

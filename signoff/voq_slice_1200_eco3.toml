@@ -1,0 +1,167 @@
+# VOQ buffer steering slice, metal-only ECO 3 on the ECO 2 database of the 1.2 GHz grade
+include = "signoff/voq_slice-1200-eco2.limits.toml"
+name = "voq_slice-1200-eco3"
+design = "design_1200_eco3.json"
+
+# ECO 3 keeps the limits of ECO 2, whose database it changes on metal alone. The tables below repeat those of the ECO 2
+# configuration, since including that file is refused for naming the ECO 2 database's layout.
+
+# ECO 3 folder; a candidate built elsewhere is judged with -D eco3=FOLDER
+[vars]
+eco3 = "build/1200/eco3"
+
+# Synthesis of ECO 3's patched RTL, and the ECO's layout
+[files]
+synth = "build/1200/eco3/synth/voq_slice.v"
+def = "$eco3/eco3.def"
+gds = "$eco3/eco3.gds"
+
+# Start from the spare database on ECO 1 on grade_3 as make rebuilds it
+[frozen]
+# Start from ECO 2 on the spare database of grade_3 as make rebuilds it
+start = "build/1200/eco2/eco2.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "placement", "clock_tree", "logic"]
+# Masks that the change leaves alone: the power grid's M8 and M9 with V7 and V8, which carry only supply, and every
+# base layer. The changed nets route on M2 to M7 through V1 to V6, and each new V1 carries its M1 enclosure onto a
+# pin bar, so M1 changes as in ECO 2.
+layers = ["V7", "M8", "V8", "M9"]
+# The registers whose logic the ECO changes, written by eco/metal/frozen_except.py from the ECO's plan (make
+# eco3-except) and checked by this table on every run
+except = []
+reason = "ECO 3 frees the inputs of the spares that it uses from their ties and joins them into the logic of the configuration and counter crossings, which changes the logic of the registers listed; every other cell of the ECO 2 database keeps its master, place, logic and clock, and no cell is added, removed, moved or resized"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/voq_slice_1200_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/voq_slice_1200_shift.sdc"]
+
+# The kit ships an empty stub for this SRAM, so simulation takes the project's model.
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+# The kit's model of this register file has the wrong ports, so simulation takes the project's model.
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fab_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each through a two-flop synchronizer of its own domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.q"]
+reason = "the synchronized core reset, taken into the fabric domain by two-flop synchronizers for the core-in-reset status"
+
+# Data held behind the handshakes, listed ahead of the synchronizers that share a source
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_sync.fab_view"]
+to = ["u_cfg_sync.copy"]
+reason = "configuration view, held while the request is up, loaded into the core copy through a clock gate that the synchronized request opens"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_sync.fetch", "u_cfg_sync.seed_write"]
+to = ["u_cfg_sync.core_fetch", "u_cfg_sync.core_seed"]
+reason = "kind of request, held while the request is up and loaded when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_sync.by_write"]
+to = ["u_cfg_sync.refused", "u_cfg_sync.copy_valid", "u_cfg_sync.copy"]
+reason = "kind of request, held while the request is up and read only in the cycle after the synchronized request is taken, to refuse a write to a copy that a core reset made invalid"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_sync.reply"]
+to = ["u_cfg_sync.fab_view"]
+reason = "reply to a fetch, held until the next request and loaded into the view through a clock gate that the synchronized acknowledge opens"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_sync.refused", "u_cfg_sync.reply_valid"]
+to = ["u_cfg_sync.refused_seen", "u_cfg_sync.fetched_valid"]
+reason = "answer of the core, held until the next request and loaded when the synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cnt_sync.index"]
+to = ["u_cnt_sync.select"]
+reason = "counter index, held while the request is up and loaded when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cnt_sync.snapshot"]
+to = ["u_cnt_sync.fab_read_data"]
+reason = "counter snapshot, held while the acknowledge is up and loaded into the read data through a clock gate that the synchronized acknowledge opens"
+
+# Handshake bits
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_sync.request", "u_cfg_sync.ack", "u_cfg_sync.armed", "u_cfg_sync.copy_valid", "u_cfg_sync.idle_q", "u_cnt_sync.request", "u_cnt_sync.ack", "u_cnt_sync.armed"]
+reason = "request, acknowledge and status bits of the configuration and counter handshakes, each into a two-flop synchronizer"
+
+# Register bits that the AHB-Lite slave ignores
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "the slave tells transfers by HTRANS[1] alone, and no register field reaches above bit 18 of HWDATA"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+[power]
+mode = "func"
+# Bumps of the chip over the block: a 16 um bump of each rail every 50 um, VSS offset by 25 um in x and y, each feeding
+# the M9 straps of its rail under it. Generated by flow/bumps.tcl from build/pnr/final.odb (make bumps). grade_3, ECO 1, the spare stage,
+# ECO 2 and ECO 3 keep route_9's outline and power grid, so the same points feed it.
+sources.VDD = [["M9", 14.400, 12.500], ["M9", 14.400, 62.500], ["M9", 14.400, 112.500], ["M9", 55.360, 12.500], ["M9", 65.600, 12.500], ["M9", 55.360, 62.500], ["M9", 65.600, 62.500], ["M9", 55.360, 112.500], ["M9", 65.600, 112.500], ["M9", 106.560, 12.500], ["M9", 116.800, 12.500], ["M9", 106.560, 62.500], ["M9", 116.800, 62.500], ["M9", 106.560, 112.500], ["M9", 116.800, 112.500], ["M9", 157.760, 12.500], ["M9", 168.000, 12.500], ["M9", 157.760, 62.500], ["M9", 168.000, 62.500], ["M9", 157.760, 112.500], ["M9", 168.000, 112.500], ["M9", 208.960, 12.500], ["M9", 219.200, 12.500], ["M9", 208.960, 62.500], ["M9", 219.200, 62.500], ["M9", 208.960, 112.500], ["M9", 219.200, 112.500]]
+sources.VSS = [["M9", 29.760, 37.500], ["M9", 40.000, 37.500], ["M9", 29.760, 87.500], ["M9", 40.000, 87.500], ["M9", 29.760, 137.500], ["M9", 40.000, 137.500], ["M9", 80.960, 37.500], ["M9", 91.200, 37.500], ["M9", 80.960, 87.500], ["M9", 91.200, 87.500], ["M9", 80.960, 137.500], ["M9", 91.200, 137.500], ["M9", 132.160, 37.500], ["M9", 142.400, 37.500], ["M9", 132.160, 87.500], ["M9", 142.400, 87.500], ["M9", 132.160, 137.500], ["M9", 142.400, 137.500], ["M9", 183.360, 37.500], ["M9", 193.600, 37.500], ["M9", 183.360, 87.500], ["M9", 193.600, 87.500], ["M9", 183.360, 137.500], ["M9", 193.600, 137.500]]
+
+# Goals of ECO 3
+# Workload power at TT: the base's goal, which the ECO keeps
+[[goal]]
+figure = "power_mw"
+max = 64
+
+# Metal-only: no cell is added, removed, moved or resized
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# Hand-off abstract and timing models of the ECO 3 database, rebuilt by make GRADE=1200 views-eco3 (make
+# views-eco3-update renews the committed copies)
+[[rebuilt]]
+committed = "views/1200_eco3/voq_slice.lef"
+built = "$eco3/views/voq_slice.lef"
+
+[[rebuilt]]
+committed = "views/1200_eco3/voq_slice_slow.lib"
+built = "$eco3/views/voq_slice_slow.lib"
+
+[[rebuilt]]
+committed = "views/1200_eco3/voq_slice_fast.lib"
+built = "$eco3/views/voq_slice_fast.lib"
