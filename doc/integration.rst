@@ -278,12 +278,14 @@ block no earlier than the fourth fab_clk edge.
 
 core_rst_n is also the reset of the channel controller and of the four egress
 receivers. They must drop their queued work with it and grant their credits
-again after it. Their first credit pulse must come no earlier than 4 core_clk
-cycles after core_rst_n rises, because the block's reset synchronizer may
-still hold earlier pulses off. After a core reset the block loads its
-configuration from the register file before ing_ready and req_ready rise,
-within 32 fab_clk cycles when the fab domain is out of reset. interface.rst
-gives the outcome of each reset alone and of overlapping resets.
+again after it. Credit pulses, returns and refresh windows sampled at the
+first two rising edges of core_clk after core_rst_n rises are ignored, those
+at the third may be, and from the fourth on every one counts. Send no credit
+pulse that is sampled before the fourth. After a core reset the block loads
+its configuration from the register file before ing_ready and req_ready rise,
+within 32 fab_clk cycles when the fab domain is out of reset. voq_slice ports
+and registers (Resets) gives the outcome of each reset alone and of
+overlapping resets.
 
 Credit protocols
 ================

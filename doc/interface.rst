@@ -10,17 +10,19 @@ port in the order of its requests. This document gives what you see at the
 pins and in the registers, so that you can drive the block and check it
 without reading the RTL. The design itself is described in spec.rst.
 
-Three kinds of database are delivered. The released databases (route_9,
+Four kinds of database are delivered. The released databases (route_9,
 recovery_4 and the 1.2 GHz grade's grade_3) have a fixed read wait limit of
 320 cycles. The databases of functional ECO 1 (voq_slice-eco1 and
-voq_slice-1200-eco1, release 1.3) make that limit a setting,
-READ_WAIT_LIMIT at offset 0x48. The databases of functional ECO 2
-(voq_slice-eco2 and voq_slice-1200-eco2, release 1.4) keep that setting and
-restart RETRY_HIGH_WATER at each read of it (Retry high-water mark). The
-spare databases of release 1.4, on which ECO 2 is made, add only unused
-spare cells to the ECO 1 databases and behave exactly as those do.
-Everything else is the same in all of them, and the places where they
-differ say so.
+voq_slice-1200-eco1, release 1.3) make that limit a setting, READ_WAIT_LIMIT
+at offset 0x48. The databases of functional ECO 2 (voq_slice-eco2 and
+voq_slice-1200-eco2, release 1.4) keep that setting and restart
+RETRY_HIGH_WATER at each read of it (Retry high-water mark). The databases of
+functional ECO 3 (voq_slice-eco3 and voq_slice-1200-eco3), a change of metal
+alone on the ECO 2 databases, keep both and change only how the configuration
+and counter crossings meet a core reset (Errors). The spare databases of
+release 1.4, on which ECO 2 is made, add only unused spare cells to the ECO 1
+databases and behave exactly as those do. Everything else is the same in all
+of them, and the places where they differ say so.
 
 Clocks and parameters
 =====================
@@ -305,9 +307,10 @@ ing_ready is low in every cycle in which any of these holds:
 - the read-starvation guard is active (see Controller commands),
 - the write queue has no room for every write that may still arrive.
 
-The room margin is small. With the first four conditions clear,
-ing_ready is high in every cycle in which at most two writes have been taken
-and not yet sent on ctl_cmd\_.
+The room margin is small. With the first four conditions clear, ing_ready is
+high in every cycle in which at most two writes have been taken and not yet
+sent on ctl_cmd\_ (a write counts as sent from the cycle in which it is on
+ctl_cmd\_).
 
 Read requests
 =============
@@ -318,9 +321,10 @@ matter for that request. As for writes, you may decide req_valid from
 req_ready and withdraw an offer that was not taken.
 
 Each port p owns a reorder window of 64 slots. A request for port p takes the
-next slot in request order, and its cell leaves on port p in that same
-order. Every request that is taken leaves exactly once. At most 64 requests
-of one port are taken and not yet released.
+next slot in request order, and its cell leaves on port p in that same order.
+After a core reset the first request of each port takes slot 0, and each later
+one the next slot, modulo 64. Every request that is taken leaves exactly once.
+At most 64 requests of one port are taken and not yet released.
 
 req_ready[p] is low in every cycle in which the core is in reset, has not
 loaded its configuration, or has CTRL.ENABLE at 0. It is also low while port
@@ -487,11 +491,15 @@ commands after its edge 3.
 A read-starvation guard keeps reads moving when writes alone would keep every
 timer busy (for example at T_RC = 63 with one write per cycle). A counter
 counts the cycles in which some deferred read exists and no read is sent, and
-stops once it reaches the read wait limit. While the count is at or above the
-limit, ing_ready is held low. The counter clears when a read is sent, and
-ing_ready may then rise again. Writes already taken are still sent. The limit
-is 320 cycles in the released databases and READ_WAIT_LIMIT in the ECO 1
-and ECO 2 databases (320 after reset).
+stops once it reaches the read wait limit. The count rises at every rising
+edge of core_clk at which the retry lists hold a read deferred at least two
+edges before and no issue decision sent a read at the edge before, and a read
+sent by the issue decision at edge e clears it at edge e + 1. A deferral does
+not clear it. ing_ready is low at edge m when the count at edge m - 2 is at or
+above the limit, and may rise again once a read has cleared the count. Writes
+already taken are still sent. The limit is 320 cycles in the released
+databases and READ_WAIT_LIMIT in the ECO 1 to ECO 3 databases (320 after
+reset).
 
 While the controller grants a credit in every cycle and sends no refresh
 window, a read is sent at least once in every READ_WAIT_LIMIT + T_RC + 16
@@ -529,17 +537,18 @@ Credits
 The slice keeps a command credit count and one egress credit count per port.
 Every count starts at 0 after a core reset, and the partner grants its free
 buffers by pulsing its credit input, one credit for each cycle in which the
-input is high. You must send no credit pulse earlier than 4 core_clk cycles
-after core_rst_n rises, because earlier pulses may be lost in the reset
-synchronizer.
+input is high. Resets gives the first edge after a core reset at which a
+credit pulse counts.
 
 A pulse and a use of one count in the same cycle both take effect, and no
 credit is lost. Every count saturates at a fixed maximum of 63. A pulse that
 would take a count above 63 is dropped and counted in DROPPED_CREDITS. A pulse
 that takes the command count above CTL_CREDITS, or an egress count above
-EGR_CREDITS, is counted in EXCESS_CREDITS and kept. That check starts once the
-core has loaded its configuration. These two registers are the partners'
-expected buffer counts and serve only this error report.
+EGR_CREDITS, is counted in EXCESS_CREDITS and kept. A pulse is counted when
+the count at the end of its cycle, after any use in that cycle, is above
+CTL_CREDITS (EGR_CREDITS). That check starts once the core has loaded its
+configuration. These two registers are the partners' expected buffer counts
+and serve only this error report.
 
 Control port
 ============
@@ -648,8 +657,8 @@ peak instead of a count and clears at a core reset too.
      - 0
      - bits 8:0, largest number of deferred reads (heads and linked entries)
        in both pseudo-channels together since the core reset, or in the
-       ECO 2 databases since the last read of this register (see Retry
-       high-water mark)
+       ECO 2 and ECO 3 databases since the last read of this register (see
+       Retry high-water mark)
    * - 0x40
      - DROPPED_CREDITS
      - RO
@@ -665,19 +674,20 @@ peak instead of a count and clears at a core reset too.
      - RW
      - 320
      - bits 8:0, cycles that a deferred read may wait before ing_ready is
-       held low, 1 to 511 (ECO 1 and ECO 2 databases only, see Read wait
+       held low, 1 to 511 (ECO 1 to ECO 3 databases only, see Read wait
        limit)
 
 STATUS follows the core through synchronizers and lags it by at most 4 fab_clk
 cycles. The core is idle when no write waits to be sent and no read waits to
-be sent, is outstanding at the controller, or waits in a window.
+be sent, is outstanding at the controller, or waits in a window. A write on
+ctl_cmd\_ or a cell on egrN\_ in the current cycle counts as gone.
 
 The core holds the live configuration, and the register file holds a view of
 it. A write to CTRL through EGR_CREDITS, or to READ_WAIT_LIMIT, completes only
 after the core has taken the value, so the view and the core's copy agree
 after every completed write, and a read that follows returns the new value.
-In this document the settings are CTRL to EGR_CREDITS and, in the ECO 1
-and ECO 2 databases, READ_WAIT_LIMIT.
+In this document the settings are CTRL to EGR_CREDITS and, in the ECO 1 to
+ECO 3 databases, READ_WAIT_LIMIT.
 
 Clearing ENABLE stops new transfers at ing\_ and req\_. Work already taken is
 still sent and released, and STATUS bit 0 rises once all of it has left. A
@@ -688,7 +698,7 @@ clear ENABLE, wait for STATUS bit 0, write the seeds and set ENABLE again.
 Read wait limit
 ---------------
 
-READ_WAIT_LIMIT exists only in the ECO 1 and ECO 2 databases. In the
+READ_WAIT_LIMIT exists only in the ECO 1 to ECO 3 databases. In the
 released databases offset 0x48 is unmapped, and the limit is fixed at 320
 cycles.
 
@@ -736,13 +746,13 @@ In the released and ECO 1 databases the mark keeps the largest sample since
 the last core reset, and a read does not change it. You then see one peak
 for each core reset.
 
-In the ECO 2 databases the mark restarts at each read of RETRY_HIGH_WATER, so
-that you can take the peak of each interval between your reads without
-resetting the core. The core never sees the AHB read itself, only the
-snapshot that the counter read handshake asks for (Timing), so the restart
-is tied to that snapshot. At the core_clk edge at which the core takes the
-snapshot of RETRY_HIGH_WATER, the snapshot takes the mark as it stands, and
-the mark loads the sample that this edge compares instead of keeping the
+In the ECO 2 and ECO 3 databases the mark restarts at each read of
+RETRY_HIGH_WATER, so that you can take the peak of each interval between your
+reads without resetting the core. The core never sees the AHB read itself,
+only the snapshot that the counter read handshake asks for (Timing), so the
+restart is tied to that snapshot. At the core_clk edge at which the core takes
+the snapshot of RETRY_HIGH_WATER, the snapshot takes the mark as it stands,
+and the mark loads the sample that this edge compares instead of keeping the
 larger value. From the next edge on the mark keeps the largest sample again.
 Number the snapshots of RETRY_HIGH_WATER in the order in which the core takes
 them, and call the read that asked for snapshot k read k. Then:
@@ -766,7 +776,7 @@ least 41.
 Only a snapshot of RETRY_HIGH_WATER restarts the mark. Reads of the other
 counters and of the settings, writes, and accesses that get ERROR before
 they reach the core leave it as it is. These are the outcomes in the ECO 2
-databases:
+and ECO 3 databases:
 
 .. list-table::
    :header-rows: 1
@@ -809,7 +819,8 @@ databases:
      - OKAY with the peak of the samples since the core's reset ended. The
        readies stay low until the core has loaded its configuration, so the
        value is 0 if no read has been deferred since. A read that you start
-       while STATUS bit 1 still shows the core in reset gets ERROR
+       while STATUS bit 1 still shows the core in reset gets ERROR, and in
+       the ECO 3 databases so does one started before STATUS bit 2 rises
    * - the first read after a fab reset alone
      - wait states until the view has been reloaded (Fab reset alone), then
        OKAY with the peak from the last snapshot that the core took, which
@@ -860,9 +871,7 @@ Timing
      - wait states until the core has answered, then OKAY with a snapshot taken
        by the core at the request, or ERROR
 
-While the core is out of reset and stays out of reset, an access that needs
-the core ends within 16 fab_clk cycles of wait states. ahb_hwdata is taken in
-the first cycle of the data phase.
+ahb_hwdata is taken in the first cycle of the data phase.
 
 A setting write to a core that is out of reset and has loaded its
 configuration takes 8 wait states when each synchronizer takes two edges and
@@ -883,7 +892,71 @@ core's acknowledge fall at the edge at which the slave raises
 ahb_hreadyout for the earlier write, is ready for the next request one edge
 later, and the next write reaches it three edges after that. A third edge of
 the core's request synchronizer or of the acknowledge synchronizer adds one
-wait state each, so a setting write takes at most 10.
+wait state each, so a setting write takes at most 10. A counter read takes
+7, and at most 9, because the counter crossing reports the read done at the
+edge at which it takes the acknowledge.
+
+In the bounds below, a handshake is the run from the edge at which a crossing
+raises its request to the edge at which it takes the acknowledge. It takes 3
+edges, and up to 5 with third edges. After it takes an acknowledge, the
+configuration crossing raises its next request 4 edges later, or 5 with a
+third edge of the acknowledge synchronizer, because it first waits for the
+acknowledge to fall.
+
+The first transfer after a fab reset waits for the view's reload, and a
+setting write after a core reset waits for the core's load (Requests that
+meet). With the core out of reset and staying out, these accesses take the
+following wait states. For the first transfer after a fab reset they count
+from an address phase at the fourth fab_clk edge after fab_rst_n rises. The
+reload's request is raised at that edge, or one edge later with a third edge
+of the fab reset's synchronizer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 10 46
+
+   * - Access
+     - Wait states
+     - At most
+     - Made up of
+   * - read of a setting or STATUS, first after a fab reset
+     - 5
+     - 8
+     - 0 or 1 edge to the reload's request, the reload's handshake, 1 edge
+       in which the view is marked valid, 1 in which the slave takes the
+       read up
+   * - read of a counter, first after a fab reset
+     - 12
+     - 17
+     - as above, then 1 in which the slave passes the read on, 1 in which
+       the register file raises it, 1 in which the counter crossing raises
+       its request, the read's handshake, 1 in which the slave raises
+       ahb_hreadyout
+   * - write of a setting, first after a fab reset
+     - 13
+     - 18
+     - as for the counter read, and 1 more in which the crossing reports
+       the write done
+   * - write of a setting while the core loads after a core reset
+     - 13
+     - 19
+     - 1 edge, or 2 with third edges, from the address phase to the load's
+       request (the slave takes the write once it sees the core out of
+       reset, and the crossing starts the load once it sees the core's side
+       of the handshake up), the load's handshake, 4 or 5 edges to the
+       write's request, the write's handshake, 1 in which the crossing
+       reports the write done, 1 in which the slave raises ahb_hreadyout
+   * - write of a setting, first after a fab reset while the core is out of
+       reset without a valid copy (Overlapping resets)
+     - 19
+     - 28
+     - 0 or 1 edge to the reload's request, the reload's handshake, 4 or 5
+       edges to the load's request, the load's handshake, 4 or 5 edges to
+       the write's request, the write's handshake, 2 as above
+
+While the core is out of reset and stays out of reset, an access that needs
+the core therefore ends within 28 wait states. A counter read that is the
+first transfer after overlapping resets gets ERROR instead (Errors).
 
 Errors
 ------
@@ -900,25 +973,35 @@ that gets ERROR changes nothing.
      - Response
    * - ahb_hsize other than 2
      - ERROR
-   * - offset above 0x44 (above 0x48 in the ECO 1 and ECO 2 databases), or
+   * - offset above 0x44 (above 0x48 in the ECO 1 to ECO 3 databases), or
        ahb_haddr[1:0] not 0
      - ERROR
    * - write to STATUS or a counter
      - ERROR
    * - write of T_RC below 4
      - ERROR (refused by the register file)
-   * - write of READ_WAIT_LIMIT whose bits 8:0 are 0 (ECO 1 and ECO 2
+   * - write of READ_WAIT_LIMIT whose bits 8:0 are 0 (ECO 1 to ECO 3
        databases)
      - ERROR (refused by the register file)
    * - write of a seed while ENABLE is 1 or the core is not idle
      - ERROR (refused by the core)
    * - write of a setting, or read of a counter, while STATUS bit 1 shows the
        core in reset
-     - ERROR without wait states
-   * - the core enters reset while such an access waits
-     - ERROR (by the 8th rising edge of fab_clk after core_rst_n falls for a
-       counter read, by the 9th for a setting write, and by the 11th for a
-       setting write that waits behind the core's configuration load)
+     - ERROR without wait states, or after 1 wait state (2 with a third edge
+       of the fab reset's synchronizer) as the first transfer after a fab
+       reset
+   * - read of a counter while STATUS shows the core out of reset (bit 1
+       low) but its configuration not loaded (bit 2 low), in the ECO 3
+       databases
+     - ERROR after 4 wait states, refused by the counter crossing, or after
+       9 (12 with third edges) as the first transfer after a fab reset
+   * - the core enters reset while a setting write or a counter read waits
+     - ERROR by the 8th rising edge of fab_clk after core_rst_n falls for a
+       counter read and by the 9th for a setting write. While the access
+       waits for the view's reload after a fab reset, by the 13th for a
+       counter read and the 10th for a setting write. For a setting write
+       that waits behind the core's configuration load, by the 10th. A short
+       core reset can instead end a waiting setting write with OKAY (below)
 
 Each bound counts the edge that ends the second ERROR cycle. The bound of a
 counter read adds up as follows:
@@ -934,14 +1017,14 @@ counter read adds up as follows:
 A counter read that the core had already answered when its reset took effect
 may end with OKAY and the snapshot instead, within the same bound.
 
-In the ECO 2 databases a read of RETRY_HIGH_WATER that gets ERROR does not
-restart the retry high-water mark by itself. When the ERROR comes from a core
-reset, the reset clears the mark as it clears every counter (Retry
-high-water mark).
+In the ECO 2 and ECO 3 databases a read of RETRY_HIGH_WATER that gets ERROR
+does not restart the retry high-water mark by itself. When the ERROR comes
+from a core reset, the reset clears the mark as it clears every counter
+(Retry high-water mark).
 
-A setting write that waits on the core's answer takes
-one edge more, because the fab domain ends the wait at one edge and reports
-the ERROR to the slave at the next:
+A setting write that waits on the core's answer takes one edge more, because
+the fab domain ends the wait at one edge and reports the ERROR to the slave at
+the next:
 
 - 1 edge, as for the counter read,
 - 2 or 3 edges of the two-flop synchronizer into fab_clk,
@@ -950,25 +1033,85 @@ the ERROR to the slave at the next:
 - 1 edge at which the slave raises ahb_hresp,
 - 2 edges of the ERROR response.
 
-A setting write that you offer while the core loads its configuration after a
-reset waits until the load ends (see Requests that meet). When the core
-enters reset during the load, the fab domain ends the wait of the load, not of
-the write. It refuses the write only after it has closed the load's
-handshake, which takes two edges more:
+A setting write that the core had already taken when its reset took effect
+may end with OKAY instead, within the same bound, and the core then loads the
+written value after the reset. In the ECO 3 databases the core refuses a
+setting write whose request reaches it after its reset has ended but before
+the fab domain has seen that reset, because only the load that follows the
+reset may fill its copy. Such a write also ends with ERROR within the bound.
+
+An access that waits for the view's reload after a fab reset may still be
+taken up by the slave at the last edge before the fab domain sees the core in
+reset. A crossing then refuses it:
+
+- 1 edge, as for the counter read,
+- 2 or 3 edges of the two-flop synchronizer into fab_clk, at the last of
+  which the slave can still take the access up,
+- 1 edge at which the slave passes it on,
+- 1 edge at which the register file raises it to a crossing,
+- 1 edge at which the crossing refuses it, because it sees the core in
+  reset,
+- 1 edge at which the slave raises ahb_hresp,
+- 2 edges of the ERROR response.
+
+A short core reset can be over before the reload ends, so that the slave
+takes the access up as usual. The counter crossing then refuses a counter
+read because STATUS bit 2 is low, three edges later:
 
 - 1 edge, as for the counter read,
 - 2 or 3 edges of the two-flop synchronizer into fab_clk,
-- 1 edge at which the fab domain ends the wait of the load,
-- 1 edge at which it ends the load without a result,
-- 1 edge at which it sees the core's acknowledge low,
+- 1 edge at which the fab domain ends the reload without a result,
+- 1 edge at which it marks the view valid,
+- 1 edge at which the slave takes the read up,
+- 1 edge at which it passes the read on,
+- 1 edge at which the register file raises it to the counter crossing,
+- 1 edge at which the crossing refuses it,
+- 1 edge at which the slave raises ahb_hresp,
+- 2 edges of the ERROR response.
+
+A setting write that you offer while the core loads its configuration after a
+reset waits until the load ends (Requests that meet). When the core enters
+reset during the load, the fab domain ends the load without a result and
+refuses the waiting write at that edge, within the bound of a setting write.
+When the core had answered the load just before its reset took effect, the
+fab domain ends the load as usual and refuses the write once it sees the core
+in reset:
+
+- 1 edge, as for the counter read,
+- 2 or 3 edges of the two-flop synchronizer into fab_clk, at the last of
+  which the fab domain takes the load's acknowledge,
+- 1 edge at which it ends the load,
+- 1 edge at which it sees the acknowledge low,
 - 1 edge at which it refuses the waiting write, because it sees the core in
   reset, and reports the ERROR to the slave,
 - 1 edge at which the slave raises ahb_hresp,
 - 2 edges of the ERROR response.
 
-A setting write that the core had already taken when its reset took effect
-may end with OKAY instead, within the same bound, and the core then loads the
-written value after the reset.
+A core reset shorter than about 20 core_clk cycles can also be over before
+the fab domain takes up a setting write that waits for the view's reload or
+behind the core's load. The write then waits for the load that follows the
+reset and is taken after it, so it ends with OKAY and both copies hold the
+written value. The fab domain starts that load by the 9th edge after
+core_rst_n falls. For a reload that the reset cut off, this adds up as
+follows, and a load that the core had answered just before its reset gives
+the same bound:
+
+- 1 edge, as for the counter read,
+- 2 or 3 edges of the two-flop synchronizer into fab_clk,
+- 1 edge at which the fab domain ends the reload and lowers its request,
+- 2 or 3 edges of the synchronizer, because the core takes its side of the
+  handshake up again within four core_clk cycles of seeing the request low,
+- 1 edge at which the fab domain starts the load.
+
+The write then takes the load's handshake, 4 or 5 edges to its own request,
+its own handshake, and 3 edges in which the crossing reports it done, the
+slave raises ahb_hreadyout and the data phase ends. It ends by the 27th edge
+(20 when each synchronizer takes two edges).
+
+Databases before ECO 3 can leave the core's copy apart from the register
+file's view after a core reset of under about 10 core_clk cycles that meets a
+setting write, and can return a counter snapshot taken after such a reset
+(Release notes give the cases).
 
 Resets
 ======
@@ -982,9 +1125,10 @@ the cycle that starts at the fourth rising edge of the domain's clock after
 its pin rises. While a domain's reset is in effect, no port of that domain
 takes a transfer: ing_ready, req_ready, ctl_cmd_valid and egrN_valid are low
 on the core side, and the AHB slave ignores ahb_hsel and holds ahb_hreadyout
-high and ahb_hresp at OKAY. Credit pulses, returns and refresh windows that
-arrive during a core reset are ignored, up to the edge at which the core's
-reset ends.
+high and ahb_hresp at OKAY. Credit pulses, returns and refresh windows sampled
+at the first two rising edges of core_clk after core_rst_n rises are ignored,
+those at the third may be, and from the fourth on every one counts. Send no
+credit pulse that is sampled before the fourth.
 
 Each copy of the configuration, the core's and the register file's, carries
 a valid flag. That flag decides which side reloads from which.
@@ -993,10 +1137,11 @@ Core reset alone
 ----------------
 
 The core drops everything it holds: writes not yet sent, deferred and
-outstanding reads, and cells waiting in the windows. Its credit counts and
-counters go to 0, and its copy of the configuration becomes invalid. The
-controller and the egress receivers share core_rst_n. They drop their
-queued work too, and grant their credits again after the reset.
+outstanding reads, and cells waiting in the windows, and its bank timers
+clear. Its credit counts and counters go to 0, and its copy of the
+configuration becomes invalid. The controller and the egress receivers share
+core_rst_n. They drop their queued work too, and grant their credits again
+after the reset.
 
 After core_rst_n rises, the core loads the whole configuration from the
 register file, and STATUS bit 2 rises. Only then can ing_ready and req_ready
@@ -1005,7 +1150,7 @@ is therefore taken at the first edge with ready high. When the fab
 domain is out of reset, the readies rise no later than 32 fab_clk cycles
 after core_rst_n rises. Reads of the settings and STATUS keep working
 during the core reset, and STATUS then reads 3 (idle and in reset).
-In the ECO 1 and ECO 2 databases the read wait counter clears, and the
+In the ECO 1 to ECO 3 databases the read wait counter clears, and the
 guard uses the reset value 320 until the load ends and then the register
 file's READ_WAIT_LIMIT. The retry high-water mark starts again from the
 samples after the reset, in every database.
@@ -1018,30 +1163,39 @@ Fab reset alone
 ---------------
 
 The core keeps running on its configuration, and its counters keep counting.
-The retry high-water mark keeps its peak. In the ECO 2 databases it has
-restarted if the fab reset cut off a read of RETRY_HIGH_WATER that the core
-had already answered, and the peak before that read's snapshot is then never
-returned (Retry high-water mark).
+The retry high-water mark keeps its peak. In the ECO 2 and ECO 3 databases
+it has restarted if the fab reset cut off a read of RETRY_HIGH_WATER that the
+core had already answered, and the peak before that read's snapshot is then
+never returned (Retry high-water mark).
+
 After fab_rst_n rises, the register file reloads its view from the core's
 valid copy. Start the first AHB transfer (address phase) no earlier than the
 fourth fab_clk edge after fab_rst_n rises, because an earlier one may meet the
 slave still in reset and get a zero-wait OKAY that does nothing. That first
-transfer, and any other until the view is loaded, gets wait states, at most 16
-cycles, and then completes normally. A configuration write that was waiting
-when the fab reset began may or may not have reached the core. The reloaded
-view shows which.
+transfer waits until the view is loaded and then completes normally, within
+the wait states that Timing gives (at most 18). A configuration write that was
+waiting when the fab reset began may or may not have reached the core. The
+reloaded view shows which.
 
 Overlapping resets
 ------------------
 
-When the fab domain leaves reset while the core is in reset or holds no valid
-copy, the register file starts from the reset values at once and serves
-transfers without waiting. When the core leaves reset while the fab domain is
-in reset, the core waits with its readies low until the register file is out
-of reset and can answer its load. In either order the core then loads from
-the register file, so the two resets together never deadlock. If neither copy
+When the fab domain leaves reset while the core is in reset, the register
+file takes the reset values in its first cycle. The first transfer then gets
+1 wait state, or 2 with a third edge of the fab reset's synchronizer, whether
+it reads a setting or STATUS or gets the ERROR of an access that needs the
+core. When the core is out of reset but holds no valid copy, the register
+file first asks the core, gets no valid copy and then takes the reset values.
+The first transfer then waits as Timing gives, and a setting write also waits
+for the core's load. When the core leaves reset while the fab domain is in
+reset, the core waits with its readies low until the register file is out of
+reset and can answer its load. In either order the core then loads from the
+register file, so the two resets together never deadlock. If neither copy
 stayed valid (for example a fab reset during the core's load), both sides end
 with the reset values, and STATUS bit 2 rises once the core has loaded them.
+A fab reset that meets the end of the core's load, or a core reset that meets
+the view's reload, leaves either the settings from before or the reset
+values, the same in both copies. Read them back before you rely on them.
 
 Requests that meet
 ==================
@@ -1074,8 +1228,12 @@ Requests that meet
      - the command is sent, and the timer takes the largest of the remaining
        value, T_RC and T_RFC
    * - an AHB write to a setting while the core loads its configuration
-     - the write waits until the load ends and is then taken as a normal
-       write, so the core ends with the written value
+     - the write waits until the load ends (Timing gives the wait states) and
+       is then taken as a normal write, so the core ends with the written
+       value. A core reset during the wait ends it as Errors gives
+   * - an AHB read of a counter while the core loads its configuration
+     - ERROR in the ECO 3 databases (Errors), and OKAY with a snapshot in
+       the earlier ones
    * - a seed write while the core loads its configuration
      - decided after the load, against the loaded ENABLE
    * - a write of ENABLE = 0 and transfers at ing\_ or req\_
@@ -1085,25 +1243,27 @@ Requests that meet
      - running timers keep counting, and the new value applies to every timer
        set after the core has taken it
    * - a write of READ_WAIT_LIMIT while the read wait counter runs (ECO 1
-       and ECO 2)
+       to ECO 3)
      - the count is kept. A value above the count lets it count on to the
        new value. A value at or below the count holds ing_ready low from the
        next cycle until a read is sent
    * - a write of READ_WAIT_LIMIT while the guard holds ing_ready low (ECO 1
-       and ECO 2)
+       to ECO 3)
      - a value above the count lets ing_ready rise again and the counter
        count on. A value at or below it keeps ing_ready low until a read is
        sent
    * - a counter read while the counter counts
      - the value is the snapshot that the core took at the request
    * - a read of RETRY_HIGH_WATER and a deferral whose sample the snapshot
-       edge compares (ECO 2)
+       edge compares (ECO 2 and ECO 3)
      - the read returns the peak before that edge, and the next read counts
        the deferral, because the mark restarts at that sample
-   * - two reads of RETRY_HIGH_WATER back to back (ECO 2)
+   * - two reads of RETRY_HIGH_WATER back to back (ECO 2 and
+       ECO 3)
      - each restarts the mark at its own snapshot, and the second returns
        the peak from the first snapshot on
-   * - a read of RETRY_HIGH_WATER and a core reset or a fab reset (ECO 2)
+   * - a read of RETRY_HIGH_WATER and a core reset or a fab reset (ECO 2
+       and ECO 3)
      - as the table of Retry high-water mark gives
    * - a return for a tag that is not outstanding
      - dropped and counted in DROPPED_RETURNS

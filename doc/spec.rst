@@ -55,21 +55,26 @@ because the ASAP7 scan flops have no reset pin. The core holds the live
 configuration, and the register file on fab_clk holds its programming view.
 Each copy carries a valid flag, so that a reset of one domain, or of both in
 either order, ends with a defined configuration and never in a wait on the
-other side. interface.rst gives the outcome of every case.
+other side. voq_slice ports and registers gives the outcome of every case.
 
 Only three things cross the clock domains:
 
 - The configuration, by a request and acknowledge handshake whose data is
   held stable until the acknowledge, so that no side sees a value
-  half-written. A register write carries one setting to the core, and the
-  core answers with a refusal when a seed write is not allowed or T_RC is
-  below 4. After a core reset the core loads the whole configuration this
-  way, and after a fab reset the register file reloads its view from the
-  core.
+  half-written. A register write carries one setting to the core. The
+  register file itself refuses a T_RC below 4 and, from ECO 1 on, a
+  READ_WAIT_LIMIT of 0. The core refuses a seed write that is not allowed,
+  and in ECO 3 also any write that reaches it after a core reset before the
+  load has filled its copy again. After a core reset the core loads the
+  whole configuration this way, and after a fab reset the register file
+  reloads its view from the core.
 - Counter snapshots, from the core to the register file, by the same kind of
-  handshake. The core copies the counter at the request.
+  handshake. The core copies the counter at the request. In ECO 3 the fab
+  side refuses a read while the synchronized loaded bit is low, so that a
+  read never returns a snapshot taken after a core reset that began after
+  its address phase.
 - STATUS bits (core in reset, configuration loaded, idle), through two-flop
-  synchronizers. Each is a single bit that changes slowly.
+  synchronizers. Each comes from one flop.
 
 Every crossing is bounded by one core_clk period (0.943 ns) of maximum delay,
 as the specification's limits require.
