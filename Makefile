@@ -132,7 +132,7 @@ ci-early:
 	@$(MAKE) --no-print-directory early EARLY_INPUT=$(PLACED_DEF)
 
 ci-regress:
-	@echo "ci: seed regression over seeds 1 to $(CI_REGRESS_SEEDS)"
+	@echo "ci: seed regression of $(REGRESS_DESIGN) over seeds 1 to $(CI_REGRESS_SEEDS)"
 	@$(MAKE) --no-print-directory regress REGRESS_SEEDS=$(CI_REGRESS_SEEDS)
 
 # Run the chains of the 1.2 GHz grade alone: the locked bench at 0.833 ns, and its flow through placement, equivalence

@@ -85,10 +85,11 @@ Continuous integration
 ======================
 
 The test command is ``make ci``. It runs the sign-off command's lock, design,
-bench, mutant and coverage checks, the seed regression on seeds 1 to 8 at
-both periods, the flow through global placement, the equivalence check of the
-placed netlist against the RTL, the early sign-off run on the placed DEF, and
-the floorplan check. For the 1.2 GHz grade (``make ci-grade``) it runs the
+bench, mutant and coverage checks, the seed regression of ECO 3's patched RTL
+and testbench on seeds 1 to 8 at both periods, the flow through global
+placement, the equivalence check of the placed netlist against the RTL, the
+early sign-off run on the placed DEF, and the floorplan check. For the
+1.2 GHz grade (``make ci-grade``) it runs the
 lock, design and bench checks of the grade's configuration at 0.833 ns, its
 flow through global placement, the equivalence check of its placed netlist
 and the early sign-off run on its placed DEF. For ECO 1 it runs the lock,
@@ -127,11 +128,13 @@ are listed in tools/README.rst, under Steps and tools.
    * - ``make bench16``
      - the bench at NUM_BANKS = 16, outside sign-off
    * - ``make regress``
-     - every bench test on seeds 1 to 32 (``REGRESS_SEEDS``) at 0.943 ns and
-       0.833 ns, with a table of passes and the first error of each miss
+     - every bench test of ECO 3's patched RTL and testbench
+       (``REGRESS_DESIGN``, design_eco3.json) on seeds 1 to 32
+       (``REGRESS_SEEDS``) at 0.943 ns and 0.833 ns, with a table of passes
+       and the first error of each miss
    * - ``make regress-bad``
-     - the regression seen failing on a copy of the RTL with a planted
-       fault, and reporting runs cut short as having no verdict
+     - the regression seen failing on a copy of ECO 3's patched RTL with a
+       planted fault, and reporting runs cut short as having no verdict
    * - ``make bench-bad-stimulus``, ``bench-bad-reset-bound``,
        ``bench-bad-write-bound``, ``bench-bad-write-waits``,
        ``bench-bad-window-fill``

@@ -4,8 +4,31 @@ Verification
 The slice is verified by the self-checking testbench tb/voq_slice_tb.sv and
 its reference model tb/voq_ref_model.sv (spec.rst, Verification). A
 functional ECO changes a copy of both through a patch in eco/, which make
-applies on top of the earlier ECOs' patches. This document covers the bench
-of functional ECO 2.
+applies on top of the earlier ECOs' patches. This document covers the seed
+regression and the bench of functional ECO 2.
+
+Seed regression
+---------------
+
+The seed regression judges the RTL and testbench that a chip integrates:
+the copies in build/eco3/src, with the patches of ECO 1, ECO 2 and ECO 3
+applied. ``make regress`` makes them with ``make eco3-src``, builds the bench
+from the files that design_eco3.json lists, and runs every test named in
+that description's bench runs over the seeds and periods that the
+specification gives (Verification). CI's regress chain runs the same copy.
+ECO 3 has no testbench patch yet, so the copy holds ECO 2's testbench and
+the regression runs its twelve tests. A test that is added to
+design_eco3.json is run without a change to the regression.
+
+``make regress-bad`` plants its egress data fault in a copy of the same RTL
+and builds it with the same testbench. To run the regression on another
+description, name it and the target that makes its sources, for example
+``make regress REGRESS_DESIGN=design.json REGRESS_SOURCES=`` for the frozen
+RTL.
+
+No regression run on ECO 3's copy is recorded yet. The run record
+regress_1 gives the figures of the frozen RTL with the bench of release
+1.1.1.
 
 ECO 2 testbench
 ---------------
