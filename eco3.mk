@@ -69,7 +69,10 @@ ECO3_LAYERS := M2-M7
 # Reach of the new wire: the changed end points' slack less this margin and a spare gate's delay at each level, at
 # this delay of an SLVT x1 drive into wire (specification, Spare cells)
 ECO3_REACH_SETTINGS = ECO_MARGIN_PS=20 ECO_WIRE_PS_PER_UM=1.0 ECO_GATE_PS=25
-ECO3_SETTINGS = $(ECO3_REACH_SETTINGS) ECO_LAYERS=$(ECO3_LAYERS)
+# At most this many gates from one spare group: the first run took up to eight from each of the few groups beside the
+# crossings, and the router could not fit their new wires among the held ones there (457 markers)
+ECO3_GROUP_SETTINGS = ECO_GROUP_LIMIT=4
+ECO3_SETTINGS = $(ECO3_REACH_SETTINGS) $(ECO3_GROUP_SETTINGS) ECO_LAYERS=$(ECO3_LAYERS)
 
 $(ECO3_DIR)/eco3.stamp: FORCE
 	@mkdir -p $(ECO3_DIR)

@@ -153,6 +153,10 @@ if {$reach <= 0} {
 }
 
 # Choose for each gate the nearest usable spare of its kind to the pins that it joins
+# A group limit above 0 caps the gates taken from one spare group, so that a large change spreads over several
+# groups instead of filling the few nearest, whose pins and new wires would crowd the same tracks.
+set group_limit [expr {[info exists ::env(ECO_GROUP_LIMIT)] ? $::env(ECO_GROUP_LIMIT) : 0}]
+set group_used [dict create]
 set chosen [dict create]
 set taken [dict create]
 set place_of [dict create]
@@ -211,6 +215,9 @@ foreach gate $gates {
         if {[dict exists $taken $name]} {
             continue
         }
+        if {$group_limit > 0 && [dict exists $group_used $group] && [dict get $group_used $group] >= $group_limit} {
+            continue
+        }
         set distance [expr {abs($x - $anchor_x) + abs($y - $anchor_y)}]
         if {$distance < $best_distance} {
             set best_distance $distance
@@ -222,6 +229,7 @@ foreach gate $gates {
     }
     lassign $best name x y group
     dict set taken $name 1
+    dict incr group_used $group
     dict set chosen $id $best
     dict set place_of $id [list $x $y]
     set length 0.0
