@@ -71,13 +71,15 @@ ECO3_LAYERS := M2-M7
 ECO3_REACH_SETTINGS = ECO_MARGIN_PS=20 ECO_WIRE_PS_PER_UM=1.0 ECO_GATE_PS=25
 # At most this many gates from one spare group: the first run took up to eight from each of the few groups beside the
 # crossings, and the router could not fit their new wires among the held ones there (457 markers)
-ECO3_GROUP_SETTINGS = ECO_GROUP_LIMIT=4
-ECO3_SETTINGS = $(ECO3_REACH_SETTINGS) $(ECO3_GROUP_SETTINGS) ECO_LAYERS=$(ECO3_LAYERS)
+ECO3_GROUP_SETTINGS = ECO_GROUP_LIMIT=6
+# Route the changed nets incrementally, so that the router may take up neighbouring nets at a marker on M2 to M7: the
+# held route of the first runs left 457 and 1200 markers among the fixed wires
+ECO3_SETTINGS = $(ECO3_REACH_SETTINGS) $(ECO3_GROUP_SETTINGS) ECO_LAYERS=$(ECO3_LAYERS) ECO_ROUTE=incremental
 
-$(ECO3_DIR)/eco3.stamp: FORCE
+$(ECO3_DIR)/eco3.stamp: FORCE eco3-src
 	@mkdir -p $(ECO3_DIR)
-	@scripts/stamp.sh update $@ "$(ECO3_SETTINGS) THREADS=$(ECO3_THREADS)" $(METAL_ECO_SCRIPTS) $(ECO3_PATCHES) \
-	    $(ECO3_SRC)/patched.stamp
+	@scripts/stamp.sh update $@ "$(ECO3_SETTINGS) THREADS=$(ECO3_THREADS)" $(METAL_ECO_SCRIPTS) eco/eco3/rtl.patch \
+	    $(ECO3_RTL_FILES)
 
 # Plan the change, map it onto usable spares, route it on metal alone and write the database
 $(ECO3_DIR)/eco3.odb: $(ECO3_BASE_DB) $(ECO3_SYNTH_NETLIST) $(SPARES_DIR)/spare_map.tsv $(ECO2_DIR)/used_spares.tsv \

@@ -40,6 +40,7 @@ python3 eco/metal/spare_plan.py --plan "$dir/plan.tsv" --libs "$ECO_LIBS" --pref
 exclude="$dir/exclude.txt"
 cp "$used" "$exclude"
 rounds=8
+[ "${ECO_ROUTE:-held}" = incremental ] && rounds=0
 for round in $(seq 1 $rounds); do
     echo "$ECO_NAME: round $round, connecting the spares, log $dir/connect.log"
     ECO_PLAN="$dir/spare_plan.tsv" ECO_EXCLUDE="$exclude" layout eco/metal/connect.tcl > "$dir/connect.log" 2>&1 || \
@@ -63,8 +64,24 @@ for round in $(seq 1 $rounds); do
         echo "$ECO_NAME: FAILED, rule markers after $rounds rounds"; exit 1
     fi
 done
-python3 eco/splice_def.py --placed "$dir/connected.def" --routed "$dir/held/held_route.def" \
-    --nets "$dir/changed_nets.txt" --out "$dir/routed.def"
+if [ "$rounds" -gt 0 ]; then
+    python3 eco/splice_def.py --placed "$dir/connected.def" --routed "$dir/held/held_route.def" \
+        --nets "$dir/changed_nets.txt" --out "$dir/routed.def"
+fi
+
+# Or join the spares once and route the changed nets incrementally, letting the router take up the nets of any marker
+# again on the same layers
+# A change of many gates can't be routed with every other wire held, because its new wires crowd the held ones.
+if [ "$rounds" -eq 0 ]; then
+    echo "$ECO_NAME: connecting the spares, log $dir/connect.log"
+    ECO_PLAN="$dir/spare_plan.tsv" ECO_EXCLUDE="$exclude" layout eco/metal/connect.tcl > "$dir/connect.log" 2>&1 || \
+        { tail -n 20 "$dir/connect.log"; echo "$ECO_NAME: connecting FAILED"; exit 1; }
+    grep -E '^connect:' "$dir/connect.log"
+    echo "$ECO_NAME: routing the changed nets incrementally on $ECO_LAYERS, log $dir/route.log"
+    layout eco/metal/route_changed.tcl > "$dir/route.log" 2>&1 || \
+        { tail -n 20 "$dir/route.log"; echo "$ECO_NAME: routing FAILED"; exit 1; }
+    grep -E '^route:|markers left' "$dir/route.log"
+fi
 
 # Write the database
 echo "$ECO_NAME: writing the database, log $dir/finish.log"
