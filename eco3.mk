@@ -175,3 +175,46 @@ signoff-eco3:
 .PHONY: views-eco3 views-eco3-update signoff-eco3 eco3-frozen-trial
 
 endif
+
+# Patched testbench of ECO 3: the short core reset test at NUM_BANKS = 16, and on ECO 2's RTL
+
+# Build without inlining in the compiler, as the regression does, on at most three threads
+ECO3_BUILD_OPTIONS := -CFLAGS -fno-inline -j 3
+ECO3_BENCH_FILES := sim/fakeram7_64x256.sv sim/fakeregfile_128x64.sv $(ECO3_SRC)/tb/voq_ref_model.sv \
+    $(ECO3_SRC)/tb/voq_slice_tb.sv
+ECO3_SHORT_PERIODS := 0.943 0.833
+
+# Run +test=short_reset on one build at both periods; $(1) build folder, $(2) label, $(3) pass or fail expected
+define eco3_short_runs
+	@failed=""; \
+	for period in $(ECO3_SHORT_PERIODS); do \
+	    log=$(1)/short_reset.$$period.log; \
+	    $(1)/obj/bench +test=short_reset +seed=13 +period_ns=$$period > $$log 2>&1; \
+	    last=$$(grep -v '^- ' $$log | tail -n 1); \
+	    grep -E '^(short core resets|counter reads|setting writes|readies)' $$log | sed 's/^/  /'; \
+	    if [ "$(3)" = pass ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	        echo "$(2): PASS at $$period ns"; \
+	    elif [ "$(3)" = fail ] && grep -q 'BENCH FAIL' $$log && \
+	        grep -qE 'but the readies|two reads of one tracked bank left|behind a refresh window left|not the count from before the reset' $$log; then \
+	        grep -E 'but the readies|two reads of one tracked bank left|behind a refresh window left|not the count from before' $$log | head -n 3 | sed 's/^/  /'; \
+	        echo "$(2): PASS at $$period ns, the test failed on the copies apart, as it must"; \
+	    else echo "$(2): FAIL at $$period ns, last line: $$last (see $$log)"; failed="$$failed $$period"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "$(2): FAIL at$$failed ns"; exit 1; fi
+endef
+
+# Run the short core reset test at NUM_BANKS = 16 on ECO 3's RTL at both periods
+ECO3_BENCH16_DIR := build/eco3/bench16
+eco3-bench16: BENCH_FILES := $(ECO3_BENCH_FILES)
+eco3-bench16: eco3-src
+	$(call build_bench,$(ECO3_BENCH16_DIR),$(ECO3_BUILD_OPTIONS) -DTRACKED_BANKS_16,$(ECO3_RTL_FILES))
+	$(call eco3_short_runs,$(ECO3_BENCH16_DIR),eco3-bench16,pass)
+
+# See the short core reset test fail on ECO 2's RTL, whose core takes a write's request as its load
+ECO3_BAD_DIR := build/eco3/bench-bad
+eco3-bench-bad: BENCH_FILES := $(ECO3_BENCH_FILES)
+eco3-bench-bad: eco3-src
+	$(call build_bench,$(ECO3_BAD_DIR),$(ECO3_BUILD_OPTIONS),$(ECO2_RTL_FILES))
+	$(call eco3_short_runs,$(ECO3_BAD_DIR),eco3-bench-bad,fail)
+
+.PHONY: eco3-bench16 eco3-bench-bad

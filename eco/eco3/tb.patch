@@ -1,9 +1,16 @@
-ECO 3: a test of short core resets that meet setting writes and counter reads, applied with patch -p1 to the copy that ECO 2's patches made
+ECO 3: a test of short core resets that meet setting writes and counter reads, run after the core reset test, applied with patch -p1 to the copy that ECO 2's patches made
 
 diff -ruN a/tb/voq_slice_tb.sv b/tb/voq_slice_tb.sv
 --- a/tb/voq_slice_tb.sv
 +++ b/tb/voq_slice_tb.sv
-@@ -16,7 +16,15 @@
+@@ -10,13 +10,21 @@
+ `endif
+ 
+   localparam int READ_WAIT_LIMIT_RESET = 320;
+-  localparam int WATCHDOG_CYCLES = 150000;
++  localparam int WATCHDOG_CYCLES = 250000;
+   localparam int COUNTER_ABORT_EDGES = 8;
+   localparam int T_RC_RESET = 16;
    localparam int T_RFC_RESET = 200;
    localparam int WRITE_ABORT_EDGES = 9;
    localparam int LOAD_WRITE_ABORT_EDGES = 11;
@@ -494,7 +501,16 @@ diff -ruN a/tb/voq_slice_tb.sv b/tb/voq_slice_tb.sv
    // Give up on a hang
    initial begin
      #1;
-@@ -5042,6 +5504,7 @@
+@@ -5037,11 +5499,15 @@
+       "refresh_all": test_refresh_all();
+       "wrap": test_wrap();
+       "trc63": test_trc63();
+-      "core_reset": test_core_reset();
++      "core_reset": begin
++        test_core_reset();
++        test_short_reset();
++      end
+       "fab_reset": test_fab_reset();
        "overlap_reset": test_overlap_reset();
        "registers": test_registers();
        "reuse_violation": test_reuse_violation();

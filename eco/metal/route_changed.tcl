@@ -35,8 +35,12 @@ foreach name [split [read $names_file] \n] {
     }
     set iterm [lindex [$net getITerms] 0]
     if {$iterm ne ""} {
+        set inst [$iterm getInst]
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
         $iterm disconnect
         $iterm connect $net
+        $inst setDoNotTouch $held
     }
     incr count
 }
