@@ -996,15 +996,32 @@ that gets ERROR changes nothing.
      - ERROR after 4 wait states, refused by the counter crossing, or after
        9 (12 with third edges) as the first transfer after a fab reset
    * - the core enters reset while a setting write or a counter read waits
-     - ERROR by the 8th rising edge of fab_clk after core_rst_n falls for a
-       counter read and by the 9th for a setting write. While the access
-       waits for the view's reload after a fab reset, by the 13th for a
-       counter read and the 10th for a setting write. For a setting write
-       that waits behind the core's configuration load, by the 10th. A short
-       core reset can instead end a waiting setting write with OKAY (below)
+     - ERROR by the edge that the next table gives, or OKAY in the cases
+       given below it
 
-Each bound counts the edge that ends the second ERROR cycle. The bound of a
-counter read adds up as follows:
+For an access that waits when core_rst_n falls, the table gives the latest
+rising edge of fab_clk, counted from that fall, at which the second ERROR
+cycle ends. The bounds hold with a third edge in any of the synchronizers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - Access that waits
+     - ERROR by edge
+   * - read of a counter
+     - 8
+   * - write of a setting
+     - 11
+   * - read of a counter that waits for the view's reload after a fab reset
+     - 13
+   * - write of a setting that waits for the view's reload after a fab
+       reset
+     - 12
+   * - write of a setting that waits behind the core's configuration load
+     - 12
+
+The bound of a counter read adds up as follows:
 
 - 1 edge, because the core drops its side of the handshake within four
   core_clk cycles (3.8 ns) of core_rst_n falling, which is less than one
@@ -1072,29 +1089,63 @@ read because STATUS bit 2 is low, three edges later:
 A setting write that you offer while the core loads its configuration after a
 reset waits until the load ends (Requests that meet). When the core enters
 reset during the load, the fab domain ends the load without a result and
-refuses the waiting write at that edge, within the bound of a setting write.
-When the core had answered the load just before its reset took effect, the
-fab domain ends the load as usual and refuses the write once it sees the core
-in reset:
+notes the reset. It refuses the waiting write once it is idle again:
 
 - 1 edge, as for the counter read,
-- 2 or 3 edges of the two-flop synchronizer into fab_clk, at the last of
-  which the fab domain takes the load's acknowledge,
-- 1 edge at which it ends the load,
+- 2 or 3 edges of the two-flop synchronizer into fab_clk,
+- 1 edge at which the fab domain ends the load,
+- 1 edge at which it closes the load,
 - 1 edge at which it sees the acknowledge low,
-- 1 edge at which it refuses the waiting write, because it sees the core in
-  reset, and reports the ERROR to the slave,
+- 1 edge at which it refuses the write and reports the ERROR to the slave,
 - 1 edge at which the slave raises ahb_hresp,
 - 2 edges of the ERROR response.
 
-A core reset shorter than about 20 core_clk cycles can also be over before
-the fab domain takes up a setting write that waits for the view's reload or
-behind the core's load. The write then waits for the load that follows the
-reset and is taken after it, so it ends with OKAY and both copies hold the
-written value. The fab domain starts that load by the 9th edge after
-core_rst_n falls. For a reload that the reset cut off, this adds up as
-follows, and a load that the core had answered just before its reset gives
-the same bound:
+When the core had answered the load just before its reset took effect, the
+fab domain takes the acknowledge at the last edge of the synchronizer and
+closes the load as usual. It notes the reset while it closes the load or
+waits for the acknowledge to fall, and refuses the write one edge earlier.
+
+The copy's valid flag falls with the core's reset but reaches the fab domain
+through a synchronizer of its own. When that synchronizer takes two edges and
+those of the core's reset and of its side of the handshake take three, the
+fab domain sees the copy invalid one edge before it sees the core in reset.
+It then starts a load ahead of a setting write that waits for it, and a reset
+of a few core_clk cycles can be over in time for the core to answer that
+load. The write is refused as follows:
+
+- 1 edge, as for the counter read,
+- 2 edges of the valid flag's synchronizer,
+- 1 edge at which the fab domain starts the load,
+- 1 edge at which it ends the load, because the core's side of the handshake
+  has fallen, after a third edge of its synchronizer,
+- 1 edge at which it closes the load and notes the reset,
+- 2 edges in which it waits for the acknowledge of that load to fall,
+- 1 edge at which it refuses the write and reports the ERROR to the slave,
+- 1 edge at which the slave raises ahb_hresp,
+- 2 edges of the ERROR response.
+
+This gives the 12th edge for a write that waits behind the core's load,
+because the fab domain can have closed that load just before it sees the
+copy invalid. It gives the same for a write that waits for the view's reload
+and that the slave takes up at the first edge after core_rst_n falls, as the
+reload ends, because that write reaches the fab domain at the 4th edge. One
+that the slave takes up later reaches the fab domain after it has seen the
+core in reset. A setting write that waits on the core's answer has reached
+the fab domain by the 3rd edge. The load can start ahead of it only when the
+valid flag fell before the first edge, so the write ends one edge earlier, by
+the 11th edge.
+
+A short core reset can also be over before a setting write reaches the fab
+domain. This can happen to a write that waits for the view's reload, because
+the slave holds it until the reload ends, and to a write whose address phase
+comes after core_rst_n falls but before the fab domain sees the reset. The
+write then waits for the load that follows the reset and is taken after it,
+so it ends with OKAY, and both copies hold the written value. This needs a
+core reset shorter than about 20 core_clk cycles. A write that waits on the
+core's answer or behind the core's load when the core enters reset never
+waits for a later load. For a reload that the reset cut off, the fab domain
+starts that load by the 9th edge after core_rst_n falls, and a reload that
+the core had answered just before its reset gives the same bound:
 
 - 1 edge, as for the counter read,
 - 2 or 3 edges of the two-flop synchronizer into fab_clk,
@@ -1106,7 +1157,8 @@ the same bound:
 The write then takes the load's handshake, 4 or 5 edges to its own request,
 its own handshake, and 3 edges in which the crossing reports it done, the
 slave raises ahb_hreadyout and the data phase ends. It ends by the 27th edge
-(20 when each synchronizer takes two edges).
+(20 when each synchronizer takes two edges). A write whose address phase
+comes after core_rst_n falls ends within the same bound.
 
 Databases before ECO 3 can leave the core's copy apart from the register
 file's view after a core reset of under about 10 core_clk cycles that meets a
