@@ -71,8 +71,8 @@ ECO2_LAYERS := M2-M7
 ECO2_REACH_SETTINGS = ECO_MARGIN_PS=20 ECO_WIRE_PS_PER_UM=1.0 ECO_GATE_PS=25
 ECO2_SETTINGS = $(ECO2_REACH_SETTINGS) ECO_LAYERS=$(ECO2_LAYERS)
 METAL_ECO_SCRIPTS := eco/metal/stage.sh eco/metal/scope.py eco/metal/marker_spares.py eco/metal/without_spares.py \
-    eco/eco1/graft_plan.py eco/metal/spare_plan.py eco/metal/connect.tcl eco/metal/finish.tcl eco/metal/route_changed.tcl eco/held_route.tcl \
-    eco/splice_def.py eco/common.tcl flow/corners.tcl flow/clock_report.tcl $(PNR_HOOKS) $(FUNC_SDC)
+    eco/eco1/graft_plan.py eco/metal/spare_plan.py eco/metal/connect.tcl eco/metal/finish.tcl eco/metal/marker_nets.py \
+    eco/held_route.tcl eco/splice_def.py eco/common.tcl flow/corners.tcl flow/clock_report.tcl $(PNR_HOOKS) $(FUNC_SDC)
 
 $(ECO2_DIR)/eco2.stamp: FORCE
 	@mkdir -p $(ECO2_DIR)

@@ -72,9 +72,11 @@ ECO3_REACH_SETTINGS = ECO_MARGIN_PS=20 ECO_WIRE_PS_PER_UM=1.0 ECO_GATE_PS=25
 # At most this many gates from one spare group: the first run took up to eight from each of the few groups beside the
 # crossings, and the router could not fit their new wires among the held ones there (457 markers)
 ECO3_GROUP_SETTINGS = ECO_GROUP_LIMIT=6
-# Route the changed nets incrementally, so that the router may take up neighbouring nets at a marker on M2 to M7: the
-# held route of the first runs left 457 and 1200 markers among the fixed wires
-ECO3_SETTINGS = $(ECO3_REACH_SETTINGS) $(ECO3_GROUP_SETTINGS) ECO_LAYERS=$(ECO3_LAYERS) ECO_ROUTE=incremental
+# Route the nets at a marker away from the used spares again with the changed nets in the next round: the held route
+# of the first runs left 457 and 1,200 markers among the fixed wires, and an incremental route of the whole design
+# left thousands
+ECO3_ROUTE_SETTINGS = ECO_FREE_MARKER_NETS=1
+ECO3_SETTINGS = $(ECO3_REACH_SETTINGS) $(ECO3_GROUP_SETTINGS) $(ECO3_ROUTE_SETTINGS) ECO_LAYERS=$(ECO3_LAYERS)
 
 $(ECO3_DIR)/eco3.stamp: FORCE eco3-src
 	@mkdir -p $(ECO3_DIR)

@@ -12,10 +12,12 @@ diff -ruN a/tb/voq_slice_tb.sv b/tb/voq_slice_tb.sv
    localparam int COUNTER_ABORT_EDGES = 8;
    localparam int T_RC_RESET = 16;
    localparam int T_RFC_RESET = 200;
-   localparam int WRITE_ABORT_EDGES = 9;
-   localparam int LOAD_WRITE_ABORT_EDGES = 11;
+-  localparam int WRITE_ABORT_EDGES = 9;
+-  localparam int LOAD_WRITE_ABORT_EDGES = 11;
++  localparam int WRITE_ABORT_EDGES = 11;
++  localparam int LOAD_WRITE_ABORT_EDGES = 12;
 +  localparam int RELOAD_COUNTER_ABORT_EDGES = 13;
-+  localparam int RELOAD_WRITE_ABORT_EDGES = 14;
++  localparam int RELOAD_WRITE_ABORT_EDGES = 12;
    localparam int SETTING_WRITE_WAITS = 8;
 +  localparam int READY_RISE_FAB_CYCLES = 32;
 +  localparam int SHORT_T_RC_LOW = 10;

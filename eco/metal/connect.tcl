@@ -355,6 +355,3 @@ close $nets_file
 puts "connect: [dict size $changed] nets change, their old wires on [lsort [dict keys $layers]]"
 
 write_def $results_dir/connected.def
-if {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "incremental"} {
-    write_db $results_dir/connected.odb
-}

@@ -39,13 +39,18 @@ python3 eco/metal/spare_plan.py --plan "$dir/plan.tsv" --libs "$ECO_LIBS" --pref
 # A used spare at a rule marker of the route is left out, and the spares are chosen and routed again.
 exclude="$dir/exclude.txt"
 cp "$used" "$exclude"
+extra="$dir/extra_nets.txt"
+: > "$extra"
 rounds=8
-[ "${ECO_ROUTE:-held}" = incremental ] && rounds=0
 for round in $(seq 1 $rounds); do
     echo "$ECO_NAME: round $round, connecting the spares, log $dir/connect.log"
     ECO_PLAN="$dir/spare_plan.tsv" ECO_EXCLUDE="$exclude" layout eco/metal/connect.tcl > "$dir/connect.log" 2>&1 || \
         { tail -n 20 "$dir/connect.log"; echo "$ECO_NAME: connecting FAILED"; exit 1; }
     grep -E '^connect:' "$dir/connect.log"
+    if [ -s "$extra" ]; then
+        sort -u "$dir/changed_nets.txt" "$extra" -o "$dir/changed_nets.txt"
+        echo "$ECO_NAME: round $round, $(wc -l < "$extra") nets at earlier markers are routed again with the changed nets"
+    fi
     echo "$ECO_NAME: round $round, routing the changed nets on $ECO_LAYERS with every other wire held, log $dir/route.log"
     if HELD_DEF="$dir/connected.def" HELD_DIR="$dir/held" HELD_NETS="$dir/changed_nets.txt" HELD_LAYERS="$ECO_LAYERS" \
         HELD_PROBE_PREFIX= layout eco/held_route.tcl > "$dir/route.log" 2>&1; then
@@ -56,32 +61,25 @@ for round in $(seq 1 $rounds); do
     if ! grep -q 'design rule markers after routing' "$dir/route.log" || [ ! -s "$markers" ]; then
         tail -n 20 "$dir/route.log"; echo "$ECO_NAME: routing FAILED"; exit 1
     fi
-    spares=$(python3 eco/metal/marker_spares.py --markers "$markers" --used "$dir/used_spares.tsv" \
-        --map "$ECO_SPARE_MAP") || { tail -n 20 "$dir/route.log"; echo "$ECO_NAME: routing FAILED"; exit 1; }
-    echo "$spares" | sed "s/^/$ECO_NAME: round $round, a rule marker at the used spare /; s/\$/, which is left out/"
-    echo "$spares" >> "$exclude"
+    if spares=$(python3 eco/metal/marker_spares.py --markers "$markers" --used "$dir/used_spares.tsv" \
+        --map "$ECO_SPARE_MAP" 2> "$dir/marker_spares.log"); then
+        echo "$spares" | sed "s/^/$ECO_NAME: round $round, a rule marker at the used spare /; s/\$/, which is left out/"
+        echo "$spares" >> "$exclude"
+    elif [ "${ECO_FREE_MARKER_NETS:-0}" = 1 ]; then
+        # A marker away from the used spares lies among held wires, so the nets that it names are freed
+        python3 eco/metal/marker_nets.py --markers "$markers" >> "$extra" || \
+            { echo "$ECO_NAME: routing FAILED"; exit 1; }
+        sort -u "$extra" -o "$extra"
+        echo "$ECO_NAME: round $round, $(grep -c '^violation type:' "$markers") markers, $(wc -l < "$extra") nets at them freed"
+    else
+        cat "$dir/marker_spares.log"; tail -n 20 "$dir/route.log"; echo "$ECO_NAME: routing FAILED"; exit 1
+    fi
     if [ "$round" -eq "$rounds" ]; then
         echo "$ECO_NAME: FAILED, rule markers after $rounds rounds"; exit 1
     fi
 done
-if [ "$rounds" -gt 0 ]; then
-    python3 eco/splice_def.py --placed "$dir/connected.def" --routed "$dir/held/held_route.def" \
-        --nets "$dir/changed_nets.txt" --out "$dir/routed.def"
-fi
-
-# Or join the spares once and route the changed nets incrementally, letting the router take up the nets of any marker
-# again on the same layers
-# A change of many gates can't be routed with every other wire held, because its new wires crowd the held ones.
-if [ "$rounds" -eq 0 ]; then
-    echo "$ECO_NAME: connecting the spares, log $dir/connect.log"
-    ECO_PLAN="$dir/spare_plan.tsv" ECO_EXCLUDE="$exclude" layout eco/metal/connect.tcl > "$dir/connect.log" 2>&1 || \
-        { tail -n 20 "$dir/connect.log"; echo "$ECO_NAME: connecting FAILED"; exit 1; }
-    grep -E '^connect:' "$dir/connect.log"
-    echo "$ECO_NAME: routing the changed nets incrementally on $ECO_LAYERS, log $dir/route.log"
-    layout eco/metal/route_changed.tcl > "$dir/route.log" 2>&1 || \
-        { tail -n 20 "$dir/route.log"; echo "$ECO_NAME: routing FAILED"; exit 1; }
-    grep -E '^route:|markers left' "$dir/route.log"
-fi
+python3 eco/splice_def.py --placed "$dir/connected.def" --routed "$dir/held/held_route.def" \
+    --nets "$dir/changed_nets.txt" --out "$dir/routed.def"
 
 # Write the database
 echo "$ECO_NAME: writing the database, log $dir/finish.log"
