@@ -45,7 +45,7 @@ diff -ruN a/tb/voq_slice_tb.sv b/tb/voq_slice_tb.sv
        end
        if (window_open) begin
          window_reads++;
-@@ -4840,6 +4851,457 @@
+@@ -4840,6 +4851,461 @@
      reuse_guard = 1;
    endtask
  
@@ -367,9 +367,13 @@ diff -ruN a/tb/voq_slice_tb.sv b/tb/voq_slice_tb.sv
 +    int most_error_edges [4][2];
 +    int most_okay_edges [4][2];
 +    real worst_rise;
++
++    // Start again from the traffic and partners of a fresh run, since the core reset test runs first
++    expect_live = 0;
++    traffic_defaults();
++    reset_partners();
 +    start_up();
-+    reg_write(T_RC, SHORT_T_RC_LOW, 0);
-+    reg_write(T_RFC, SHORT_T_RFC_LOW, 0);
++    configure(SHORT_T_RC_LOW, SHORT_T_RFC_LOW, 19'h0, 19'h7FFFF);
 +    reg_write(CTL_CREDITS, SHORT_CTL_CREDITS, 0);
 +    enable();
 +
@@ -503,7 +507,7 @@ diff -ruN a/tb/voq_slice_tb.sv b/tb/voq_slice_tb.sv
    // Give up on a hang
    initial begin
      #1;
-@@ -5037,11 +5499,15 @@
+@@ -5037,11 +5503,15 @@
        "refresh_all": test_refresh_all();
        "wrap": test_wrap();
        "trc63": test_trc63();
