@@ -284,3 +284,31 @@ Sign-off's drc check judges a sample of the die's 360 windows in each run.
 No extra draws were run on the two spare databases or the two ECO 2
 databases, so each has been judged only on the windows of its own sign-off
 runs, which the runs records give.
+
+Functional ECO 3
+================
+
+ECO 3 databases not built
+-------------------------
+
+ECO 3's metal-only route does not close at either grade, so there is no ECO 3
+database, no views and no sign-off run, and the ECO 2 databases that you
+integrate keep the fault of short core resets (release notes). The plan maps
+onto 140 spare gates at 1.06 GHz and 156 at 1.2 GHz. With every other wire
+held, the changed nets left 2,128 and 2,388 markers, and freeing the nets at
+the markers made the count grow each round. An incremental route of the whole
+database left 6,003 markers (runs/eco3_1.rst). signoff/pending lists both
+ECO 3 configurations, and ``make signoff`` fails at them.
+
+Bench checks of the short core reset test
+-----------------------------------------
+
+The test checks the bound of every ERROR, but a setting write that waits for
+the view's reload and ends with OKAY is printed and not held to the bound of
+Errors. On the ECO 2 RTL the test stops at the bench's limit of 20 errors
+within its first pulse width, so the 9 and 10 cycle pulses were not run on the
+faulty RTL. The
+bench's synchronizers always take two edges. The third-edge bounds of Errors
+were checked only in a model of the slave, the register file and both
+crossings with each synchronizer's depth fixed for a whole case, not in the
+bench.

@@ -47,6 +47,45 @@ integration.rst tells you how to integrate each of them.
      - route_9, the first release
      - runs/release_1.rst, runs/signoff_4.rst
 
+Short core resets in every release
+==================================
+
+Every release, 1.0 to 1.4, has a fault in its configuration and counter
+crossings that functional ECO 3 repairs (spec.rst, Functional ECO 3). ECO 3's
+RTL and testbench are complete, but its databases are not built yet
+(runs/eco3_1.rst), so the databases that you integrate still have the fault.
+It needs a core reset of about 8 to 10 core_clk cycles that falls during an
+AHB access, roughly 7.5 to 10 ns before the configuration crossing starts a
+setting write, or during a counter read that waits for the view's reload
+after a fab reset. The cases seen in simulation of the ECO 2 RTL, at both
+NUM_BANKS settings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Access met by the reset
+     - Outcome
+   * - write of CTRL with ENABLE = 0 while ENABLE is 1
+     - ERROR, and CTRL reads 1, but ing_ready and req_ready stay low until
+       CTRL is written again
+   * - write of T_RFC = 0x38 over 200
+     - ERROR, and T_RFC reads 200, but a refresh window holds reads of its
+       bank for 56 cycles
+   * - write of T_RC = 0x19 over 16
+     - ERROR, and T_RC reads 16, but reads of one bank are spaced 25 cycles
+       apart
+   * - counter read as the first transfer after a fab reset
+     - OKAY with the value 0, a snapshot from after the reset, at the 13th
+       fab_clk edge after core_rst_n falls
+
+The core then runs on a value that the registers do not show. Any later
+setting write that completes with OKAY copies the whole view into the core
+again, so writing any setting once STATUS bit 2 reads 1 after a core reset
+brings the two copies back together. Holding core_rst_n low for longer than
+the minimum of 8 cycles narrows the window, but no length that closes it was
+measured.
+
 Release 1.4
 ===========
 

@@ -2186,13 +2186,13 @@ Implementation
 --------------
 
 ECO 2 is a metal-only change on the spare databases of both grades, made by
-``make eco2`` (``GRADE=1200`` for the grade) from the scripts in eco/eco2/.
+``make eco2`` (``GRADE=1200`` for the grade) from the scripts in eco/metal/.
 The RTL and the bench change only as patches (eco/eco2/rtl.patch and
 eco/eco2/tb.patch), applied on top of ECO 1's in a copy (``make eco2-src``),
 so rtl/ and tb/ stay as released. The stage runs these steps, each from the
 database or files that the step before wrote:
 
-#. Scope. eco/eco2/scope.py reads the patch and the patched RTL and takes
+#. Scope. eco/metal/scope.py reads the patch and the patched RTL and takes
    the units whose logic the patch changes and the readers of their new
    outputs: u_cnt_sync and u_counters. The inserted scan ports and the
    ``spare_*`` cells are outside it (RV-24).
@@ -2203,10 +2203,10 @@ database or files that the step before wrote:
    scope keep their routed logic. At both grades the plan finds four changed
    end points, the enables (ENA) of the clock gates clockgate$_19 to $_22
    that gate counter 7, and no new register or clock gate.
-#. Mapping. eco/eco2/spare_plan.py maps the plan's new cells onto the spare
+#. Mapping. eco/metal/spare_plan.py maps the plan's new cells onto the spare
    masters (inverter, NAND2, NOR2, AO21) and proves each mapped cell equal
    to the plan's cell.
-#. Choice of spares. eco/eco2/connect.tcl reads the spare map of the spare
+#. Choice of spares. eco/metal/connect.tcl reads the spare map of the spare
    stage and counts as usable only spares whose every pin was reached there
    and that no earlier route marked. From the changed end points' setup
    slack at SS, which already holds the clock gate's earlier clock, it
@@ -2219,7 +2219,7 @@ database or files that the step before wrote:
    every other net's wiring held as fixed shapes, and eco/splice_def.py
    splices their wiring into the database. A used spare at a rule marker is
    left out and the choice and route run again, up to eight rounds.
-#. Database. eco/eco2/finish.tcl holds the spares and ties, writes the
+#. Database. eco/metal/finish.tcl holds the spares and ties, writes the
    database and netlist and checks antennas. make then times both modes at
    SS and FF (RV-21) and fails on any new or deeper violation against the
    spare database timed the same way (eco/time_compare.py), and streams the
@@ -2250,3 +2250,102 @@ to V6 and M2 to M7. A trial configuration with keep reduced to base layers
 and placement and an empty except list (``make eco2-frozen-trial``) passes the
 frozen check at both grades, so the ECO added, removed, moved and resized no
 cell and changed no base layer.
+
+Functional ECO 3: short core resets at the crossings
+====================================================
+
+Functional ECO 3 repairs the configuration and counter crossings for a core
+reset that is over before the fab domain sees it. The status that the fab
+domain decides on follows a core reset through the core's reset synchronizer
+and two or three fab_clk edges, so a reset of 8 to 10 core_clk cycles can
+start and end inside that delay. Before the change such a reset could leave
+the core's copy of the configuration apart from the register file's view,
+and a counter read could return a snapshot taken after the reset. The RTL
+stays frozen. The change is a patch (eco/eco3/rtl.patch) that make applies on
+top of ECO 2's patches to a copy in build/eco3/src (``make eco3-src``), and
+it goes into both ECO 2 databases as a metal-only ECO.
+
+Behaviour
+---------
+
+- The core refuses a setting write whose request reaches it while its copy
+  is invalid. After a core reset only the load that the fab domain starts
+  once it sees the copy invalid fills the copy. Before the change the core
+  took the write's request as its load and kept the written value, while the
+  fab domain, seeing the reset late, ended the write with ERROR and put the
+  old value back into the view.
+- The counter crossing refuses a read while the core is in reset or has not
+  loaded its configuration since (STATUS bit 2 low). The loaded flag falls
+  with every core reset and rises only after a load that starts once the fab
+  domain has seen the reset, so a reset too short for the reset status to
+  still show it is caught too.
+- A setting write that waits for the view's reload or behind the core's
+  load is refused when a core reset cuts that handshake off, or follows it
+  before the fab domain has closed it. The view never takes such a write.
+
+voq_slice ports and registers gives the outcomes and their bounds (Errors,
+Timing, Overlapping resets).
+
+Logic of the change
+-------------------
+
+- voq_cfg_sync, core side: the refusal term gains the write flag of the
+  request ANDed with the inverted copy-valid flag. The write flag is a fab_clk
+  register that holds the kind of request while the request is up, like the
+  view, and the core reads it only in the cycle after it takes the
+  synchronized request. The signoff configurations list it as a qualified
+  crossing.
+- voq_cfg_sync, fab side: the abort flag is also set when the fab domain sees
+  the core in reset while it closes a reload or load, and a waiting write is
+  refused in IDLE when the core is in reset or such a handshake was cut off,
+  ahead of the load. The flag clears in IDLE while no write waits.
+- voq_cnt_sync: the read is refused in IDLE unless the core is out of reset
+  and loaded. The loaded status comes from the configuration crossing's
+  synchronizer, so no new signal crosses the clock domains.
+- No register is added. The synthesized netlist changes at 25 end points:
+  registers of both crossings' state machines, the enables of the view's
+  clock gate, the copy's clock gate and the three clock gates of the write's
+  backup register.
+
+Timing of the change
+--------------------
+
+The fab side's new terms are fab_clk paths of 4 ns. The core side's new term
+reads the write flag, which is stable from the request's rise until the fab
+domain has seen the acknowledge, so the path from it is a qualified crossing
+and needs no exception; the rest of the term is core_clk logic in front of the
+copy's clock gate and the refusal register. The ECO adds no timing exception.
+
+Implementation
+--------------
+
+ECO 3 runs the metal-only stage of ECO 2 (Functional ECO 2, Implementation)
+on the ECO 2 database of each grade (``make eco3``, ``GRADE=1200`` for the
+grade), with these differences:
+
+- The spares that ECO 2 uses are working logic. They stay in the netlist that
+  the plan compares, and the choice leaves them out.
+- The plan changes 25 end points at both grades and maps onto 140 spare gates
+  at 1.06 GHz and 156 at 1.2 GHz, far more than ECO 2's five or eleven, so
+  the choice takes at most six gates from one spare group.
+- A rule marker away from the used spares frees the nets that it names, and
+  the next round routes them again with the changed nets.
+
+The route does not close yet, so neither ECO 3 database exists. With every
+other wire held, the changed nets leave hundreds of markers among the fixed
+wires, and freeing the nets at the markers makes the count grow from round to
+round. An incremental route of the whole database, which may take up any
+signal net, left thousands. runs/eco3_1.rst gives the runs, and the open
+items of the README list what is missing. The ECO's RTL and testbench are
+complete and pass the bench, its mutants and coverage, and the equivalence
+check of its synthesis.
+
+Masks
+-----
+
+Each ECO 3 configuration's [frozen] table starts from the grade's ECO 2
+database, keeps ports, pins, pin order, outline, base layers, placement,
+clock tree and logic, and is to except the registers whose logic the plan
+changes (``make eco3-except``) once the layout exists. Its ``layers`` list
+holds V7, M8, V8 and M9, so the masks that ECO 3 may change are M1 (V1
+enclosures only), V1 to V6 and M2 to M7, as for ECO 2.

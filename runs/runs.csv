@@ -85,3 +85,7 @@ release_1_4,2026-12-23,18b5269,signoff,9.5,0.0,6.9,0,0,6471.1,43602,"make signof
 eco2_signoff_0,2026-12-22,6e5cf93,signoff,32.0,0.0,7.9,,0,6338.6,41151,"first make signoff-eco2 of voq_slice-eco2: SIGNOFF FAIL, 28 passed; frozen failed on 9 listed names that match no change (used spares and clock gates, fixed by 89067f5) and gatesim failed the workload compare from the seed1 and all-ones starts (fixed by f6bbb00); rows not kept; see eco2_1.rst"
 eco2_grade_probe,2026-12-22,89067f5,signoff,9.5,0.0,6.9,,0,6471.1,43602,"whole signoff run of voq_slice-1200-eco2 into its own folder, not recorded: SIGNOFF FAIL, 29 passed, gatesim failed the workload compare from the seed1 and all-ones starts as at 1.06 GHz; see eco2_1.rst"
 eco2_frozen_trial,2026-12-22,5493f53,frozen,,,,,,,,"make eco2-frozen-trial at both grades (keep base_layers and placement, empty except): PASS 6 of 6, 0 cells added, removed, moved or resized, 17 and 25 nets rerouted; the first form with M1 held failed layer/M1 on 17 and 25 V1 enclosures; see eco2_1.rst"
+eco3_route_1,2026-12-23,5c66a84,eco,,,,,457,,,"make eco3, 84 spare gates, held route of the changed nets with nearest spares: 457 markers (M2 and M3 shorts beside spare groups g10, g58, g62); see eco3_1.rst"
+eco3_route_2,2026-12-23,5c66a84,eco,,,,,1200,,,"the same with at most four gates from one spare group: 1,200 markers, longest new wire 276 um; see eco3_1.rst"
+eco3_route_3,2026-12-23,9d4ef89,eco,,,,,6003,,,"incremental route of the whole ECO 2 database with the changed nets marked: 12,012 violations after the first pass, 6,003 markers after the route; stopped; see eco3_1.rst"
+eco3_route_4,2026-12-23,c8ce38a,eco,,,,,9536,,,"held route of 140 gates (1.06 GHz) and 156 (1.2 GHz), at most six from a group, nets at markers freed each round: 2,128 then 9,536 markers at 1.06 GHz, 2,388 to 48,179 at 1.2 GHz in four rounds; stopped; see eco3_1.rst"
