@@ -17,7 +17,10 @@ Databases
 Nine routed databases are built from the RTL. The table gives the target
 that builds each, its sign-off configuration and the folder of its committed
 views. A chip integrates the two ECO 2 databases of release 1.4 (the README,
-Status).
+Status). Functional ECO 3 on the ECO 2 databases (``make eco3``,
+``signoff/voq_slice_eco3.toml`` and ``signoff/voq_slice_1200_eco3.toml``,
+views to go to ``views/eco3/`` and ``views/1200_eco3/``) is not in the table,
+because its route does not close yet (runs/eco3_1.rst).
 
 .. list-table::
    :header-rows: 1
@@ -79,7 +82,8 @@ Status).
 
 ``make signoff`` rebuilds all nine databases from the RTL, the two grades
 side by side with pinned thread counts, and runs the nine configurations and
-the project's own checks on each.
+the project's own checks on each. It then tries ECO 3 at both grades, which
+fails while ECO 3's route does not close.
 
 Continuous integration
 ======================
@@ -97,12 +101,12 @@ design, bench, mutant and coverage checks of the patched copy and the
 equivalence check of its synthesized netlist. For ECO 2 it runs the lock,
 design, bench, mutant and coverage checks of the patched copy (chain
 eco2-bench), and the equivalence check of its synthesized netlist followed by
-``make time-compare-bad`` (chain eco2-equivalence). These run as nine chains
-side by side, each with its thread count pinned and its log in
-``build/ci/``, and CI prints the time of every step and chain. The seven
-chains of release 1.3 passed in 376 seconds with HOME unset on a fresh clone
-of commit 6d3df93, alone on the machine (run ci_1_3), set by the early
-sign-off runs. The time of the nine chains is given in the README.
+``make time-compare-bad`` (chain eco2-equivalence). For ECO 3 it runs the
+same checks of its patched copy (chain eco3-bench) and the equivalence check
+of its synthesized netlist (chain eco3-equivalence). These run as eleven
+chains side by side, each with its thread count pinned and its log in
+``build/ci/``, and CI prints the time of every step and chain. The time of
+the eleven chains is given in the README.
 
 Targets
 =======
@@ -255,6 +259,26 @@ are listed in tools/README.rst, under Steps and tools.
      - the assertion seen firing in both tools on two copies of ECO 2's
        counters, one that keeps the larger value at the snapshot and one
        that restarts the mark at 0 (outside CI)
+   * - ``make eco3-src``, ``eco3-synth``, ``eco3-equivalence``
+     - the patched copy in ``build/eco3/src`` (ECO 2's copy with the patches
+       of eco/eco3/ applied in order), its synthesis, and the equivalence
+       check of that synthesis or of ``ECO3_NETLIST``
+   * - ``make eco3``
+     - functional ECO 3 on the ECO 2 database into ``build/eco3/``
+       (``GRADE=1200``: ``build/1200/eco3/``), on metal alone with the spares
+       that ECO 2 left; its route does not close yet
+   * - ``make eco3-except``, ``views-eco3``, ``views-eco3-update``,
+       ``signoff-eco3``
+     - as for ECO 2, once the ECO 3 database exists
+   * - ``make eco3-bench``
+     - the lock, design, bench, mutant and coverage checks of ECO 3's patched
+       copy, whose core reset run also sweeps short core resets
+   * - ``make eco3-bench16``
+     - the short core reset test at NUM_BANKS = 16 at 0.943 and 0.833 ns
+       (outside CI)
+   * - ``make eco3-bench-bad``
+     - the short core reset test seen failing on ECO 2's RTL at both periods
+       (outside CI)
    * - ``make time-compare-bad``
      - the timing judgement of ``make spares`` and ``make eco2`` seen failing
        on a new setup violation and on an unparsed line
