@@ -312,3 +312,15 @@ bench's synchronizers always take two edges. The third-edge bounds of Errors
 were checked only in a model of the slave, the register file and both
 crossings with each synchronizer's depth fixed for a whole case, not in the
 bench.
+
+Surviving mutant of ECO 3's counter crossing
+--------------------------------------------
+
+The mutant that holds the counter crossing's own core reset status at 1
+(u_cnt_sync.u_running_sync.q) survives ECO 3's bench, so the control draw
+catches 19 of 20 (make eco3-bench on commit 6f171de; 29 of 30 in the full
+draw, whose survivor is ECO 2's). Since ECO 3 the crossing also refuses a
+read while STATUS bit 2 is low, and bit 2 falls with every core reset, so the
+status only moves a refusal by an edge inside the bound of Errors, which no
+bench check measures. No better test was written yet.
+
