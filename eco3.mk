@@ -180,8 +180,8 @@ endif
 
 # Patched testbench of ECO 3: the short core reset test at NUM_BANKS = 16, and on ECO 2's RTL
 
-# Build in small compile units, as the sign-off bench does, which cuts the compile to minutes, on at most three threads
-ECO3_BUILD_OPTIONS := --output-groups 4 --output-split-cfuncs 1000 -j 3
+# Build without inlining in the compiler, as the regression does, on at most three threads
+ECO3_BUILD_OPTIONS := -CFLAGS -fno-inline -j 3
 ECO3_BENCH_FILES := sim/fakeram7_64x256.sv sim/fakeregfile_128x64.sv $(ECO3_SRC)/tb/voq_ref_model.sv \
     $(ECO3_SRC)/tb/voq_slice_tb.sv
 ECO3_SHORT_PERIODS := 0.943 0.833
