@@ -16,9 +16,10 @@ applied. ``make regress`` makes them with ``make eco3-src``, builds the bench
 from the files that design_eco3.json lists, and runs every test named in
 that description's bench runs over the seeds and periods that the
 specification gives (Verification). CI's regress chain runs the same copy.
-ECO 3 has no testbench patch yet, so the copy holds ECO 2's testbench and
-the regression runs its twelve tests. A test that is added to
-design_eco3.json is run without a change to the regression.
+ECO 3's testbench runs its short core reset sweep (short_reset) inside the
+core_reset test, so the twelve tests of design_eco3.json cover it at every
+seed. A test that is added to design_eco3.json is run without a change to
+the regression.
 
 ``make regress-bad`` plants its egress data fault in a copy of the same RTL
 and builds it with the same testbench. To run the regression on another
