@@ -324,3 +324,11 @@ read while STATUS bit 2 is low, and bit 2 falls with every core reset, so the
 status only moves a refusal by an edge inside the bound of Errors, which no
 bench check measures. No better test was written yet.
 
+Untraced retry_full miss in a seed regression
+---------------------------------------------
+
+On ECO 3's RTL with ECO 2's testbench, retry_full failed on seed 5 at
+0.833 ns with one read still unsent after 3,000 cycles (run regress_eco3_rtl,
+runs/regress_2.rst), while 767 runs passed. With ECO 3's testbench every run
+passed. The cause was not traced.
+

@@ -10,9 +10,10 @@ regression and the bench of functional ECO 2.
 Seed regression
 ---------------
 
-The seed regression judges the RTL and testbench that a chip integrates:
-the copies in build/eco3/src, with the patches of ECO 1, ECO 2 and ECO 3
-applied. ``make regress`` makes them with ``make eco3-src``, builds the bench
+The seed regression judges the RTL and testbench that ECO 3 delivers: the
+copies in build/eco3/src, with the patches of ECO 1, ECO 2 and ECO 3
+applied. The ECO 2 databases that a chip integrates until the ECO 3
+databases exist hold ECO 2's RTL, which this regression no longer runs. ``make regress`` makes them with ``make eco3-src``, builds the bench
 from the files that design_eco3.json lists, and runs every test named in
 that description's bench runs over the seeds and periods that the
 specification gives (Verification). CI's regress chain runs the same copy.
@@ -27,9 +28,11 @@ description, name it and the target that makes its sources, for example
 ``make regress REGRESS_DESIGN=design.json REGRESS_SOURCES=`` for the frozen
 RTL.
 
-No regression run on ECO 3's copy is recorded yet. The run record
-regress_1 gives the figures of the frozen RTL with the bench of release
-1.1.1.
+On ECO 3's RTL and testbench, seeds 1 to 32 at both periods passed 768 of
+768 runs (run regress_2). On ECO 3's RTL with ECO 2's testbench, 767 of 768
+passed, and retry_full failed on seed 5 at 0.833 ns (run regress_eco3_rtl,
+an open item). runs/regress_2.rst gives both. The run record regress_1 gives
+the figures of the frozen RTL with the bench of release 1.1.1.
 
 ECO 2 testbench
 ---------------
