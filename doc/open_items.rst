@@ -96,7 +96,7 @@ Sign-off's drc judged 177 of the 360 windows of grade_3 in four draws, and
 183 have not been judged (runs/release_1_2.rst).
 
 DRC windows not judged on the ECO 1 databases
----------------------------------------------
+---------------------------------------------------------------------
 
 Sign-off's drc judged 151 of the 360 windows of ECO 1 on recovery_4 and 147
 of ECO 1 on grade_3, each in three draws (runs/release_1_3.rst). The rest
@@ -324,11 +324,18 @@ read while STATUS bit 2 is low, and bit 2 falls with every core reset, so the
 status only moves a refusal by an edge inside the bound of Errors, which no
 bench check measures. No better test was written yet.
 
-Untraced retry_full miss in a seed regression
----------------------------------------------
+Untraced retry_full miss in a seed regression, also on ECO 2's RTL
+---------------------------------------------------------------------
 
 On ECO 3's RTL with ECO 2's testbench, retry_full failed on seed 5 at
 0.833 ns with one read still unsent after 3,000 cycles (run regress_eco3_rtl,
-runs/regress_2.rst), while 767 runs passed. With ECO 3's testbench every run
-passed. The cause was not traced.
+runs/regress_2.rst), while 767 runs passed. ECO 2's own RTL with ECO 2's
+testbench fails that run with the same log line for line and passes it at
+0.943 ns, so the miss is in the RTL of the ECO 2 databases that you
+integrate. The traffic does not drain, DROPPED_RETURNS reads 1 and STATUS
+reads 4, which points to a lost or mis-tagged return in the design or in the
+bench's controller model. ECO 3's testbench draws other random streams from
+cycle 9,925 on and passes every seed. The cause was not traced, and whether
+earlier releases have it is not known, because their runs stop earlier on
+the RETRY_HIGH_WATER checks.
 

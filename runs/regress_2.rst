@@ -31,9 +31,12 @@ The failure of the first run is retry_full on seed 5 at 0.833 ns::
 
    BENCH ERROR at 12297.113 ns, core cycle 14744: 1 reads still unsent after 3000 cycles
 
-It was not traced. ECO 3 changes only the configuration and counter
-crossings, and retry_full drives no core reset, so the run is listed as a
-miss of the delivered RTL under that testbench rather than of ECO 3. The
+It was not traced. ECO 2's own RTL, built with ECO 2's testbench, fails the
+same run with the same log line for line and passes it at 0.943 ns, so the
+miss is not ECO 3's: it is in the RTL of the ECO 2 databases. Traffic does
+not drain (63 reads left on port 3), DROPPED_RETURNS reads 1 and STATUS reads
+4, which points to a lost or mis-tagged return in the design or in the
+bench's controller model. The
 second run, with ECO 3's testbench, draws other random streams and passed
 every seed. Lines of regress_2's summary:
 

@@ -89,6 +89,6 @@ eco3_route_1,2026-12-23,5c66a84,eco,,,,,457,,,"make eco3, 84 spare gates, held r
 eco3_route_2,2026-12-23,5c66a84,eco,,,,,1200,,,"the same with at most four gates from one spare group: 1,200 markers, longest new wire 276 um; see eco3_1.rst"
 eco3_route_3,2026-12-23,9d4ef89,eco,,,,,6003,,,"incremental route of the whole ECO 2 database with the changed nets marked: 12,012 violations after the first pass, 6,003 markers after the route; stopped; see eco3_1.rst"
 eco3_route_4,2026-12-23,c8ce38a,eco,,,,,9536,,,"held route of 140 gates (1.06 GHz) and 156 (1.2 GHz), at most six from a group, nets at markers freed each round: 2,128 then 9,536 markers at 1.06 GHz, 2,388 to 48,179 at 1.2 GHz in four rounds; stopped; see eco3_1.rst"
-regress_eco3_rtl,2026-12-23,f850c41,bench,,,,,,,,"make regress on ECO 3's RTL with ECO 2's testbench, seeds 1 to 32 at 0.943 and 0.833 ns: 767 of 768 passed; retry_full seed 5 at 0.833 ns left 1 read unsent after 3000 cycles (not traced); see regress_2.rst"
+regress_eco3_rtl,2026-12-23,f850c41,bench,,,,,,,,"make regress on ECO 3's RTL with ECO 2's testbench, seeds 1 to 32 at 0.943 and 0.833 ns: 767 of 768 passed; retry_full seed 5 at 0.833 ns left 1 read unsent after 3000 cycles, and ECO 2's own RTL fails it the same way (not traced); see regress_2.rst"
 regress_2,2026-12-23,6f171de,bench,,,,,,,,"make regress on ECO 3's RTL and testbench, the RTL that ECO 3 delivers, seeds 1 to 32 at 0.943 and 0.833 ns: 768 of 768 passed, none without a verdict; see regress_2.rst"
 ci_eco3,2026-12-23,3467dee,ci,,,,,,,,".ci/run with HOME unset on a fresh clone, beside other bench builds: eleven chains side by side, ci: PASS in 2,448 s (peak load 22.1, 22.4 GB); regress 2,440 s (seeds 1 to 8 of ECO 3 RTL and testbench, 192 of 192), eco3-bench 1,030 s, eco3-equivalence 67 s"
