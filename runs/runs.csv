@@ -92,3 +92,4 @@ eco3_route_4,2026-12-23,c8ce38a,eco,,,,,9536,,,"held route of 140 gates (1.06 GH
 regress_eco3_rtl,2026-12-23,f850c41,bench,,,,,,,,"make regress on ECO 3's RTL with ECO 2's testbench, seeds 1 to 32 at 0.943 and 0.833 ns: 767 of 768 passed; retry_full seed 5 at 0.833 ns left 1 read unsent after 3000 cycles, and ECO 2's own RTL fails it the same way (not traced); see regress_2.rst"
 regress_2,2026-12-23,6f171de,bench,,,,,,,,"make regress on ECO 3's RTL and testbench, the RTL that ECO 3 delivers, seeds 1 to 32 at 0.943 and 0.833 ns: 768 of 768 passed, none without a verdict; see regress_2.rst"
 ci_eco3,2026-12-23,3467dee,ci,,,,,,,,".ci/run with HOME unset on a fresh clone, beside other bench builds: eleven chains side by side, ci: PASS in 2,448 s (peak load 22.1, 22.4 GB); regress 2,440 s (seeds 1 to 8 of ECO 3 RTL and testbench, 192 of 192), eco3-bench 1,030 s, eco3-equivalence 67 s"
+eco3_bench_1,2026-12-23,6f171de,bench,,,,,,,,"make eco3-bench SIGNOFF_THREADS=6: lock, design, bench 16 of 16, coverage 99.28% lines and 98.51% branches, mutants 29 of 30 and 19 of 20 (survivor u_cnt_sync.u_running_sync.q stuck at 1), all PASS; short reset sweep worst edges: counter read ERROR 7 (bound 8), 11 after a fab reset (13), setting write ERROR 8 (11), 8 after a fab reset (12), readies within 6.7 fab_clk cycles (32)"
