@@ -87,7 +87,13 @@ time-compare-bad:
 	        echo "time-compare-bad: FAIL, $$folder passed"; exit 1; \
 	    fi; \
 	done
-	@echo "time-compare-bad: PASS, a new violation and an unparsed line both fail"
+	@if python3 eco/time_compare.py build/time-compare-bad/base build/time-compare-bad/new new shift:slow:setup:-2.0; then \
+	    echo "time-compare-bad: FAIL, a new violation passed under a waiver for violations that the base has"; exit 1; \
+	fi
+	@if python3 eco/time_compare.py build/time-compare-bad/new build/time-compare-bad/new deeper shift:slow:setup:x; then \
+	    echo "time-compare-bad: FAIL, an unparsed waiver passed"; exit 1; \
+	fi
+	@echo "time-compare-bad: PASS, a new violation, an unparsed line, a new violation under a waiver and an unparsed waiver all fail"
 
 # Stream the spare database
 $(SPARES_DIR)/spares.gds: $(SPARES_DIR)/spares.def $(SPARES_DIR)/spares.odb flow/stream.py

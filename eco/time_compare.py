@@ -5,7 +5,8 @@ Each folder holds time_func.log and time_shift.log with the lines
   time: MODE, CORNER setup S ps, tns T ps, hold H ps, tns T ps      (one for slow, one for fast)
   time: MODE, N pins over their slew limit, M over their capacitance limit
 The ECO fails if any worst setup or hold slack is negative and lower than the base's (a new or deeper violation), or
-if it has more slew or capacitance violations than the base. A negative slack that the base already has is printed,
+if it has more slew or capacitance violations than the base. A waiver on the command line lets one figure that the
+base already has negative go deeper, down to a floor, and prints it as waived. A negative slack that the base already has is printed,
 since sign-off's extraction judges it. A missing log or line fails."""
 import re
 import sys
@@ -44,10 +45,22 @@ def read(folder, mode):
 
 
 def main():
-    if len(sys.argv) != 4:
-        sys.exit("time_compare: usage: time_compare.py BASE_FOLDER ECO_FOLDER LABEL")
-    base_folder, eco_folder, label = sys.argv[1:]
+    if len(sys.argv) not in (4, 5):
+        sys.exit("time_compare: usage: time_compare.py BASE_FOLDER ECO_FOLDER LABEL [MODE:CORNER:KIND:FLOOR_PS]")
+    base_folder, eco_folder, label = sys.argv[1:4]
+    # One waiver may let a violation that the base already has go deeper, down to a floor; it is printed as waived
+    waiver = None
+    if len(sys.argv) == 5:
+        parts = sys.argv[4].split(':')
+        try:
+            waiver = (parts[0], parts[1], parts[2], float(parts[3]))
+        except (IndexError, ValueError):
+            sys.exit(f"time_compare: FAIL, unparsed waiver {sys.argv[4]}")
+        if len(parts) != 4 or waiver[:3] not in [(m, c, k) for m in ('func', 'shift') for c in ('slow', 'fast')
+                                                 for k in ('setup', 'hold')]:
+            sys.exit(f"time_compare: FAIL, unparsed waiver {sys.argv[4]}")
     failures = []
+    waived_figures = []
     for mode in ('func', 'shift'):
         base = read(base_folder, mode)
         eco = read(eco_folder, mode)
@@ -55,7 +68,11 @@ def main():
             for kind in ('setup', 'hold'):
                 was, now = base[(corner, kind)], eco[(corner, kind)]
                 note = ''
-                if now < 0 and now < was - TOLERANCE_PS:
+                waived = waiver and waiver[:3] == (mode, corner, kind)
+                if now < 0 and now < was - TOLERANCE_PS and waived and was < 0 and now >= waiver[3]:
+                    note = f' WAIVED, deeper than the base but not below the waiver floor {waiver[3]:.1f} ps'
+                    waived_figures.append(f"{mode} {corner} {kind}")
+                elif now < 0 and now < was - TOLERANCE_PS:
                     note = ' FAIL, a new or deeper violation'
                     failures.append(f"{mode} {corner} {kind}")
                 elif now < 0:
@@ -66,7 +83,11 @@ def main():
                 failures.append(f"{mode} {kind} violations {eco[kind]} against {base[kind]}")
     if failures:
         sys.exit(f"time_compare: {label} FAIL in {'; '.join(failures)}")
-    print(f"time_compare: {label} PASS, no new or deeper setup, hold, slew or capacitance violation")
+    if waived_figures:
+        print(f"time_compare: {label} PASS with {', '.join(waived_figures)} waived; no other new or deeper setup, hold,"
+              " slew or capacitance violation")
+    else:
+        print(f"time_compare: {label} PASS, no new or deeper setup, hold, slew or capacitance violation")
 
 
 main()

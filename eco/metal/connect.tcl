@@ -38,6 +38,25 @@ foreach line [split [read $plan_file] \n] {
     }
 }
 close $plan_file
+
+# Read the setup slack of the routed nets that the plan joins, before the change, in every mode (ECO_NET_SLACK)
+set net_slack [dict create]
+if {[info exists ::env(ECO_NET_SLACK)]} {
+    foreach path $::env(ECO_NET_SLACK) {
+        set slack_file [open $path]
+        foreach line [split [read $slack_file] \n] {
+            if {$line eq "" || [string match #* $line]} {
+                continue
+            }
+            lassign [split $line \t] name slack
+            set reference db:$name
+            if {![dict exists $net_slack $reference] || $slack < [dict get $net_slack $reference]} {
+                dict set net_slack $reference $slack
+            }
+        }
+        close $slack_file
+    }
+}
 puts "connect: [llength $gates] spare gates for [llength $ends] end points"
 
 # Read the spares that an earlier round's route could not use, and the usable spares, by kind
@@ -304,9 +323,156 @@ foreach end $ends {
     $iterm connect [plan_net $reference]
 }
 
+# Move spare inputs of a routed net onto a new net driven by the usable spare buffer nearest a point
+proc buffer_loads {net loads anchor_x anchor_y reason} {
+    set best {}
+    set best_distance 1e9
+    foreach spare [dict get $::usable buf] {
+        lassign $spare name x y group
+        if {[dict exists $::taken $name]} {
+            continue
+        }
+        set distance [expr {abs($x - $anchor_x) + abs($y - $anchor_y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best $spare
+        }
+    }
+    if {![llength $best]} {
+        error "connect: every usable buf spare is taken"
+    }
+    lassign $best name x y group
+    dict set ::taken $name 1
+    dict set ::spare_insts $name 1
+    dict set ::eco_buffers $name 1
+    incr ::buffers
+    set id $::env(ECO_NAME)_buffer_$::buffers
+    set inst [find_inst $name]
+    $inst setDoNotTouch 0
+    set input [$inst findITerm A]
+    if {[$input getNet] ne "NULL"} {
+        note_changed [$input getNet]
+        $input disconnect
+    }
+    $input connect $net
+    set output [$inst findITerm Y]
+    if {[$output getNet] ne "NULL"} {
+        note_changed [$output getNet]
+        $output disconnect
+    }
+    set new_net [odb::dbNet_create $::block ${id}_Y]
+    $output connect $new_net
+    foreach iterm $loads {
+        set load [$iterm getInst]
+        $load setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $new_net
+        $load setDoNotTouch 1
+    }
+    note_changed $net
+    note_changed $new_net
+    $inst setDoNotTouch 1
+    puts $::used_file "$id\tbuf\t$name\t$group"
+    puts [format "connect: %s on %s of %s at (%.2f, %.2f) takes %d spare inputs of net %s, %s" $id $name $group \
+        $x $y [llength $loads] [$net getName] $reason]
+}
+
+# Give the spare inputs on a net, other than those of the buffers that this stage adds
+proc spare_inputs {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        set name [[$iterm getInst] getName]
+        if {[$iterm isInputSignal] && [dict exists $::spare_insts $name] && ![dict exists $::eco_buffers $name]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+set spare_insts [dict create]
+dict for {id spare} $chosen {
+    dict set spare_insts [lindex $spare 0] 1
+}
+set buffers 0
+set eco_buffers [dict create]
+set used_file [open $results_dir/used_spares.tsv a]
+
+# Keep the new wire off routed nets with little slack (ECO_ISOLATE_PS)
+# A routed net whose slack at its driver was under this before the change feeds its new spare inputs through the usable
+# spare buffer nearest its driver, so that the net gains one pin close by instead of wire to spares further off.
+if {[info exists ::env(ECO_ISOLATE_PS)] && $::env(ECO_ISOLATE_PS) ne ""} {
+    dict for {reference slack} $net_slack {
+        if {$slack >= $::env(ECO_ISOLATE_PS)} {
+            continue
+        }
+        set net [plan_net $reference]
+        set loads [spare_inputs $net]
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [centre [$iterm getInst]]
+            }
+        }
+        if {![llength $loads] || ![llength $driver]} {
+            continue
+        }
+        buffer_loads $net $loads {*}$driver [format "its slack %.1f ps before the change" $slack]
+    }
+}
+
+# Split off the new loads of a net that the change drives over a slew limit (ECO_SPLIT_SLEW, in ps)
+# A net that gains spare inputs far from its driver can run over Liberty's slew limit. Its spare inputs then move to a
+# net of their own, driven by the usable spare buffer nearest the point halfway from the driver to their centre, and
+# the check runs again, up to three rounds of buffers. The wire is estimated from the placement, which read routed
+# nets up to 70 ps under their extracted slew, so the limit sits below Liberty's. Only changed nets with spare inputs
+# are judged here; the timing of the routed database judges every net.
+estimate_parasitics -placement
+if {[info exists ::env(ECO_SPLIT_SLEW)] && $::env(ECO_SPLIT_SLEW) ne ""} {
+    set_max_transition $::env(ECO_SPLIT_SLEW) [current_design]
+    for {set round 1} {$round <= 4} {incr round} {
+        set report $reports_dir/connect_slew_$round.rpt
+        report_check_types -max_slew -violators > $report
+        set file [open $report]
+        set over [dict create]
+        foreach line [split [read $file] \n] {
+            if {[regexp {^(\S+)/(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)} $line -> inst_name pin_name]} {
+                set net [[[find_inst $inst_name] findITerm $pin_name] getNet]
+                if {[dict exists $changed [$net getName]] && [llength [spare_inputs $net]]} {
+                    dict set over [$net getName] $net
+                }
+            }
+        }
+        close $file
+        puts "connect: round $round of the slew check, [dict size $over] changed nets with spare inputs over the limit"
+        if {![dict size $over] || $round == 4} {
+            break
+        }
+        dict for {net_name net} $over {
+            set loads [spare_inputs $net]
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach iterm $loads {
+                lassign [centre [$iterm getInst]] x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+            }
+            set driver_x [expr {$sum_x / [llength $loads]}]
+            set driver_y [expr {$sum_y / [llength $loads]}]
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    lassign [centre [$iterm getInst]] driver_x driver_y
+                }
+            }
+            buffer_loads $net $loads [expr {($sum_x / [llength $loads] + $driver_x) / 2.0}] \
+                [expr {($sum_y / [llength $loads] + $driver_y) / 2.0}] "over the slew limit"
+        }
+        estimate_parasitics -placement
+    }
+}
+close $used_file
+
 # Time the end points with the new nets' wire estimated from the placement and every other net as extracted
 # No usable spare is near enough if an end point keeps less setup slack at SS than the margin.
-estimate_parasitics -placement
 set worst_setup 1e9
 set worst_hold 1e9
 foreach end $ends {

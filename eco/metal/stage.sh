@@ -35,7 +35,46 @@ grep -v -E 'graft_plan: (changed|outside)' "$dir/plan.log"
 python3 eco/metal/spare_plan.py --plan "$dir/plan.tsv" --libs "$ECO_LIBS" --prefix "${ECO_NAME}_" --out "$dir/spare_plan.tsv"
 
 # Join the nearest usable spares into the logic, within the reach that the end points' slack allows, and route the
-# changed nets with every other wire held
+# changed nets among the other nets' wires, which may make way (ECO_ROUTE=changed), or every signal net anew
+# (ECO_ROUTE=full), on the kept placement
+if [ "${ECO_ROUTE:-held}" = full ] || [ "${ECO_ROUTE:-held}" = changed ]; then
+    slack_files=
+    if [ -n "${ECO_ISOLATE_PS:-}" ]; then
+        for mode in func shift; do
+            sdc=$FUNC_SDC
+            [ "$mode" = shift ] && sdc=$SHIFT_SDC
+            echo "$ECO_NAME: setup slack of the plan's routed nets in $mode mode, log $dir/net_slack_$mode.log"
+            ECO_PLAN="$dir/spare_plan.tsv" SLACK_SDC="$sdc" SLACK_MODE=$mode SLACK_OUT="$dir/net_slack_$mode.tsv" \
+                SLACK_CRITICAL_PS="$ECO_ISOLATE_PS" SLACK_CRITICAL_OUT="$dir/critical_$mode.txt" \
+                layout eco/metal/net_slack.tcl > "$dir/net_slack_$mode.log" 2>&1 || \
+                { tail -n 20 "$dir/net_slack_$mode.log"; echo "$ECO_NAME: net slack FAILED"; exit 1; }
+            grep -E '^net slack:' "$dir/net_slack_$mode.log"
+            slack_files="$slack_files $dir/net_slack_$mode.tsv"
+        done
+    fi
+    echo "$ECO_NAME: connecting the spares, log $dir/connect.log"
+    ECO_PLAN="$dir/spare_plan.tsv" ECO_EXCLUDE="$used" ECO_NET_SLACK="$slack_files" layout eco/metal/connect.tcl > "$dir/connect.log" 2>&1 || \
+        { tail -n 20 "$dir/connect.log"; echo "$ECO_NAME: connecting FAILED"; exit 1; }
+    grep -E '^connect:' "$dir/connect.log"
+    nets=
+    [ "$ECO_ROUTE" = changed ] && nets="$dir/changed_nets.txt"
+    echo "$ECO_NAME: routing the $ECO_ROUTE nets on $ECO_LAYERS, log $dir/route.log"
+    critical=
+    if [ -n "${ECO_ISOLATE_PS:-}" ]; then
+        critical="$dir/critical_nets.txt"
+        sort -u "$dir/critical_func.txt" "$dir/critical_shift.txt" > "$critical"
+    fi
+    FULL_DEF="$dir/connected.def" FULL_NETS="$nets" FULL_FIRST="$critical" FULL_DIR="$dir/full" layout eco/metal/full_route.tcl > "$dir/route.log" 2>&1 || \
+        { tail -n 20 "$dir/route.log"; echo "$ECO_NAME: routing FAILED"; exit 1; }
+    grep -E '^full route:' "$dir/route.log"
+    cp "$dir/full/full_route.def" "$dir/routed.def"
+    echo "$ECO_NAME: writing the database, log $dir/finish.log"
+    layout eco/metal/finish.tcl > "$dir/finish.log" 2>&1 || { tail -n 20 "$dir/finish.log"; echo "$ECO_NAME: FAILED"; exit 1; }
+    grep -E '^finish:' "$dir/finish.log"
+    exit 0
+fi
+
+# Otherwise route the changed nets with every other wire held (ECO_ROUTE=held)
 # A used spare at a rule marker of the route is left out, and the spares are chosen and routed again.
 exclude="$dir/exclude.txt"
 cp "$used" "$exclude"
