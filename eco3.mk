@@ -121,7 +121,8 @@ eco3: $(ECO3_DIR)/eco3.def $(ECO3_DIR)/timing.stamp $(ECO3_DIR)/eco3.gds
 
 # Print the except list of the [frozen] table of the ECO 3 configuration
 eco3-except: $(ECO3_DIR)/eco3.odb
-	@python3 eco/metal/frozen_except.py --plan $(ECO3_DIR)/spare_plan.tsv --used $(ECO3_DIR)/used_spares.tsv
+	@python3 eco/metal/frozen_except.py --plan $(ECO3_DIR)/spare_plan.tsv --used $(ECO3_DIR)/used_spares.tsv \
+	    --netlist $(ECO3_DIR)/eco3.v
 
 # Run the frozen check alone on a trial copy of the configuration that keeps only base_layers and placement and excepts
 # no cell: it passes only if the ECO added, removed, moved and resized no cell and changed no base layer

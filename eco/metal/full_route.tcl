@@ -42,20 +42,6 @@ source $flow_dir/rules.tcl
 source $flow_dir/clock_layers.tcl
 source $platform_dir/setRC.tcl
 
-# Take the fillers out, as before the slice's own route; they go back once the routing is done
-set fillers {}
-foreach vt {L R SL} {
-    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-}
-set removed 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] in $fillers} {
-        odb::dbInst_destroy $inst
-        incr removed
-    }
-}
-puts "full route: $removed fillers removed"
-
 # Remove the wires of every net that is not a supply net, or with FULL_NETS only those of the nets that it lists
 set only [dict create]
 if {[info exists ::env(FULL_NETS)] && $::env(FULL_NETS) ne ""} {
@@ -155,7 +141,4 @@ puts "full route: design rule markers after routing $markers"
 if {$markers} {
     error "full route: $markers design rule markers, see $work_dir/full_route_markers.rpt"
 }
-filler_placement $fillers
-check_placement -verbose
-global_connect
 write_def $work_dir/full_route.def
