@@ -26,8 +26,84 @@ keep = ["ports", "pins", "pin_order", "outline", "base_layers", "placement", "cl
 # pin bar, so M1 changes as in ECO 2.
 layers = ["V7", "M8", "V8", "M9"]
 # The registers whose logic the ECO changes, written by eco/metal/frozen_except.py from the ECO's plan (make
-# eco3-except) and checked by this table on every run
-except = []
+# eco3-except) and checked by this table on every run; the 179 spares that the ECO uses, 23 of them as buffers, keep
+# their master and place
+except = [
+    'u_cfg_sync.aborted$_DFFE_PP_', 'u_cfg_sync.backup\[0\]$_DFFE_PP_', 'u_cfg_sync.backup\[10\]$_DFFE_PP_',
+    'u_cfg_sync.backup\[11\]$_DFFE_PP_', 'u_cfg_sync.backup\[12\]$_DFFE_PP_', 'u_cfg_sync.backup\[13\]$_DFFE_PP_',
+    'u_cfg_sync.backup\[14\]$_DFFE_PP_', 'u_cfg_sync.backup\[15\]$_DFFE_PP_', 'u_cfg_sync.backup\[16\]$_DFFE_PP_',
+    'u_cfg_sync.backup\[17\]$_DFFE_PP_', 'u_cfg_sync.backup\[18\]$_DFFE_PP_', 'u_cfg_sync.backup\[1\]$_DFFE_PP_',
+    'u_cfg_sync.backup\[2\]$_DFFE_PP_', 'u_cfg_sync.backup\[3\]$_DFFE_PP_', 'u_cfg_sync.backup\[4\]$_DFFE_PP_',
+    'u_cfg_sync.backup\[5\]$_DFFE_PP_', 'u_cfg_sync.backup\[6\]$_DFFE_PP_', 'u_cfg_sync.backup\[7\]$_DFFE_PP_',
+    'u_cfg_sync.backup\[8\]$_DFFE_PP_', 'u_cfg_sync.backup\[9\]$_DFFE_PP_', 'u_cfg_sync.by_write$_DFFE_PP_',
+    'u_cfg_sync.copy\[0\]$_SDFF_PP0_', 'u_cfg_sync.copy\[10\]$_SDFF_PP0_', 'u_cfg_sync.copy\[11\]$_SDFF_PP1_',
+    'u_cfg_sync.copy\[12\]$_SDFF_PP0_', 'u_cfg_sync.copy\[13\]$_SDFF_PP0_', 'u_cfg_sync.copy\[14\]$_SDFF_PP0_',
+    'u_cfg_sync.copy\[15\]$_SDFF_PP1_', 'u_cfg_sync.copy\[16\]$_SDFF_PP0_', 'u_cfg_sync.copy\[17\]$_SDFF_PP0_',
+    'u_cfg_sync.copy\[18\]$_SDFF_PP1_', 'u_cfg_sync.copy\[19\]$_SDFF_PP1_', 'u_cfg_sync.copy\[1\]$_SDFF_PP0_',
+    'u_cfg_sync.copy\[20\]$_SDFF_PP0_', 'u_cfg_sync.copy\[21\]$_SDFF_PP0_', 'u_cfg_sync.copy\[22\]$_SDFF_PP0_',
+    'u_cfg_sync.copy\[23\]$_SDFF_PP0_', 'u_cfg_sync.copy\[24\]$_SDFF_PP1_', 'u_cfg_sync.copy\[25\]$_SDFF_PP0_',
+    'u_cfg_sync.copy\[26\]$_SDFF_PP1_', 'u_cfg_sync.copy\[27\]$_SDFF_PP1_', 'u_cfg_sync.copy\[28\]$_SDFF_PP1_',
+    'u_cfg_sync.copy\[29\]$_SDFF_PP1_', 'u_cfg_sync.copy\[2\]$_SDFF_PP0_', 'u_cfg_sync.copy\[30\]$_SDFF_PP1_',
+    'u_cfg_sync.copy\[31\]$_SDFF_PP1_', 'u_cfg_sync.copy\[32\]$_SDFF_PP1_', 'u_cfg_sync.copy\[33\]$_SDFF_PP1_',
+    'u_cfg_sync.copy\[34\]$_SDFF_PP1_', 'u_cfg_sync.copy\[35\]$_SDFF_PP1_', 'u_cfg_sync.copy\[36\]$_SDFF_PP1_',
+    'u_cfg_sync.copy\[37\]$_SDFF_PP1_', 'u_cfg_sync.copy\[38\]$_SDFF_PP1_', 'u_cfg_sync.copy\[39\]$_SDFF_PP1_',
+    'u_cfg_sync.copy\[3\]$_SDFF_PP1_', 'u_cfg_sync.copy\[40\]$_SDFF_PP1_', 'u_cfg_sync.copy\[41\]$_SDFF_PP1_',
+    'u_cfg_sync.copy\[42\]$_SDFF_PP1_', 'u_cfg_sync.copy\[43\]$_SDFF_PP1_', 'u_cfg_sync.copy\[44\]$_SDFF_PP1_',
+    'u_cfg_sync.copy\[45\]$_SDFF_PP0_', 'u_cfg_sync.copy\[46\]$_SDFF_PP0_', 'u_cfg_sync.copy\[47\]$_SDFF_PP0_',
+    'u_cfg_sync.copy\[48\]$_SDFF_PP0_', 'u_cfg_sync.copy\[49\]$_SDFF_PP0_', 'u_cfg_sync.copy\[4\]$_SDFF_PP0_',
+    'u_cfg_sync.copy\[50\]$_SDFF_PP0_', 'u_cfg_sync.copy\[51\]$_SDFF_PP0_', 'u_cfg_sync.copy\[52\]$_SDFF_PP0_',
+    'u_cfg_sync.copy\[53\]$_SDFF_PP0_', 'u_cfg_sync.copy\[54\]$_SDFF_PP0_', 'u_cfg_sync.copy\[55\]$_SDFF_PP0_',
+    'u_cfg_sync.copy\[56\]$_SDFF_PP0_', 'u_cfg_sync.copy\[57\]$_SDFF_PP0_', 'u_cfg_sync.copy\[58\]$_SDFF_PP0_',
+    'u_cfg_sync.copy\[59\]$_SDFF_PP0_', 'u_cfg_sync.copy\[5\]$_SDFF_PP0_', 'u_cfg_sync.copy\[60\]$_SDFF_PP0_',
+    'u_cfg_sync.copy\[61\]$_SDFF_PP0_', 'u_cfg_sync.copy\[62\]$_SDFF_PP0_', 'u_cfg_sync.copy\[63\]$_SDFF_PP0_',
+    'u_cfg_sync.copy\[64\]$_SDFF_PP0_', 'u_cfg_sync.copy\[65\]$_SDFF_PP0_', 'u_cfg_sync.copy\[66\]$_SDFF_PP0_',
+    'u_cfg_sync.copy\[67\]$_SDFF_PP0_', 'u_cfg_sync.copy\[68\]$_SDFF_PP0_', 'u_cfg_sync.copy\[69\]$_SDFF_PP0_',
+    'u_cfg_sync.copy\[6\]$_SDFF_PP0_', 'u_cfg_sync.copy\[70\]$_SDFF_PP0_', 'u_cfg_sync.copy\[71\]$_SDFF_PP1_',
+    'u_cfg_sync.copy\[72\]$_SDFF_PP0_', 'u_cfg_sync.copy\[73\]$_SDFF_PP1_', 'u_cfg_sync.copy\[7\]$_SDFF_PP0_',
+    'u_cfg_sync.copy\[8\]$_SDFF_PP0_', 'u_cfg_sync.copy\[9\]$_SDFF_PP0_', 'u_cfg_sync.copy_valid$_SDFFE_PP0P_',
+    'u_cfg_sync.fab_view\[0\]$_DFFE_PP_', 'u_cfg_sync.fab_view\[10\]$_DFFE_PP_',
+    'u_cfg_sync.fab_view\[11\]$_DFFE_PP_', 'u_cfg_sync.fab_view\[12\]$_DFFE_PP_',
+    'u_cfg_sync.fab_view\[13\]$_DFFE_PP_', 'u_cfg_sync.fab_view\[14\]$_DFFE_PP_',
+    'u_cfg_sync.fab_view\[15\]$_DFFE_PP_', 'u_cfg_sync.fab_view\[16\]$_DFFE_PP_',
+    'u_cfg_sync.fab_view\[17\]$_DFFE_PP_', 'u_cfg_sync.fab_view\[18\]$_DFFE_PP_',
+    'u_cfg_sync.fab_view\[19\]$_DFFE_PP_', 'u_cfg_sync.fab_view\[1\]$_DFFE_PP_',
+    'u_cfg_sync.fab_view\[20\]$_DFFE_PP_', 'u_cfg_sync.fab_view\[21\]$_DFFE_PP_',
+    'u_cfg_sync.fab_view\[22\]$_DFFE_PP_', 'u_cfg_sync.fab_view\[23\]$_DFFE_PP_',
+    'u_cfg_sync.fab_view\[24\]$_DFFE_PP_', 'u_cfg_sync.fab_view\[25\]$_DFFE_PP_',
+    'u_cfg_sync.fab_view\[26\]$_DFFE_PP_', 'u_cfg_sync.fab_view\[27\]$_DFFE_PP_',
+    'u_cfg_sync.fab_view\[28\]$_DFFE_PP_', 'u_cfg_sync.fab_view\[29\]$_DFFE_PP_',
+    'u_cfg_sync.fab_view\[2\]$_DFFE_PP_', 'u_cfg_sync.fab_view\[30\]$_DFFE_PP_',
+    'u_cfg_sync.fab_view\[31\]$_DFFE_PP_', 'u_cfg_sync.fab_view\[32\]$_DFFE_PP_',
+    'u_cfg_sync.fab_view\[33\]$_DFFE_PP_', 'u_cfg_sync.fab_view\[34\]$_DFFE_PP_',
+    'u_cfg_sync.fab_view\[35\]$_DFFE_PP_', 'u_cfg_sync.fab_view\[36\]$_DFFE_PP_',
+    'u_cfg_sync.fab_view\[37\]$_DFFE_PP_', 'u_cfg_sync.fab_view\[38\]$_DFFE_PP_',
+    'u_cfg_sync.fab_view\[39\]$_DFFE_PP_', 'u_cfg_sync.fab_view\[3\]$_DFFE_PP_',
+    'u_cfg_sync.fab_view\[40\]$_DFFE_PP_', 'u_cfg_sync.fab_view\[41\]$_DFFE_PP_',
+    'u_cfg_sync.fab_view\[42\]$_DFFE_PP_', 'u_cfg_sync.fab_view\[43\]$_DFFE_PP_',
+    'u_cfg_sync.fab_view\[44\]$_DFFE_PP_', 'u_cfg_sync.fab_view\[45\]$_DFFE_PP_',
+    'u_cfg_sync.fab_view\[46\]$_DFFE_PP_', 'u_cfg_sync.fab_view\[47\]$_DFFE_PP_',
+    'u_cfg_sync.fab_view\[48\]$_DFFE_PP_', 'u_cfg_sync.fab_view\[49\]$_DFFE_PP_',
+    'u_cfg_sync.fab_view\[4\]$_DFFE_PP_', 'u_cfg_sync.fab_view\[50\]$_DFFE_PP_',
+    'u_cfg_sync.fab_view\[51\]$_DFFE_PP_', 'u_cfg_sync.fab_view\[52\]$_DFFE_PP_',
+    'u_cfg_sync.fab_view\[53\]$_DFFE_PP_', 'u_cfg_sync.fab_view\[54\]$_DFFE_PP_',
+    'u_cfg_sync.fab_view\[55\]$_DFFE_PP_', 'u_cfg_sync.fab_view\[56\]$_DFFE_PP_',
+    'u_cfg_sync.fab_view\[57\]$_DFFE_PP_', 'u_cfg_sync.fab_view\[58\]$_DFFE_PP_',
+    'u_cfg_sync.fab_view\[59\]$_DFFE_PP_', 'u_cfg_sync.fab_view\[5\]$_DFFE_PP_',
+    'u_cfg_sync.fab_view\[60\]$_DFFE_PP_', 'u_cfg_sync.fab_view\[61\]$_DFFE_PP_',
+    'u_cfg_sync.fab_view\[62\]$_DFFE_PP_', 'u_cfg_sync.fab_view\[63\]$_DFFE_PP_',
+    'u_cfg_sync.fab_view\[64\]$_DFFE_PP_', 'u_cfg_sync.fab_view\[65\]$_DFFE_PP_',
+    'u_cfg_sync.fab_view\[66\]$_DFFE_PP_', 'u_cfg_sync.fab_view\[67\]$_DFFE_PP_',
+    'u_cfg_sync.fab_view\[68\]$_DFFE_PP_', 'u_cfg_sync.fab_view\[69\]$_DFFE_PP_',
+    'u_cfg_sync.fab_view\[6\]$_DFFE_PP_', 'u_cfg_sync.fab_view\[70\]$_DFFE_PP_',
+    'u_cfg_sync.fab_view\[71\]$_DFFE_PP_', 'u_cfg_sync.fab_view\[72\]$_DFFE_PP_',
+    'u_cfg_sync.fab_view\[73\]$_DFFE_PP_', 'u_cfg_sync.fab_view\[7\]$_DFFE_PP_', 'u_cfg_sync.fab_view\[8\]$_DFFE_PP_',
+    'u_cfg_sync.fab_view\[9\]$_DFFE_PP_', 'u_cfg_sync.fab_write_done$_DFF_P_', 'u_cfg_sync.fab_write_error$_DFF_P_',
+    'u_cfg_sync.fetch$_DFFE_PP_', 'u_cfg_sync.refused$_DFFE_PP_', 'u_cfg_sync.request$_DFFE_PP_',
+    'u_cfg_sync.seed_write$_DFFE_PP_', 'u_cfg_sync.state\[0\]$_DFFE_PP_', 'u_cfg_sync.state\[1\]$_DFFE_PP_',
+    'u_cnt_sync.fab_read_done$_DFF_P_', 'u_cnt_sync.fab_read_error$_DFF_P_', 'u_cnt_sync.index\[0\]$_DFFE_PP_',
+    'u_cnt_sync.index\[1\]$_DFFE_PP_', 'u_cnt_sync.index\[2\]$_DFFE_PP_', 'u_cnt_sync.index\[3\]$_DFFE_PP_',
+    'u_cnt_sync.request$_DFFE_PP_', 'u_cnt_sync.state\[0\]$_DFFE_PP_', 'u_cnt_sync.state\[1\]$_DFFE_PP_'
+]
 reason = "ECO 3 frees the inputs of the spares that it uses from their ties and joins them into the logic of the configuration and counter crossings, which changes the logic of the registers listed; every other cell of the ECO 2 database keeps its master, place, logic and clock, and no cell is added, removed, moved or resized"
 
 [[mode]]
@@ -76,8 +152,8 @@ reason = "kind of request, held while the request is up and loaded when the sync
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_sync.by_write"]
-to = ["u_cfg_sync.refused", "u_cfg_sync.copy_valid", "u_cfg_sync.copy"]
-reason = "kind of request, held while the request is up and read only in the cycle after the synchronized request is taken, to refuse a write to a copy that a core reset made invalid"
+to = ["u_cfg_sync.refused", "u_cfg_sync.copy_valid", "u_cfg_sync.u_copy_gate.u_icg.ENA"]
+reason = "kind of request, held while the request is up and read only in the cycle after the synchronized request is taken, by the refusal, the copy-valid flag and the enable of the copy's clock gate, to refuse a write to a copy that a core reset made invalid"
 
 [[crossing]]
 scheme = "qualified"
