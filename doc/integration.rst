@@ -914,10 +914,11 @@ spares.
 Both ECO 2 databases, like every earlier release, can leave the core running
 on a setting that the registers do not show after a core reset of about 8 to
 10 core_clk cycles that meets a setting write (Release notes, Short core
-resets in every release). Until the ECO 3 databases exist, write any setting
-once STATUS bit 2 reads 1 after each core reset, which copies the whole view
-into the core again, and treat a counter read made around a core reset as
-lost.
+resets in every release). With those databases, write any setting once
+STATUS bit 2 reads 1 after each core reset, which copies the whole view into
+the core again, and treat a counter read made around a core reset as lost.
+The ECO 3 databases, signed off but not yet in a release, repair it
+(runs/eco3_2.rst).
 
 Reading the retry high-water mark
 ---------------------------------

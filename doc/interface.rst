@@ -19,11 +19,10 @@ voq_slice-1200-eco2, release 1.4) keep that setting and restart
 RETRY_HIGH_WATER at each read of it (Retry high-water mark). Functional ECO 3
 (voq_slice-eco3 and voq_slice-1200-eco3), a change of metal alone on the ECO 2
 databases, keeps both and changes only how the configuration and counter
-crossings meet a core reset (Errors). Its RTL and testbench are complete, but
-its databases are not built yet, so the ECO 2 databases are still the ones
-that you integrate, and they behave as Errors gives for databases before
-ECO 3. Where this document says the ECO 3 databases, it describes ECO 3's
-RTL. The spare databases of
+crossings meet a core reset (Errors). Its databases are signed off but in no
+release yet, so the ECO 2 databases of release 1.4 are still the released
+ones, and they behave as Errors gives for databases before ECO 3. The spare
+databases of
 release 1.4, on which ECO 2 is made, add only unused spare cells to the ECO 1
 databases and behave exactly as those do. Everything else is the same in all
 of them, and the places where they differ say so.

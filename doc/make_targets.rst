@@ -19,8 +19,8 @@ that builds each, its sign-off configuration and the folder of its committed
 views. A chip integrates the two ECO 2 databases of release 1.4 (the README,
 Status). Functional ECO 3 on the ECO 2 databases (``make eco3``,
 ``signoff/voq_slice_eco3.toml`` and ``signoff/voq_slice_1200_eco3.toml``,
-views to go to ``views/eco3/`` and ``views/1200_eco3/``) is not in the table,
-because its route does not close yet (runs/eco3_1.rst).
+views in ``views/eco3/`` and ``views/1200_eco3/``) builds two more, signed
+off but in no release (runs/eco3_2.rst).
 
 .. list-table::
    :header-rows: 1
@@ -82,8 +82,8 @@ because its route does not close yet (runs/eco3_1.rst).
 
 ``make signoff`` rebuilds all nine databases from the RTL, the two grades
 side by side with pinned thread counts, and runs the nine configurations and
-the project's own checks on each. It then tries ECO 3 at both grades, which
-fails while ECO 3's route does not close.
+the project's own checks on each. It then builds ECO 3 at both grades and runs
+its configurations and own checks the same way.
 
 Continuous integration
 ======================
@@ -266,10 +266,10 @@ are listed in tools/README.rst, under Steps and tools.
    * - ``make eco3``
      - functional ECO 3 on the ECO 2 database into ``build/eco3/``
        (``GRADE=1200``: ``build/1200/eco3/``), on metal alone with the spares
-       that ECO 2 left; its route does not close yet
+       that ECO 2 left
    * - ``make eco3-except``, ``views-eco3``, ``views-eco3-update``,
        ``signoff-eco3``
-     - as for ECO 2, once the ECO 3 database exists
+     - as for ECO 2
    * - ``make eco3-bench``
      - the lock, design, bench, mutant and coverage checks of ECO 3's patched
        copy, whose core reset run also sweeps short core resets

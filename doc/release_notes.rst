@@ -52,8 +52,8 @@ Short core resets in every release
 
 Every release, 1.0 to 1.4, has a fault in its configuration and counter
 crossings that functional ECO 3 repairs (spec.rst, Functional ECO 3). ECO 3's
-RTL and testbench are complete, but its databases are not built yet
-(runs/eco3_1.rst), so the databases that you integrate still have the fault.
+databases are signed off but in no release yet (runs/eco3_2.rst), so the
+released databases still have the fault.
 It needs a core reset of about 8 to 10 core_clk cycles that falls during an
 AHB access, roughly 7.5 to 10 ns before the configuration crossing starts a
 setting write, or during a counter read that waits for the view's reload

@@ -73,6 +73,26 @@ voq_slice-1200-eco2,setup_slack_ns,0.009546
 voq_slice-1200-eco2,synth_cells,29165
 voq_slice-1200-eco2,timed_endpoints,48094
 voq_slice-1200-eco2,wire_length_um,564368
+voq_slice-1200-eco3,bench_read_rate_at_trc_banks,0.457
+voq_slice-1200-eco3,bench_read_share_pct,46.9
+voq_slice-1200-eco3,bench_read_wait_longest_at_limit_1,37
+voq_slice-1200-eco3,bench_read_wait_longest_at_limit_40,81
+voq_slice-1200-eco3,bench_read_wait_longest_at_limit_511,552
+voq_slice-1200-eco3,bench_throughput_gbps,613.2
+voq_slice-1200-eco3,cell_area_um2,6471.13
+voq_slice-1200-eco3,core_area_um2,33557.1
+voq_slice-1200-eco3,die_area_um2,34820
+voq_slice-1200-eco3,die_aspect,1.6022
+voq_slice-1200-eco3,excepted_endpoints,11552
+voq_slice-1200-eco3,exceptions,22
+voq_slice-1200-eco3,hold_slack_ns,0.006697
+voq_slice-1200-eco3,max_delays_ns,0.833
+voq_slice-1200-eco3,period_ns,0.833
+voq_slice-1200-eco3,power_mw,61.7258
+voq_slice-1200-eco3,setup_slack_ns,0.006763
+voq_slice-1200-eco3,synth_cells,29234
+voq_slice-1200-eco3,timed_endpoints,48094
+voq_slice-1200-eco3,wire_length_um,570807
 voq_slice-1200-spares,bench_read_rate_at_trc_banks,0.457
 voq_slice-1200-spares,bench_read_share_pct,46.9
 voq_slice-1200-spares,bench_read_wait_longest_at_limit_1,37
@@ -133,6 +153,26 @@ voq_slice-eco2,setup_slack_ns,0.032035
 voq_slice-eco2,synth_cells,29439
 voq_slice-eco2,timed_endpoints,48094
 voq_slice-eco2,wire_length_um,569565
+voq_slice-eco3,bench_read_rate_at_trc_banks,0.467
+voq_slice-eco3,bench_read_share_pct,47.2
+voq_slice-eco3,bench_read_wait_longest_at_limit_1,41
+voq_slice-eco3,bench_read_wait_longest_at_limit_40,80
+voq_slice-eco3,bench_read_wait_longest_at_limit_511,552
+voq_slice-eco3,bench_throughput_gbps,542
+voq_slice-eco3,cell_area_um2,6338.63
+voq_slice-eco3,core_area_um2,33557.1
+voq_slice-eco3,die_area_um2,34820
+voq_slice-eco3,die_aspect,1.6022
+voq_slice-eco3,excepted_endpoints,11552
+voq_slice-eco3,exceptions,22
+voq_slice-eco3,hold_slack_ns,0.006639
+voq_slice-eco3,max_delays_ns,0.943
+voq_slice-eco3,period_ns,0.943
+voq_slice-eco3,power_mw,54.5219
+voq_slice-eco3,setup_slack_ns,0.029158
+voq_slice-eco3,synth_cells,29614
+voq_slice-eco3,timed_endpoints,48094
+voq_slice-eco3,wire_length_um,576491
 voq_slice-recovery,bench_read_rate_at_trc_banks,0.467
 voq_slice-recovery,bench_read_share_pct,47.2
 voq_slice-recovery,bench_throughput_gbps,542
