@@ -131,6 +131,25 @@ rerouted; 61.73 mW (46.37 mW in the SRAMs); IR drop 1.48% (10.4 mV);
 613.2 Gb/s; SLVT 2.2% of cells. The equivalence of the routed netlist, SLVT
 share, rules report, floorplan check, scan shift and reset simulation passed.
 
+Short core reset test at NUM_BANKS = 16 and on ECO 2's RTL
+----------------------------------------------------------
+
+On commit 5f1209d, ``make eco3-bench16`` ran the short core reset test on
+ECO 3's RTL at NUM_BANKS = 16 and passed at 0.943 and 0.833 ns. Its worst
+edges after core_rst_n fell: counter reads ERROR 7 (bound 8), as the first
+transfer after a fab reset 11 (bound 13); setting writes ERROR 8 (bound 11),
+as the first transfer after a fab reset 8 (bound 12); the readies rose within
+6.8 fab_clk cycles (bound 32). ``make eco3-bench-bad`` ran the same test on
+ECO 2's RTL and saw it fail at both periods, for example a CTRL write of 0
+with core_rst_n low for 8 core_clk cycles from 3.85 ns after its address
+phase.
+
+Continuous integration
+----------------------
+
+``.ci/run`` with HOME unset on a fresh clone of commit 5f1209d passed its
+eleven chains in 2,564 s (run ci_eco3_2).
+
 What is open
 ------------
 
