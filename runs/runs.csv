@@ -95,8 +95,8 @@ ci_eco3,2026-12-23,3467dee,ci,,,,,,,,".ci/run with HOME unset on a fresh clone, 
 eco3_bench_1,2026-12-23,6f171de,bench,,,,,,,,"make eco3-bench SIGNOFF_THREADS=6: lock, design, bench 16 of 16, coverage 99.28% lines and 98.51% branches, mutants 29 of 30 and 19 of 20 (survivor u_cnt_sync.u_running_sync.q stuck at 1), all PASS; short reset sweep worst edges: counter read ERROR 7 (bound 8), 11 after a fab reset (13), setting write ERROR 8 (11), 8 after a fab reset (12), readies within 6.7 fab_clk cycles (32)"
 skew_eco2_1,2026-12-23,4b92f00,signoff,,,,,,,41151,"signoff run signoff/voq_slice_eco2.toml --only clocks on ECO 2 at 1.06 GHz: port skew func SS fab_clk 45.6 ps (at most 200), core_clk 11.5 ps (at most 47.15)"
 skew_eco2_grade_1,2026-12-23,4b92f00,signoff,,,,,,,43602,"signoff run signoff/voq_slice_1200_eco2.toml --only clocks on ECO 2 at 1.2 GHz: port skew func SS fab_clk 35.1 ps (at most 200), core_clk 5.3 ps (at most 41.65)"
-eco3_stage_2,2026-12-23,4b92f00,eco,21.3,0.0,8.3,,0,6338.6,41151,"make eco3: 140 spare gates and 19 spare buffers, 279 changed nets routed among held wires with timing loaded, 0 markers; stage timer func SS 21.3 ps, shift SS 117.9 ps, FF hold 8.3 ps, PASS against ECO 2; DEF d9d4039b...; see eco3_2.rst"
-eco3_grade_stage_2,2026-12-23,4b92f00,eco,70.0,0.0,7.0,,0,,43602,"make GRADE=1200 eco3: 156 spare gates and 23 spare buffers, 310 changed nets, 0 markers; stage timer func SS 70.0 ps, shift SS -18.8 ps (ECO 2 -16.5 ps, waived to -19.0 ps), FF hold 7.0 ps; DEF 3582cbea...; see eco3_2.rst"
+eco3_stage_2,2026-12-23,bc607df,eco,21.3,0.0,8.3,,0,6338.6,41151,"make eco3: 140 spare gates and 19 spare buffers, 279 changed nets routed among held wires with timing loaded, 0 markers; stage timer func SS 21.3 ps, shift SS 117.9 ps, FF hold 8.3 ps, PASS against ECO 2; DEF d9d4039b...; see eco3_2.rst"
+eco3_grade_stage_2,2026-12-23,bc607df,eco,70.0,0.0,7.0,,0,,43602,"make GRADE=1200 eco3: 156 spare gates and 23 spare buffers, 310 changed nets, 0 markers; stage timer func SS 70.0 ps, shift SS -18.8 ps (ECO 2 -16.5 ps, waived to -19.0 ps), FF hold 7.0 ps; DEF 3582cbea...; see eco3_2.rst"
 eco3_signoff_1,2026-12-23,4b92f00,signoff,29.2,0.0,6.6,,0,6338.6,41151,"make signoff-eco3 SIGNOFF_FLAGS=--record SIGNOFF_THREADS=12 on the files of 5b363e7: SIGNOFF PASS voq_slice-eco3 (30), 54.52 mW, 0 cells added, removed, moved or resized, 548 nets rerouted; equivalence of the routed netlist, SLVT share, rules report, floorplan check, scan shift and reset simulation pass; see eco3_2.rst"
 eco3_grade_signoff_1,2026-12-23,5b363e7,signoff,6.8,0.0,6.7,,0,,43602,"signoff run signoff/voq_slice_1200_eco3.toml -j 10 --record with the voq_slice-1200-eco3 rows of signoff/pending removed: SIGNOFF PASS voq_slice-1200-eco3 (30), 61.73 mW, 0 cells added, removed, moved or resized, 361 nets rerouted; setup +74.0 ps func, +6.8 ps shift; own checks of make GRADE=1200 signoff-eco3 run one by one pass; see eco3_2.rst"
 eco3_bench16_1,2026-12-23,5f1209d,bench,,,,,,,,"make eco3-bench16: the short core reset test on ECO 3's RTL at NUM_BANKS = 16 passes at 0.943 and 0.833 ns; worst ERROR edges 7 (counter, bound 8) and 8 (write, bound 11); see eco3_2.rst"
