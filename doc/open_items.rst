@@ -340,18 +340,35 @@ read while STATUS bit 2 is low, and bit 2 falls with every core reset, so the
 status only moves a refusal by an edge inside the bound of Errors, which no
 bench check measures. No better test was written yet.
 
-Untraced retry_full miss in a seed regression, also on ECO 2's RTL
----------------------------------------------------------------------
+Falling edge lost by the simulator in the benches before ECO 3
+-------------------------------------------------------------
 
-On ECO 3's RTL with ECO 2's testbench, retry_full failed on seed 5 at
-0.833 ns with one read still unsent after 3,000 cycles (run regress_eco3_rtl,
-runs/regress_2.rst), while 767 runs passed. ECO 2's own RTL with ECO 2's
-testbench fails that run with the same log line for line and passes it at
-0.943 ns, so the miss is in the RTL of the ECO 2 databases that you
-integrate. The traffic does not drain, DROPPED_RETURNS reads 1 and STATUS
-reads 4, which points to a lost or mis-tagged return in the design or in the
-bench's controller model. ECO 3's testbench draws other random streams from
-cycle 9,925 on and passes every seed. The cause was not traced, and whether
-earlier releases have it is not known, because their runs stop earlier on
-the RETRY_HIGH_WATER checks.
+retry_full on seed 5 at 0.833 ns fails with ECO 2's testbench on ECO 3's RTL
+(run regress_eco3_rtl) and, with the same log, on ECO 2's RTL, where it was
+traced (run retry_trace_1, runs/regress_2.rst). The RTL is not at fault. At
+one falling edge of core_clk the simulator (Verilator 5.046) did not run the
+bench's input block, so the pins kept the
+return of one read for a second cycle and the return of another read, which
+the controller model had already taken from its queue, was never driven. The
+slice dropped the second copy and counted it in DROPPED_RETURNS, as Returns
+requires of a return whose tag is not outstanding, and the read whose return
+never came held its port's window for good.
 
+The generated scheduler shows why: where a process starts to wait on a rising
+edge of core_clk in the same time step as core_clk falls, the wait overwrites
+the stored value of core_clk that the falling-edge trigger compares, so the
+fall is not seen. That is read from the generated code; the simulator was not
+traced at run time. A copy of ECO 2's testbench with one more process that
+waits on a falling edge of core_clk, which makes the generated trigger keep
+the falling edge, passes the run.
+
+ECO 3's testbench waits on a falling edge of core_clk in its short core reset
+sweep, and its generated trigger keeps the falling edge. The benches of the
+frozen RTL, ECO 1 and ECO 2 have no such wait, so their runs can lose a
+falling edge wherever a process starts a rising-edge wait as core_clk falls.
+No bench checks that its input block ran at every falling edge, and no other
+run was searched for a lost edge.
+
+The bench makes each half period of core_clk a delay at its 1 ps precision,
+so at 0.833 ns core_clk runs at 0.834 ns in simulation. The throughput figure
+counts cycles and uses 0.833 ns.

@@ -30,9 +30,12 @@ RTL.
 
 On ECO 3's RTL and testbench, seeds 1 to 32 at both periods passed 768 of
 768 runs (run regress_2). On ECO 3's RTL with ECO 2's testbench, 767 of 768
-passed, and retry_full failed on seed 5 at 0.833 ns (run regress_eco3_rtl,
-an open item). runs/regress_2.rst gives both. The run record regress_1 gives
-the figures of the frozen RTL with the bench of release 1.1.1.
+passed (run regress_eco3_rtl): retry_full on seed 5 at 0.833 ns failed
+because the simulator lost a falling edge of core_clk in that testbench
+(doc/open_items.rst, Falling edge lost by the simulator in the benches before
+ECO 3). runs/regress_2.rst gives both runs and the trace. The run record
+regress_1 gives the figures of the frozen RTL with the bench of release
+1.1.1.
 
 ECO 2 testbench
 ---------------

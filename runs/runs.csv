@@ -102,3 +102,4 @@ eco3_grade_signoff_1,2026-12-23,5b363e7,signoff,6.8,0.0,6.7,,0,,43602,"signoff r
 eco3_bench16_1,2026-12-23,5f1209d,bench,,,,,,,,"make eco3-bench16: the short core reset test on ECO 3's RTL at NUM_BANKS = 16 passes at 0.943 and 0.833 ns; worst ERROR edges 7 (counter, bound 8) and 8 (write, bound 11); see eco3_2.rst"
 eco3_bench_bad_1,2026-12-23,5f1209d,bench,,,,,,,,"make eco3-bench-bad: the short core reset test fails on ECO 2's RTL at 0.943 and 0.833 ns, as it must; see eco3_2.rst"
 ci_eco3_2,2026-12-23,5f1209d,ci,,,,,,,,".ci/run with HOME unset on a fresh clone: 11 chains PASS in 2,564 s"
+retry_trace_1,2026-12-24,23442e0,bench,,,,,,,,"retry_full seed 5 at 0.833 ns on ECO 2's RTL and testbench, bench built as make regress builds it (2,654 s): fails as in regress_eco3_rtl; a copy with prints shows the input block skipped at the falling edge at 8,719.670 ns, so return 0x66 was driven twice and 0xD2 never; the same code at -O0 fails; a copy with one added wait on a falling edge of core_clk passes, as do ECO 3's RTL and testbench at -O0; see regress_2.rst"
