@@ -10,6 +10,8 @@ interface.rst specifies every port and register, and spec.rst describes the
 design. This document lists what the chip must provide and what it gets.
 The block comes in two grades with one abstract, for a core_clk of 1.06 GHz
 and of 1.2 GHz; Release 1.2 below says how to choose one and what differs.
+Integrate the ECO 3 database of your grade (Release 1.5); the sections of
+the earlier releases say what each of them changed.
 
 The measured figures below come from the routed layout of run route_9 (flow
 commit 0212501) and its whole sign-off run signoff_4. ``make measure``
@@ -911,15 +913,6 @@ and of every later metal-only fix. Each ECO 2 database has exactly their
 base layers, so the base layers that you tape out with ECO 2 carry the
 spares.
 
-Both ECO 2 databases, like every earlier release, can leave the core running
-on a setting that the registers do not show after a core reset of about 8 to
-10 core_clk cycles that meets a setting write (Release notes, Short core
-resets in every release). With those databases, write any setting once
-STATUS bit 2 reads 1 after each core reset, which copies the whole view into
-the core again, and treat a counter read made around a core reset as lost.
-The ECO 3 databases, signed off but not yet in a release, repair it
-(runs/eco3_2.rst).
-
 Reading the retry high-water mark
 ---------------------------------
 
@@ -990,6 +983,76 @@ What changes
 * The timing inside the block and the power, which sign-off measures on
   each ECO 2 database. The README gives the figures of the databases to
   integrate.
+
+Release 1.5: functional ECO 3
+=============================
+
+Release 1.5 makes functional ECO 3 on both ECO 2 databases, as a change of
+metal and vias alone. It repairs how the configuration and counter crossings
+meet a core reset of about 8 to 10 core_clk cycles (spec.rst, Functional
+ECO 3). Integrate the ECO 3 database of your grade:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 22 28
+
+   * - Grade
+     - Database
+     - Views
+     - Sign-off configuration
+   * - 1.06 GHz
+     - ECO 3 on the ECO 2 database of recovery_4 (``make eco3``,
+       build/eco3)
+     - ``views/eco3/``, and ``make views-eco3`` for the rest
+     - signoff/voq_slice_eco3.toml
+   * - 1.2 GHz
+     - ECO 3 on the ECO 2 database of grade_3 (``make GRADE=1200 eco3``,
+       build/1200/eco3)
+     - ``views/1200_eco3/``, and ``make GRADE=1200 views-eco3`` for the
+       rest
+     - signoff/voq_slice_1200_eco3.toml
+
+What changes for software
+-------------------------
+
+After every completed setting write the core runs on the value that the
+register file shows, and an access that gets ERROR changes nothing, also
+when a short core reset meets it (voq_slice ports and registers, Errors and
+Overlapping resets). Two responses are new:
+
+- A counter read while STATUS shows the core out of reset (bit 1 low) but
+  its configuration not yet loaded (bit 2 low) gets ERROR after 4 wait
+  states, or after up to 12 as the first transfer after a fab reset. Read
+  counters after a core reset once STATUS bit 2 reads 1, or read again after
+  such an ERROR.
+- A setting write whose request reaches the core after a core reset, before
+  the configuration that follows the reset is loaded, gets ERROR within the
+  bound of Errors. Write it again once STATUS bit 2 reads 1.
+
+Every other register, READ_WAIT_LIMIT and RETRY_HIGH_WATER included,
+behaves as in release 1.4.
+
+What does not change
+--------------------
+
+* The ports, the pin positions, layers and order, the outline, the routing
+  keep-outs on M6 and M7, the clocks, the port budgets, the power grid and
+  its bump pattern. The frozen tables of the ECO 3 configurations hold all of
+  these to the ECO 2 databases, and each ECO 3 abstract
+  (``views/eco3/voq_slice.lef``, ``views/1200_eco3/voq_slice.lef``) equals
+  its ECO 2 abstract byte for byte.
+* The base layers and every cell's master and place. ECO 3 uses spare cells
+  of the spare databases and adds, removes, moves or resizes no cell.
+* The scan chains of ECO 1. ECO 3 adds no register and uses no spare flop.
+
+What changes
+------------
+
+* The metal and via masks M1 (V1 enclosures only), V1 to V6 and M2 to M7,
+  and with them the GDS, the netlist, the parasitics and the timing models,
+  which are rebuilt from each ECO 3 database.
+* The timing inside the block and the power, which sign-off measures on
+  each ECO 3 database. The README gives the figures.
 
 Sign-off status
 ===============

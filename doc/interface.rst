@@ -10,22 +10,21 @@ port in the order of its requests. This document gives what you see at the
 pins and in the registers, so that you can drive the block and check it
 without reading the RTL. The design itself is described in spec.rst.
 
-Four kinds of database are delivered. The released databases (route_9,
-recovery_4 and the 1.2 GHz grade's grade_3) have a fixed read wait limit of
-320 cycles. The databases of functional ECO 1 (voq_slice-eco1 and
-voq_slice-1200-eco1, release 1.3) make that limit a setting, READ_WAIT_LIMIT
-at offset 0x48. The databases of functional ECO 2 (voq_slice-eco2 and
-voq_slice-1200-eco2, release 1.4) keep that setting and restart
-RETRY_HIGH_WATER at each read of it (Retry high-water mark). Functional ECO 3
-(voq_slice-eco3 and voq_slice-1200-eco3), a change of metal alone on the ECO 2
-databases, keeps both and changes only how the configuration and counter
-crossings meet a core reset (Errors). Its databases are signed off but in no
-release yet, so the ECO 2 databases of release 1.4 are still the released
-ones, and they behave as Errors gives for databases before ECO 3. The spare
-databases of
-release 1.4, on which ECO 2 is made, add only unused spare cells to the ECO 1
-databases and behave exactly as those do. Everything else is the same in all
-of them, and the places where they differ say so.
+Four kinds of database are delivered. The databases of releases 1.0 to 1.2
+(route_9, recovery_4 and the 1.2 GHz grade's grade_3), called the released
+databases below, have a fixed read wait limit of 320 cycles. The databases of
+functional ECO 1 (voq_slice-eco1 and voq_slice-1200-eco1, release 1.3) make
+that limit a setting, READ_WAIT_LIMIT at offset 0x48. The databases of
+functional ECO 2 (voq_slice-eco2 and voq_slice-1200-eco2, release 1.4) keep
+that setting and restart RETRY_HIGH_WATER at each read of it (Retry high-water
+mark). The databases of functional ECO 3 (voq_slice-eco3 and
+voq_slice-1200-eco3, release 1.5), a change of metal alone on the ECO 2
+databases, keep both and change only how the configuration and counter
+crossings meet a core reset (Errors); they are the ones that a chip
+integrates. The spare databases of release 1.4, on which ECO 2 is made, add
+only unused spare cells to the ECO 1 databases and behave exactly as those do.
+Everything else is the same in all of them, and the places where they differ
+say so.
 
 Clocks and parameters
 =====================

@@ -14,13 +14,10 @@ larger disk.
 Databases
 =========
 
-Nine routed databases are built from the RTL. The table gives the target
+Eleven routed databases are built from the RTL. The table gives the target
 that builds each, its sign-off configuration and the folder of its committed
-views. A chip integrates the two ECO 2 databases of release 1.4 (the README,
-Status). Functional ECO 3 on the ECO 2 databases (``make eco3``,
-``signoff/voq_slice_eco3.toml`` and ``signoff/voq_slice_1200_eco3.toml``,
-views in ``views/eco3/`` and ``views/1200_eco3/``) builds two more, signed
-off but in no release (runs/eco3_2.rst).
+views. A chip integrates the two ECO 3 databases of release 1.5 (the README,
+Status).
 
 .. list-table::
    :header-rows: 1
@@ -30,6 +27,17 @@ off but in no release (runs/eco3_2.rst).
      - Built by
      - Sign-off configuration
      - Committed views
+   * - ECO 3 on the ECO 2 database of recovery_4
+     - 1.06 GHz (943 ps)
+     - ``make eco3``, a metal-only ECO on the ECO 2 database, into
+       ``build/eco3``
+     - ``signoff/voq_slice_eco3.toml``
+     - ``views/eco3/``
+   * - ECO 3 on the ECO 2 database of grade_3
+     - 1.2 GHz (833 ps)
+     - ``make GRADE=1200 eco3``, into ``build/1200/eco3``
+     - ``signoff/voq_slice_1200_eco3.toml``
+     - ``views/1200_eco3/``
    * - ECO 2 on the spare database of recovery_4
      - 1.06 GHz (943 ps)
      - ``make eco2``, a metal-only ECO on the spare database, into
@@ -80,10 +88,9 @@ off but in no release (runs/eco3_2.rst).
      - ``signoff/voq_slice.toml``
      - ``views/``
 
-``make signoff`` rebuilds all nine databases from the RTL, the two grades
-side by side with pinned thread counts, and runs the nine configurations and
-the project's own checks on each. It then builds ECO 3 at both grades and runs
-its configurations and own checks the same way.
+``make signoff`` rebuilds all eleven databases from the RTL, the two grades
+side by side with pinned thread counts, and runs the eleven configurations
+and the project's own checks on each.
 
 Continuous integration
 ======================

@@ -277,24 +277,16 @@ stay placed and powered: the inverter's output net keeps only its own pin
 and loses its wire, the AO32x1 still drives the inverter, and the AO32x1's
 inputs stay on their nets, which they still load.
 
-DRC windows not judged on the spare and ECO 2 databases
--------------------------------------------------------
+DRC windows not judged on the spare, ECO 2 and ECO 3 databases
+--------------------------------------------------------------
 
 Sign-off's drc check judges a sample of the die's 360 windows in each run.
-No extra draws were run on the two spare databases or the two ECO 2
-databases, so each has been judged only on the windows of its own sign-off
-runs, which the runs records give.
+No extra draws were run on the two spare databases, the two ECO 2 databases
+or the two ECO 3 databases, so each has been judged only on the windows of
+its own sign-off runs, which the runs records give.
 
 Functional ECO 3
 ================
-
-ECO 3 databases in no release
------------------------------
-
-Both ECO 3 databases are built and signed off by their own configurations
-(runs/eco3_2.rst), but no release run has rebuilt them from an empty build in
-a fresh clone with every other database, so the newest release is still 1.4
-and its ECO 2 databases keep the fault of short core resets (release notes).
 
 Stage timing waiver of ECO 3 at 1.2 GHz
 ---------------------------------------

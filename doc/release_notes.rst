@@ -17,6 +17,11 @@ integration.rst tells you how to integrate each of them.
      - Commit
      - What it delivers
      - Release run
+   * - 1.5
+     - 23442e0
+     - functional ECO 3 (short core resets at the crossings) on both ECO 2
+       databases, metal only
+     - runs/release_1_5.rst
    * - 1.4
      - 18b5269
      - spare cells on both ECO 1 databases, and functional ECO 2
@@ -47,17 +52,39 @@ integration.rst tells you how to integrate each of them.
      - route_9, the first release
      - runs/release_1.rst, runs/signoff_4.rst
 
-Short core resets in every release
-==================================
+Release 1.5
+===========
 
-Every release, 1.0 to 1.4, has a fault in its configuration and counter
-crossings that functional ECO 3 repairs (spec.rst, Functional ECO 3). ECO 3's
-databases are signed off but in no release yet (runs/eco3_2.rst), so the
-released databases still have the fault.
-It needs a core reset of about 8 to 10 core_clk cycles that falls during an
-AHB access, roughly 7.5 to 10 ns before the configuration crossing starts a
-setting write, or during a counter read that waits for the view's reload
-after a fab reset. The cases seen in simulation of the ECO 2 RTL, at both
+Release 1.5 puts functional ECO 3 into both databases that ship, the ECO 2
+databases of release 1.4. ECO 3 repairs how the configuration and counter
+crossings meet a short core reset (spec.rst, Functional ECO 3): after every
+completed setting write the core runs on the value that the registers show,
+an access that gets ERROR changes nothing, and a counter read is refused
+until the core has loaded its configuration after a reset (interface.rst,
+Errors). The RTL stays frozen. The change is a patch in eco/eco3/ that make
+applies on top of ECO 2's patches to a copy, and the metal-only stage of
+ECO 2 maps it onto spare cells of each ECO 2 database and routes the changed
+nets on metal and vias alone, with the base layers and every cell held. The
+equivalence check proves each ECO 3 netlist equal to the patched RTL. The
+abstracts are ECO 2's byte for byte, so your floorplan takes the ECO 3
+databases unchanged. integration.rst (Release 1.5) tells you which database
+and views to take for your grade and what software sees.
+
+Release 1.5 is commit 23442e0. At that commit ``make signoff
+SIGNOFF_FLAGS=--release`` from an empty build in a fresh clone rebuilt all
+eleven databases and passed the eleven configurations with nothing open,
+in 321 minutes (runs/release_1_5.rst). The two new configurations,
+voq_slice-eco3 and voq_slice-1200-eco3, were first signed off and recorded
+by their own runs (runs/eco3_2.rst).
+
+Short core resets in releases 1.0 to 1.4
+========================================
+
+Releases 1.0 to 1.4 have a fault in their configuration and counter
+crossings, which release 1.5 repairs. It needs a core reset of about 8 to
+10 core_clk cycles that falls during an AHB access, roughly 7.5 to 10 ns
+before the configuration crossing starts a setting write, or during a
+counter read that waits for the view's reload after a fab reset. The cases seen in simulation of the ECO 2 RTL, at both
 NUM_BANKS settings:
 
 .. list-table::

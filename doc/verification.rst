@@ -10,13 +10,12 @@ regression and the bench of functional ECO 2.
 Seed regression
 ---------------
 
-The seed regression judges the RTL and testbench that ECO 3 delivers: the
-copies in build/eco3/src, with the patches of ECO 1, ECO 2 and ECO 3
-applied. The ECO 2 databases that a chip integrates until the ECO 3
-databases exist hold ECO 2's RTL, which this regression no longer runs. ``make regress`` makes them with ``make eco3-src``, builds the bench
-from the files that design_eco3.json lists, and runs every test named in
-that description's bench runs over the seeds and periods that the
-specification gives (Verification). CI's regress chain runs the same copy.
+The seed regression judges the RTL and testbench of the ECO 3 databases that
+a chip integrates: the copies in build/eco3/src, with the patches of ECO 1,
+ECO 2 and ECO 3 applied. ``make regress`` makes them with ``make eco3-src``,
+builds the bench from the files that design_eco3.json lists, and runs every
+test named in that description's bench runs over the seeds and periods that
+the specification gives (Verification). CI's regress chain runs the same copy.
 ECO 3's testbench runs its short core reset sweep (short_reset) inside the
 core_reset test, so the twelve tests of design_eco3.json cover it at every
 seed. A test that is added to design_eco3.json is run without a change to

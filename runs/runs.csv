@@ -103,3 +103,5 @@ eco3_bench16_1,2026-12-23,5f1209d,bench,,,,,,,,"make eco3-bench16: the short cor
 eco3_bench_bad_1,2026-12-23,5f1209d,bench,,,,,,,,"make eco3-bench-bad: the short core reset test fails on ECO 2's RTL at 0.943 and 0.833 ns, as it must; see eco3_2.rst"
 ci_eco3_2,2026-12-23,5f1209d,ci,,,,,,,,".ci/run with HOME unset on a fresh clone: 11 chains PASS in 2,564 s"
 retry_trace_1,2026-12-24,23442e0,bench,,,,,,,,"retry_full seed 5 at 0.833 ns on ECO 2's RTL and testbench, bench built as make regress builds it (2,654 s): fails as in regress_eco3_rtl; a copy with prints shows the input block skipped at the falling edge at 8,719.670 ns, so return 0x66 was driven twice and 0xD2 never; the same code at -O0 fails; a copy with one added wait on a falling edge of core_clk passes, as do ECO 3's RTL and testbench at -O0; see regress_2.rst"
+ci_1_5,2026-12-24,216fc01,ci,,,,,,,,".ci/run with HOME unset on a fresh clone, at nice 19 beside the release run of release 1.5: 11 chains PASS in 4,745 s; the regress chain (192 of 192 runs) set the time"
+release_1_5,2026-12-24,23442e0,signoff,6.8,0.0,6.6,0,0,6471.1,43602,"make signoff SIGNOFF_FLAGS=--release from an empty build in a fresh clone (19,273 s, the two grades side by side, beside a bench build and CI at nice 19): all eleven databases rebuilt byte for byte (ECO 3 d9d4039b... and 3582cbea...); SIGNOFF PASS voq_slice (29), voq_slice-recovery, -eco1, -spares, -eco2, -eco3, voq_slice-1200, -1200-eco1, -1200-spares, -1200-eco2 and -1200-eco3 (30 each); own checks pass on all eleven; see release_1_5.rst"
