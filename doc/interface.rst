@@ -1156,10 +1156,23 @@ the core had answered just before its reset gives the same bound:
   handshake up again within four core_clk cycles of seeing the request low,
 - 1 edge at which the fab domain starts the load.
 
+A reload that the fab domain starts as it leaves its own reset can instead
+reach the core after a short core reset has ended, and the core then answers
+it without a valid copy. The fab domain then starts the load by the 10th
+edge:
+
+- 1 edge, as for the counter read,
+- 2 or 3 edges of the two-flop synchronizer into fab_clk,
+- 1 edge at which the fab domain ends the reload and lowers its request,
+- 2 or 3 edges of the acknowledge synchronizer, because the core lowers its
+  acknowledge within four core_clk cycles of the request falling,
+- 1 edge at which the fab domain sees the acknowledge low,
+- 1 edge at which it starts the load.
+
 The write then takes the load's handshake, 4 or 5 edges to its own request,
 its own handshake, and 3 edges in which the crossing reports it done, the
-slave raises ahb_hreadyout and the data phase ends. It ends by the 27th edge
-(20 when each synchronizer takes two edges). A write whose address phase
+slave raises ahb_hreadyout and the data phase ends. It ends by the 28th edge
+(21 when each synchronizer takes two edges). A write whose address phase
 comes after core_rst_n falls ends within the same bound.
 
 Databases before ECO 3 can leave the core's copy apart from the register

@@ -313,13 +313,14 @@ Bench checks of the short core reset test
 
 The test checks the bound of every ERROR, but a setting write that waits for
 the view's reload and ends with OKAY is printed and not held to the bound of
-Errors. On the ECO 2 RTL the test stops at the bench's limit of 20 errors
-within its first pulse width, so the 9 and 10 cycle pulses were not run on the
-faulty RTL. The
-bench's synchronizers always take two edges. The third-edge bounds of Errors
-were checked only in a model of the slave, the register file and both
-crossings with each synchronizer's depth fixed for a whole case, not in the
-bench.
+Errors. That bound, the 28th fab_clk edge after core_rst_n falls (the 21st
+with two-edge synchronizers), was derived by counting edges, and no model or
+bench checks it. On the ECO 2 RTL the test stops at the bench's limit of 20
+errors within its first pulse width, so the 9 and 10 cycle pulses were not
+run on the faulty RTL. The bench's synchronizers always take two edges. The
+third-edge bounds of the ERROR responses were checked only in a model of the
+slave, the register file and both crossings with each synchronizer's depth
+fixed for a whole case, not in the bench.
 
 Surviving mutant of ECO 3's counter crossing
 --------------------------------------------
