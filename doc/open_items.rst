@@ -334,7 +334,7 @@ status only moves a refusal by an edge inside the bound of Errors, which no
 bench check measures. No better test was written yet.
 
 Falling edge lost by the simulator in the benches before ECO 3
--------------------------------------------------------------
+--------------------------------------------------------------
 
 retry_full on seed 5 at 0.833 ns fails with ECO 2's testbench on ECO 3's RTL
 (run regress_eco3_rtl) and, with the same log, on ECO 2's RTL, where it was
